@@ -528,3 +528,38 @@ signal                direction  meaning
 
 ``ctu_grant`` may be given in the same cycle that ``ctu_req`` rises. While ``ctu_grant`` is high, ``lane_copy``
 already shows the copy that the granted block reads. An opening lane gets its grant when the fill is complete.
+
+Clocks and resets
+-----------------
+
+=======  ======  ==========  ============================================
+clock    mode    period      source
+=======  ======  ==========  ============================================
+clk      func    1.176 ns    port ``clk``, 850 MHz
+pclk     func    10 ns       port ``pclk``, asynchronous to ``clk``
+clk      shift   10 ns       port ``clk``, from the tester
+pclk     shift   10 ns       port ``pclk``, in phase with ``clk``
+=======  ======  ==========  ============================================
+
+The APB registers run on ``pclk`` and everything else on ``clk``. A register access crosses to the core as a
+four-phase request and acknowledge, each through a two-flop synchronizer. The address and write data are held
+stable from before the request rises until the acknowledge returns, and the read data from before the
+acknowledge rises until the request falls, so no multi-bit value crosses without a qualifying synchronized
+signal. The ``pclk`` side also keeps a view of the core reset that asserts as soon as ``rst_n`` falls and
+releases on the second ``pclk`` edge after it rises. Every crossing is bounded to one core period by
+``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
+
+Each reset input asserts its domain's reset asynchronously and releases it through a two-flop reset
+synchronizer. These two pairs of flops are the only flops with an asynchronous reset. Every other flop has a
+synchronous reset or none, so that it maps to a scan flop. The reset behaviour at the ports, and each reset's
+minimum length, are given in the interface document's *Resets* section.
+
+Test
+----
+
+Every flop is scanned. The flow swaps every flop for a scan flop (SDFH) after the floorplan, and stitches
+eight chains by location after global placement, balanced to within one flop. A chain that passes between the
+``clk`` and ``pclk`` domains gets a DLLx1 lockup latch, and no chain ends on a synchronizer's first stage. In
+the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns in phase, and the reset
+synchronizers' reset is held off by ``test_mode`` through a plain mux ahead of their reset pin. Clock gates are
+ICGx1 cells in ``rdoq_clock_gate``, with their test enable tied to ``scan_en``.

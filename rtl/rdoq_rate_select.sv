@@ -1,0 +1,490 @@
+// Lane rate select
+
+module rdoq_rate_select (
+  input  logic              clk,
+  input  logic              rst_n,
+
+  input  logic              pd_first,
+  input  logic              pd_dc,
+  input  logic [9:0]        pd_n,
+  input  logic [4:0]        pd_x,
+  input  logic [4:0]        pd_y,
+  input  logic [5:0]        pd_d,
+  input  logic              pd_entry,
+  input  logic              pd_end,
+  input  logic              pd_cs,
+  input  logic [1:0]        pd_log2w,
+  input  logic [1:0]        pd_log2h,
+  input  logic [1:0]        pd_comp,
+  input  logic [3743:0]     lane_rates,
+
+  input  logic              cd_valid,
+  input  logic [33:0]       cd_ds0,
+  input  logic              cd_q0e_ok,
+  input  logic [13:0]       cd_q0e_lvl,
+  input  logic [33:0]       cd_q0e_ds,
+  input  logic              cd_q0o_ok,
+  input  logic [13:0]       cd_q0o_lvl,
+  input  logic [33:0]       cd_q0o_ds,
+  input  logic              cd_q1e_ok,
+  input  logic [13:0]       cd_q1e_lvl,
+  input  logic [33:0]       cd_q1e_ds,
+  input  logic              cd_q1o_ok,
+  input  logic [13:0]       cd_q1o_lvl,
+  input  logic [33:0]       cd_q1o_ds,
+  input  logic [37:0]       cd_zsum,
+  input  logic [13:0]       cd_q,
+  input  logic              cd_sign,
+
+  output logic              opt_valid,
+  output logic              opt_first,
+  output logic              opt_dc,
+  output logic [9:0]        opt_n,
+  output logic              opt_entry,
+  output logic              opt_end,
+  output logic [1:0]        opt_log2w,
+  output logic [1:0]        opt_log2h,
+  output logic [13:0]       opt_q,
+  output logic              opt_sign,
+  output logic [34:0]       opt_base_zero,
+  output logic [34:0]       opt_base_q0e,
+  output logic [34:0]       opt_base_q0o,
+  output logic [34:0]       opt_base_q1e,
+  output logic [34:0]       opt_base_q1o,
+  output logic [3:0]        opt_ok,
+  output logic [23:0]       opt_level,
+  output logic [26:0]       opt_rate_zero_set0,
+  output logic [26:0]       opt_rate_zero_set1,
+  output logic [26:0]       opt_rate_zero_set2,
+  output logic [131:0]      opt_rate_q0e_set0,
+  output logic [131:0]      opt_rate_q0o_set0,
+  output logic [131:0]      opt_rate_q1e_set1,
+  output logic [131:0]      opt_rate_q1e_set2,
+  output logic [131:0]      opt_rate_q1o_set1,
+  output logic [131:0]      opt_rate_q1o_set2,
+  output logic [47:0]       opt_start_q0e,
+  output logic [47:0]       opt_start_q0o,
+  output logic [38:0]       opt_skip,
+  output logic [47:0]       opt_zero_cost,
+  output logic [8:0]        opt_rate_cbf1
+);
+
+  localparam int CONTEXTS = 208;
+
+  // Group of a last-position coordinate
+  function automatic logic [3:0] last_group(input logic [4:0] coordinate);
+    logic [3:0] group;
+    if (coordinate < 5'd4) begin
+      group = {2'b00, coordinate[1:0]};
+    end else if (coordinate < 5'd6) begin
+      group = 4'd4;
+    end else if (coordinate < 5'd8) begin
+      group = 4'd5;
+    end else if (coordinate < 5'd12) begin
+      group = 4'd6;
+    end else if (coordinate < 5'd16) begin
+      group = 4'd7;
+    end else if (coordinate < 5'd24) begin
+      group = 4'd8;
+    end else begin
+      group = 4'd9;
+    end
+    return group;
+  endfunction
+
+  // Rice code length in bits, zero below level 4
+  function automatic logic [4:0] rice_length(input logic [13:0] level, input int shift);
+    logic [11:0] remainder;
+    logic [11:0] quotient;
+    logic [11:0] excess;
+    logic [3:0]  exponent;
+    logic [4:0]  length;
+    remainder = 12'((level - 14'd4) >> 1);
+    quotient = remainder >> shift;
+    excess = quotient - 12'd5;
+    exponent = '0;
+    for (int bit_index = 1; bit_index < 12; bit_index++) begin
+      if (excess[bit_index]) begin
+        exponent = 4'(bit_index);
+      end
+    end
+    if (level < 14'd4) begin
+      length = '0;
+    end else if (quotient < 12'd6) begin
+      length = 5'(quotient + 12'(1 + shift));
+    end else begin
+      length = 5'(7 + shift) + {exponent, 1'b0};
+    end
+    return length;
+  endfunction
+
+  // Unpack the rate copy
+  logic [17:0] rate [CONTEXTS];
+
+  for (genvar context_index = 0; context_index < CONTEXTS; context_index++) begin : g_unpack
+    assign rate[context_index] = lane_rates[18 * context_index +: 18];
+  end
+
+  // Regions of the anti-diagonal
+  logic        chroma;
+  logic [1:0]  region_sig;
+  logic [2:0]  region_gt_luma;
+  logic [1:0]  region_gt_chroma;
+
+  assign chroma = pd_comp != 2'd0;
+
+  always_comb begin
+    if (pd_d < 6'd2) begin
+      region_sig = 2'd0;
+    end else if (pd_d < 6'd5) begin
+      region_sig = 2'd1;
+    end else if (pd_d < 6'd10) begin
+      region_sig = 2'd2;
+    end else begin
+      region_sig = 2'd3;
+    end
+
+    if (pd_d < 6'd3) begin
+      region_gt_luma = 3'(pd_d);
+    end else if (pd_d < 6'd5) begin
+      region_gt_luma = 3'd3;
+    end else if (pd_d < 6'd10) begin
+      region_gt_luma = 3'd4;
+    end else begin
+      region_gt_luma = 3'd5;
+    end
+
+    if (pd_d == 6'd0) begin
+      region_gt_chroma = 2'd0;
+    end else if (pd_d < 6'd3) begin
+      region_gt_chroma = 2'd1;
+    end else if (pd_d < 6'd10) begin
+      region_gt_chroma = 2'd2;
+    end else begin
+      region_gt_chroma = 2'd3;
+    end
+  end
+
+  // Pick significance contexts, index 3 * set + class
+  logic [17:0] sig_rate [9];
+
+  for (genvar set = 0; set < 3; set++) begin : g_sig_set
+    for (genvar sig_class = 0; sig_class < 3; sig_class++) begin : g_sig_class
+      logic [17:0] luma_choice [4];
+      for (genvar region = 0; region < 4; region++) begin : g_region
+        assign luma_choice[region] = rate[12 * set + 4 * sig_class + region];
+      end
+      assign sig_rate[3 * set + sig_class] = chroma ? rate[141 + 3 * set + sig_class] : luma_choice[region_sig];
+    end
+  end
+
+  // Pick greater-than contexts and sum the level-class combinations
+  logic [9:0]  gt_even_two [4];
+  logic [9:0]  gt_even_four [4];
+  logic [8:0]  gt_odd_one [4];
+  logic [9:0]  gt_odd_three [4];
+  logic [9:0]  gt_odd_five [4];
+
+  for (genvar gt_class = 0; gt_class < 4; gt_class++) begin : g_gt_class
+    logic [17:0] gt1_luma [6];
+    logic [17:0] par_luma [6];
+    logic [17:0] gt3_luma [6];
+    logic [17:0] gt1_chroma [4];
+    logic [17:0] par_chroma [4];
+    logic [17:0] gt3_chroma [4];
+    logic [17:0] gt1;
+    logic [17:0] par;
+    logic [17:0] gt3;
+
+    for (genvar region = 0; region < 6; region++) begin : g_luma
+      assign gt1_luma[region] = rate[36 + 6 * gt_class + region];
+      assign par_luma[region] = rate[60 + 6 * gt_class + region];
+      assign gt3_luma[region] = rate[84 + 6 * gt_class + region];
+    end
+
+    for (genvar region = 0; region < 4; region++) begin : g_chroma
+      assign gt1_chroma[region] = rate[150 + 4 * gt_class + region];
+      assign par_chroma[region] = rate[166 + 4 * gt_class + region];
+      assign gt3_chroma[region] = rate[182 + 4 * gt_class + region];
+    end
+
+    assign gt1 = chroma ? gt1_chroma[region_gt_chroma] : gt1_luma[region_gt_luma];
+    assign par = chroma ? par_chroma[region_gt_chroma] : par_luma[region_gt_luma];
+    assign gt3 = chroma ? gt3_chroma[region_gt_chroma] : gt3_luma[region_gt_luma];
+
+    // Bins are {bits1, bits0}: gt1 1, parity, gt3 for levels 2, 4, 3 and 5 upwards
+    assign gt_even_two[gt_class] = 10'(gt1[17:9]) + 10'(par[8:0]) + 10'(gt3[8:0]);
+    assign gt_even_four[gt_class] = 10'(gt1[17:9]) + 10'(par[8:0]) + 10'(gt3[17:9]);
+    assign gt_odd_one[gt_class] = gt1[8:0];
+    assign gt_odd_three[gt_class] = 10'(gt1[17:9]) + 10'(par[17:9]) + 10'(gt3[8:0]);
+    assign gt_odd_five[gt_class] = 10'(gt1[17:9]) + 10'(par[17:9]) + 10'(gt3[17:9]);
+  end
+
+  // Pick the sub-block and block flag contexts
+  logic [17:0] csbf_rate;
+  logic [17:0] cbf_rate;
+
+  always_comb begin
+    case ({chroma, pd_cs})
+      2'b01: csbf_rate = rate[139];
+      2'b10: csbf_rate = rate[204];
+      2'b11: csbf_rate = rate[205];
+      default: csbf_rate = rate[138];
+    endcase
+  end
+
+  always_comb begin
+    case (pd_comp)
+      2'd1: cbf_rate = rate[206];
+      2'd2: cbf_rate = rate[207];
+      default: cbf_rate = rate[140];
+    endcase
+  end
+
+  // Sum the last-position prefix and suffix of both axes
+  logic [11:0] last_axis_rate [2];
+
+  for (genvar axis = 0; axis < 2; axis++) begin : g_last_axis
+    localparam int LUMA_BASE = axis == 0 ? 108 : 123;
+    localparam int CHROMA_BASE = axis == 0 ? 198 : 201;
+
+    logic [4:0]  coordinate;
+    logic [1:0]  size;
+    logic [3:0]  group;
+    logic [3:0]  group_max;
+    logic [8:0]  bin_rate [9];
+    logic [11:0] prefix_sum;
+    logic [7:0]  suffix;
+
+    assign coordinate = axis == 0 ? pd_x : pd_y;
+    assign size = axis == 0 ? pd_log2w : pd_log2h;
+    assign group = last_group(coordinate);
+    assign group_max = 4'd3 + {size, 1'b0};
+
+    for (genvar bin = 0; bin < 9; bin++) begin : g_bin
+      // Context of this bin for each {chroma, size}, zero where the axis has no such bin
+      logic [17:0] choice [8];
+      logic [17:0] entry;
+
+      for (genvar kind = 0; kind < 8; kind++) begin : g_kind
+        localparam int LOG2 = (kind % 4) + 2;
+        localparam bit HAS_BIN = bin < 2 * (kind % 4) + 3;
+        localparam int LUMA_CONTEXT = LUMA_BASE + 3 * (LOG2 - 2) + ((LOG2 - 1) >> 2) + (bin >> ((LOG2 + 1) >> 2));
+        localparam int CHROMA_CONTEXT = CHROMA_BASE + (bin >> (LOG2 - 2));
+        localparam int CONTEXT = kind < 4 ? LUMA_CONTEXT : CHROMA_CONTEXT;
+        if (HAS_BIN) begin : g_used
+          assign choice[kind] = rate[CONTEXT];
+        end else begin : g_unused
+          assign choice[kind] = '0;
+        end
+      end
+
+      assign entry = choice[{chroma, size}];
+
+      always_comb begin
+        if (4'(bin) < group) begin
+          bin_rate[bin] = entry[17:9];
+        end else if (4'(bin) == group && group < group_max) begin
+          bin_rate[bin] = entry[8:0];
+        end else begin
+          bin_rate[bin] = '0;
+        end
+      end
+    end
+
+    always_comb begin
+      prefix_sum = '0;
+      for (int bin = 0; bin < 9; bin++) begin
+        prefix_sum = prefix_sum + 12'(bin_rate[bin]);
+      end
+    end
+
+    assign suffix = group > 4'd3 ? {group[3:1] - 3'd1, 5'b00000} : '0;
+    assign last_axis_rate[axis] = prefix_sum + 12'(suffix);
+  end
+
+  // Register the position's contexts at the end of S2
+  logic        s3_first;
+  logic        s3_dc;
+  logic [9:0]  s3_n;
+  logic        s3_entry;
+  logic        s3_end;
+  logic [1:0]  s3_log2w;
+  logic [1:0]  s3_log2h;
+  logic [17:0] s3_sig_rate [9];
+  logic [9:0]  s3_gt_even_two [4];
+  logic [9:0]  s3_gt_even_four [4];
+  logic [8:0]  s3_gt_odd_one [4];
+  logic [9:0]  s3_gt_odd_three [4];
+  logic [9:0]  s3_gt_odd_five [4];
+  logic [17:0] s3_csbf_rate;
+  logic [17:0] s3_cbf_rate;
+  logic [12:0] s3_last_rate;
+
+  always_ff @(posedge clk) begin
+    s3_first <= pd_first;
+    s3_dc <= pd_dc;
+    s3_n <= pd_n;
+    s3_entry <= pd_entry;
+    s3_end <= pd_end;
+    s3_log2w <= pd_log2w;
+    s3_log2h <= pd_log2h;
+    s3_sig_rate <= sig_rate;
+    s3_gt_even_two <= gt_even_two;
+    s3_gt_even_four <= gt_even_four;
+    s3_gt_odd_one <= gt_odd_one;
+    s3_gt_odd_three <= gt_odd_three;
+    s3_gt_odd_five <= gt_odd_five;
+    s3_csbf_rate <= csbf_rate;
+    s3_cbf_rate <= cbf_rate;
+    s3_last_rate <= 13'(last_axis_rate[0]) + 13'(last_axis_rate[1]);
+  end
+
+  // Hold them through S3, while the candidates are computed
+  logic        s4_first;
+  logic        s4_dc;
+  logic [9:0]  s4_n;
+  logic        s4_entry;
+  logic        s4_end;
+  logic [1:0]  s4_log2w;
+  logic [1:0]  s4_log2h;
+  logic [17:0] s4_sig_rate [9];
+  logic [9:0]  s4_gt_even_two [4];
+  logic [9:0]  s4_gt_even_four [4];
+  logic [8:0]  s4_gt_odd_one [4];
+  logic [9:0]  s4_gt_odd_three [4];
+  logic [9:0]  s4_gt_odd_five [4];
+  logic [17:0] s4_csbf_rate;
+  logic [17:0] s4_cbf_rate;
+  logic [12:0] s4_last_rate;
+
+  always_ff @(posedge clk) begin
+    s4_first <= s3_first;
+    s4_dc <= s3_dc;
+    s4_n <= s3_n;
+    s4_entry <= s3_entry;
+    s4_end <= s3_end;
+    s4_log2w <= s3_log2w;
+    s4_log2h <= s3_log2h;
+    s4_sig_rate <= s3_sig_rate;
+    s4_gt_even_two <= s3_gt_even_two;
+    s4_gt_even_four <= s3_gt_even_four;
+    s4_gt_odd_one <= s3_gt_odd_one;
+    s4_gt_odd_three <= s3_gt_odd_three;
+    s4_gt_odd_five <= s3_gt_odd_five;
+    s4_csbf_rate <= s3_csbf_rate;
+    s4_cbf_rate <= s3_cbf_rate;
+    s4_last_rate <= s3_last_rate;
+  end
+
+  // Greater-than and Rice rates of each candidate, index 4 * candidate + class
+  logic [13:0] level [4];
+  logic [9:0]  gt_rate [16];
+  logic [9:0]  rice_rate [16];
+
+  assign level[0] = cd_q0e_lvl;
+  assign level[1] = cd_q0o_lvl;
+  assign level[2] = cd_q1e_lvl;
+  assign level[3] = cd_q1o_lvl;
+
+  for (genvar candidate = 0; candidate < 4; candidate++) begin : g_candidate
+    for (genvar class_index = 0; class_index < 4; class_index++) begin : g_class
+      if (candidate % 2 == 0) begin : g_even
+        assign gt_rate[4 * candidate + class_index] = level[candidate] == 14'd2 ? s4_gt_even_two[class_index] : s4_gt_even_four[class_index];
+      end else begin : g_odd
+        always_comb begin
+          if (level[candidate] == 14'd1) begin
+            gt_rate[4 * candidate + class_index] = 10'(s4_gt_odd_one[class_index]);
+          end else if (level[candidate] == 14'd3) begin
+            gt_rate[4 * candidate + class_index] = s4_gt_odd_three[class_index];
+          end else begin
+            gt_rate[4 * candidate + class_index] = s4_gt_odd_five[class_index];
+          end
+        end
+      end
+      assign rice_rate[4 * candidate + class_index] = {rice_length(level[candidate], class_index), 5'b00000};
+    end
+  end
+
+  // Level rates for every template class, six candidate and set pairs
+  localparam int PAIR_CANDIDATE [6] = '{0, 1, 2, 2, 3, 3};
+  localparam int PAIR_SET [6] = '{0, 0, 1, 2, 1, 2};
+  localparam int CLASS_SIG [12] = '{0, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 2};
+  localparam int CLASS_GT [12] = '{0, 0, 1, 1, 2, 3, 2, 3, 2, 3, 2, 3};
+  localparam int CLASS_RICE [12] = '{0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3};
+
+  logic [131:0] level_rate [6];
+
+  for (genvar pair = 0; pair < 6; pair++) begin : g_pair
+    for (genvar class_index = 0; class_index < 12; class_index++) begin : g_class
+      localparam int SIG = 3 * PAIR_SET[pair] + CLASS_SIG[class_index];
+      localparam int GT = 4 * PAIR_CANDIDATE[pair] + CLASS_GT[class_index];
+      localparam int RICE = 4 * PAIR_CANDIDATE[pair] + CLASS_RICE[class_index];
+      assign level_rate[pair][11 * class_index +: 11] = 11'(s4_sig_rate[SIG][17:9]) + 11'(gt_rate[GT]) + 11'(rice_rate[RICE]);
+    end
+  end
+
+  // Track the all-zero cost before and after the position
+  logic [47:0] zero_total;
+  logic [47:0] zero_before;
+  logic [47:0] zero_after;
+
+  assign zero_before = s4_first ? '0 : zero_total;
+  assign zero_after = zero_before + 48'(cd_ds0);
+
+  always_ff @(posedge clk) begin
+    if (cd_valid) begin
+      zero_total <= zero_after;
+    end
+  end
+
+  // Add the coded sub-block flag at a sub-block entry
+  logic [8:0] flag_rate;
+
+  assign flag_rate = s4_entry ? s4_csbf_rate[17:9] : '0;
+
+  // Register every option's rate and cost part at the end of S4
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      opt_valid <= 1'b0;
+    end else begin
+      opt_valid <= cd_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    opt_first <= s4_first;
+    opt_dc <= s4_dc;
+    opt_n <= s4_n;
+    opt_entry <= s4_entry;
+    opt_end <= s4_end;
+    opt_log2w <= s4_log2w;
+    opt_log2h <= s4_log2h;
+    opt_q <= cd_q;
+    opt_sign <= cd_sign;
+    opt_base_zero <= 35'(cd_ds0) + 35'(flag_rate);
+    opt_base_q0e <= 35'(cd_q0e_ds) + 35'(flag_rate);
+    opt_base_q0o <= 35'(cd_q0o_ds) + 35'(flag_rate);
+    opt_base_q1e <= 35'(cd_q1e_ds) + 35'(flag_rate);
+    opt_base_q1o <= 35'(cd_q1o_ds) + 35'(flag_rate);
+    opt_ok <= {cd_q1o_ok, cd_q1e_ok, cd_q0o_ok, cd_q0e_ok};
+    for (int candidate = 0; candidate < 4; candidate++) begin
+      opt_level[6 * candidate +: 6] <= level[candidate] > 14'd63 ? 6'd63 : level[candidate][5:0];
+    end
+    opt_rate_zero_set0 <= {s4_sig_rate[2][8:0], s4_sig_rate[1][8:0], s4_sig_rate[0][8:0]};
+    opt_rate_zero_set1 <= {s4_sig_rate[5][8:0], s4_sig_rate[4][8:0], s4_sig_rate[3][8:0]};
+    opt_rate_zero_set2 <= {s4_sig_rate[8][8:0], s4_sig_rate[7][8:0], s4_sig_rate[6][8:0]};
+    opt_rate_q0e_set0 <= level_rate[0];
+    opt_rate_q0o_set0 <= level_rate[1];
+    opt_rate_q1e_set1 <= level_rate[2];
+    opt_rate_q1e_set2 <= level_rate[3];
+    opt_rate_q1o_set1 <= level_rate[4];
+    opt_rate_q1o_set2 <= level_rate[5];
+    opt_start_q0e <= zero_before + 48'(cd_q0e_ds) + 48'(s4_last_rate) + 48'(gt_rate[0]) + 48'(rice_rate[0]);
+    opt_start_q0o <= zero_before + 48'(cd_q0o_ds) + 48'(s4_last_rate) + 48'(gt_rate[4]) + 48'(rice_rate[4]);
+    opt_skip <= 39'(cd_zsum) + 39'(s4_csbf_rate[8:0]);
+    opt_zero_cost <= zero_after + 48'(s4_cbf_rate[8:0]);
+    opt_rate_cbf1 <= s4_cbf_rate[17:9];
+  end
+
+endmodule

@@ -1,0 +1,235 @@
+// Context store
+
+module rdoq_context_store (
+  input  logic          clk,
+  input  logic          rst_n,
+  input  logic          scan_en,
+
+  input  logic          bin_valid,
+  input  logic [9:0]    bin_data,
+  input  logic          bin_enable,
+
+  input  logic          access_request,
+  input  logic          access_write,
+  input  logic [7:0]    access_context,
+  input  logic [31:0]   access_wdata,
+  output logic          access_done,
+  output logic [31:0]   access_rdata,
+
+  input  logic          snapshot_request,
+  output logic          snapshot_taken,
+  output logic [1455:0] frozen_indexes
+);
+
+  localparam int CONTEXTS = 208;
+  localparam logic [6:0] RESET_INDEX = 7'd64;
+
+  // Bin stage, the port register
+  logic       take_valid;
+  logic [7:0] take_context;
+  logic       take_value;
+
+  // Modify stage
+  logic       modify_bin;
+  logic       modify_read;
+  logic       modify_load;
+  logic [7:0] modify_context;
+  logic       modify_value;
+
+  // Write stage
+  logic        write_valid;
+  logic [7:0]  write_context;
+  logic [31:0] write_state;
+
+  // Word written at the last edge
+  logic        written_valid;
+  logic [7:0]  written_context;
+  logic [31:0] written_state;
+
+  logic        read_issue;
+  logic        load_issue;
+  logic [7:0]  read_context;
+  logic [1:0]   read_enable;
+  logic [1:0]   write_enable;
+  logic [127:0] read_data;
+  logic [63:0]  read_word;
+  logic [31:0] stored_state;
+  logic [31:0] current_state;
+  logic [31:0] updated_state;
+  logic [31:0] next_write_state;
+
+  logic [63:0] write_word;
+  logic [63:0] write_mask;
+  logic [6:0]  write_index;
+  logic [6:0]  shadow_data;
+  logic        snapshot_stage;
+
+  logic [6:0]  shadow [CONTEXTS];
+  logic [6:0]  frozen_inverted [CONTEXTS];
+
+  // Take a bin
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      take_valid <= 1'b0;
+    end else begin
+      take_valid <= bin_valid && bin_enable && (bin_data[7:0] < 8'(CONTEXTS));
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    take_context <= bin_data[7:0];
+    take_value <= bin_data[8];
+  end
+
+  // Issue register reads in free read slots, loads once three cycles pass without a bin
+  assign read_issue = access_request && !access_write && !take_valid && !modify_read;
+  assign load_issue = access_request && access_write && !take_valid && !modify_bin && !write_valid;
+  assign read_context = take_valid ? take_context : access_context;
+
+  // Select the macro by the top context bit
+  assign read_enable[0] = (take_valid || read_issue) && !read_context[7];
+  assign read_enable[1] = (take_valid || read_issue) && read_context[7];
+  assign write_enable[0] = write_valid && !write_context[7];
+  assign write_enable[1] = write_valid && write_context[7];
+
+  rdoq_regfile_64x64 u_regfile [1:0] (
+    .clk           (clk),
+    .read_enable   (read_enable),
+    .read_address  (read_context[6:1]),
+    .read_data     (read_data),
+    .write_enable  (write_enable),
+    .write_address (write_context[6:1]),
+    .write_data    (write_word),
+    .write_mask    (write_mask)
+  );
+
+  // Advance to the modify stage
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      modify_bin <= 1'b0;
+      modify_read <= 1'b0;
+      modify_load <= 1'b0;
+    end else begin
+      modify_bin <= take_valid;
+      modify_read <= read_issue;
+      modify_load <= load_issue;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    modify_context <= read_context;
+    modify_value <= take_value;
+  end
+
+  // Pick the half and bypass the two writes that the read missed
+  assign read_word = modify_context[7] ? read_data[127:64] : read_data[63:0];
+  assign stored_state = modify_context[0] ? read_word[63:32] : read_word[31:0];
+
+  always_comb begin
+    if (write_valid && write_context == modify_context) begin
+      current_state = write_state;
+    end else if (written_valid && written_context == modify_context) begin
+      current_state = written_state;
+    end else begin
+      current_state = stored_state;
+    end
+  end
+
+  // Update both estimates
+  always_comb begin
+    logic [9:0]         p0;
+    logic [13:0]        p1;
+    logic [3:0]         w0;
+    logic [3:0]         w1;
+    logic signed [10:0] delta0;
+    logic signed [14:0] delta1;
+    logic signed [10:0] step0;
+    logic signed [14:0] step1;
+    p0 = current_state[9:0];
+    p1 = current_state[23:10];
+    w0 = current_state[27:24];
+    w1 = current_state[31:28];
+    delta0 = modify_value ? $signed({1'b0, ~p0}) : -$signed({1'b0, p0});
+    delta1 = modify_value ? $signed({1'b0, ~p1}) : -$signed({1'b0, p1});
+    step0 = delta0 >>> w0;
+    step1 = delta1 >>> w1;
+    updated_state = {w1, w0, 14'(p1 + step1), 10'(p0 + step0)};
+  end
+
+  assign access_done = modify_read || load_issue;
+  assign access_rdata = current_state;
+
+  // Register the write; a load takes the held register data
+  assign next_write_state = modify_load ? access_wdata : updated_state;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      write_valid <= 1'b0;
+      written_valid <= 1'b0;
+    end else begin
+      write_valid <= modify_bin || modify_load;
+      written_valid <= write_valid;
+    end
+  end
+
+  always_ff @(posedge clk) begin
+    write_context <= modify_context;
+    write_state <= next_write_state;
+    written_context <= write_context;
+    written_state <= write_state;
+  end
+
+  // Write one half of the word
+  assign write_word = {write_state, write_state};
+  assign write_mask = write_context[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
+
+  // Rate index of the written state
+  assign write_index = 7'(({1'b0, write_state[9:0], 4'b0000} + {1'b0, write_state[23:10]}) >> 8);
+  assign shadow_data = rst_n ? write_index : RESET_INDEX;
+
+  // Shadow array, one gated entry per context
+  for (genvar x = 0; x < CONTEXTS; x++) begin : g_shadow
+    logic entry_enable;
+    logic entry_clk;
+    assign entry_enable = !rst_n || (write_valid && write_context == 8'(x));
+    rdoq_clock_gate u_gate (
+      .clk         (clk),
+      .enable      (entry_enable),
+      .scan_enable (scan_en),
+      .gated_clk   (entry_clk)
+    );
+    always_ff @(posedge entry_clk) begin
+      shadow[x] <= shadow_data;
+    end
+  end
+
+  // Snapshot two edges after the open, before that edge's shadow write
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      snapshot_stage <= 1'b0;
+      snapshot_taken <= 1'b0;
+    end else begin
+      snapshot_stage <= snapshot_request;
+      snapshot_taken <= snapshot_stage;
+    end
+  end
+
+  logic frozen_clk;
+
+  rdoq_clock_gate u_frozen_gate (
+    .clk         (clk),
+    .enable      (snapshot_stage),
+    .scan_enable (scan_en),
+    .gated_clk   (frozen_clk)
+  );
+
+  // Keep the snapshot inverted
+  // The kit's flops have only a QN output, so an inverted copy needs no inverter between the two arrays.
+  for (genvar x = 0; x < CONTEXTS; x++) begin : g_frozen
+    always_ff @(posedge frozen_clk) begin
+      frozen_inverted[x] <= ~shadow[x];
+    end
+    assign frozen_indexes[7 * x +: 7] = ~frozen_inverted[x];
+  end
+
+endmodule

@@ -8,6 +8,7 @@ import traceback
 sys.path.insert(0, os.path.dirname(os.path.abspath(__file__)))
 
 import frac_bits  # noqa: E402
+import gen_cases  # noqa: E402
 from rdoq_model import (  # noqa: E402
     CODED_FLAG, COST_MASK, OPT_B, OPT_C, OPT_D, OPT_E, ContextStore, Header, RateTable, block_flag_context,
     block_positions, class_fields_of, greater_contexts, last_position_rate, last_prefix_contexts, pack_state,
@@ -325,6 +326,17 @@ def test_stream_format():
     parsed = split_stream(beats + block_beats(nothing, [1, 2, 3]))
     assert parsed[0] == (header, coeffs) and parsed[1][0] == nothing and len(parsed[1][1]) == 3
     assert run_block(nothing, [1, 2, 3], FLAT) == ([], None)
+
+
+# generated files
+
+def test_frac_bits_package_is_current():
+    with open(frac_bits.PACKAGE_PATH, encoding="ascii") as handle:
+        assert handle.read() == frac_bits.package_text(), "rerun python3 model/frac_bits.py"
+
+
+def test_cases_are_current():
+    assert gen_cases.check(gen_cases.CASES_DIR) == 0, "rerun python3 model/gen_cases.py"
 
 
 def main():

@@ -195,6 +195,8 @@ def case_zero(table_states):
             if result.zero and result.state >= 0:
                 lane.append((header, coeffs))
                 break
+        else:
+            raise RuntimeError(f"no small {1 << log2_w}x{1 << log2_h} block chose the all-zero cost")
     for lane in lanes:
         rng.shuffle(lane)
         lane[0] = with_ctu_start(lane[0])

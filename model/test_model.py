@@ -1,7 +1,9 @@
 #!/usr/bin/env python3
 """Reference model unit tests."""
 
+import math
 import os
+import random
 import sys
 import traceback
 
@@ -326,6 +328,117 @@ def test_stream_format():
     parsed = split_stream(beats + block_beats(nothing, [1, 2, 3]))
     assert parsed[0] == (header, coeffs) and parsed[1][0] == nothing and len(parsed[1][1]) == 3
     assert run_block(nothing, [1, 2, 3], FLAT) == ([], None)
+
+
+# second trellis, pushed forward from the source states
+
+def push_trellis(header, coeffs, bits0, bits1):
+    """Levels and cost of a block, written separately from the model."""
+    w, h, comp, mu = 1 << header.log2_w, 1 << header.log2_h, header.comp, header.mu
+    group = [0, 1, 2, 3, 4, 4, 5, 5] + [6] * 4 + [7] * 4 + [8] * 8 + [9] * 8
+    luma = comp == 0
+
+    def diag(width, height):
+        return [(d - y, y) for d in range(width + height) for y in range(height - 1, -1, -1) if 0 <= d - y < width]
+
+    subblocks = diag(w // 4, h // 4)
+    coords = [(4 * sx + xi, 4 * sy + yi, sx, sy) for sx, sy in subblocks for xi, yi in diag(4, 4)]
+
+    def axis(p, l, base):
+        g, gmax = group[p], group[(1 << l) - 1]
+        off, sh = (3 * (l - 2) + ((l - 1) >> 2), (l + 1) >> 2) if luma else (0, l - 2)
+        ctx = [base + off + (i >> sh) for i in range(10)]
+        rate = sum(bits1[ctx[i]] for i in range(g)) + (bits0[ctx[g]] if g < gmax else 0)
+        return rate + (32 * ((g >> 1) - 1) if g > 3 else 0)
+
+    def rgt(level, gc, k, d):
+        rg = ([0, 1, 2, 3, 3] + [4] * 5 + [5] * 60)[d] if luma else ([0, 1, 1] + [2] * 7 + [3] * 60)[d]
+        base = [36, 60, 84] if luma else [150, 166, 182]
+        stride = 6 if luma else 4
+        gt1, par, gt3 = (b + stride * gc + rg for b in base)
+        rate = (bits1 if level > 1 else bits0)[gt1]
+        if level >= 2:
+            rate += (bits1 if level & 1 else bits0)[par] + (bits1 if level >= 4 else bits0)[gt3]
+        if level >= 4:
+            m = ((level - 4) >> 1) >> k
+            rate += 32 * ((m + 1 + k) if m < 6 else 6 + 2 * int(math.log2(m - 5)) + 1 + k)
+        return rate
+
+    n_total = w * h
+    paths = [None] * 4
+    z = 0
+    saved = [None] * 4
+    zsum = 0
+    for beat, coef in enumerate(coeffs):
+        n = n_total - 1 - beat
+        x, y, sx, sy = coords[n]
+        d = x + y
+        sb, i = divmod(n, 16)
+        u = min(abs(coef) * header.scale >> header.shift, 65535)
+        q = u >> 2
+        dist = lambda t: ((u - 4 * t) ** 2 * mu) >> 16  # noqa: E731
+        csbf = (138 if luma else 204) + (0 if sx + sy < 3 else 1)
+        if i == 15:
+            saved, zsum = list(paths), 0
+        zsum += dist(0)
+        chg = bits1[csbf] if i == 15 and sb > 0 else 0
+        offers = [[] for _ in range(4)]
+        for s, path in enumerate(paths):
+            if path is None:
+                continue
+            cost, a1, a2, levels = path
+            uu = min(a1, 3) + min(a2, 3)
+            sc, gc = min(2, (uu + 1) // 2), min(3, uu - (a1 > 0) - (a2 > 0))
+            k = min(3, min(a1 + a2, 63) // 16)
+            cset = max(0, s - 1)
+            rs = 0 if d < 2 else 1 if d < 5 else 2 if d < 10 else 3
+            sig = 12 * cset + 4 * sc + rs if luma else 141 + 3 * cset + sc
+            top = (q + 1) // 2 if s < 2 else q // 2 + 1
+            for level in sorted({0, top, top - 1} - {-1}):
+                t = 0 if level == 0 else (2 * level if s < 2 else 2 * level - 1)
+                rate = bits0[sig] if level == 0 else bits1[sig] + rgt(level, gc, k, d)
+                dest = [[0, 2], [2, 0], [1, 3], [3, 1]][s][level & 1]
+                rank = 0 if level == 0 else 1 if level % 2 == 0 else 2
+                offers[dest].append((cost + chg + dist(t) + rate, rank, min(level, 63), a1, levels + [(n, level)]))
+        top0 = (q + 1) // 2
+        for level in (top0, top0 - 1):
+            if level >= 1:
+                rlast = axis(x, header.log2_w, 108 if luma else 198) + axis(y, header.log2_h, 123 if luma else 201)
+                offers[0 if level % 2 == 0 else 2].append(
+                    (z + dist(2 * level) + rlast + rgt(level, 0, 0, d), 3, min(level, 63), 0, [(n, level)]))
+        if i == 0 and sb > 0:
+            for s in range(4):
+                if saved[s] is not None:
+                    offers[s].append((saved[s][0] + zsum + bits0[csbf], 4, 0, 0, saved[s][3]))
+        paths = [None] * 4
+        for s in range(4):
+            if offers[s]:
+                cost, _, a1, a2, levels = min(offers[s], key=lambda offer: (offer[0], offer[1]))
+                paths[s] = (cost, a1, a2, levels)
+        z += dist(0)
+
+    flag = (140, 206, 207)[comp]
+    live = [(path[0], s) for s, path in enumerate(paths) if path is not None]
+    levels = [0] * n_total
+    if not live or z + bits0[flag] <= min(live)[0] + bits1[flag]:
+        return levels, z + bits0[flag]
+    best = paths[min(live)[1]]
+    for n, level in best[3]:
+        levels[n] = -level if coeffs[n_total - 1 - n] < 0 else level
+    return levels, (best[0] + bits1[flag]) | 1 << 47
+
+
+def test_against_push_trellis():
+    rng = random.Random(7)
+    for trial in range(300):
+        log2_w, log2_h = rng.choice([(2, 2), (2, 3), (3, 2), (3, 3), (2, 4), (4, 2), (4, 3), (3, 4)])
+        header = Header(log2_w, log2_h, rng.randint(0, 2), shift=rng.randint(4, 9), scale=rng.randint(1, 2000),
+                        mu=rng.choice([rng.randint(0, 65535), 65535]))
+        bits0 = tuple(rng.randint(0, 300) for _ in range(208))
+        bits1 = tuple(rng.randint(0, 300) for _ in range(208))
+        coeffs = [rng.choice([0, 0, rng.randint(-40, 40), rng.randint(-3000, 3000)]) for _ in range(header.size)]
+        expected = push_trellis(header, coeffs, bits0, bits1)
+        assert run_block(header, coeffs, RateTable(bits0, bits1)) == expected, (trial, header)
 
 
 # generated files

@@ -208,7 +208,7 @@ dest  same-parity pred p   other pred p'   quantizer        start level
 * ``chg`` is ``Rcsbf1``, the rate of a coded sub-block flag of 1, at the entry position of a sub-block
   ``sb > 0``, and 0 elsewhere. A path that is valid at the entry of a sub-block goes through it coded and pays
   for the flag there; a path that starts inside the sub-block pays nothing, because the flag is inferred.
-* ``zsum`` is the sum of ``Ds(0)`` over the 16 positions of the sub-block.
+* ``zsum`` is the sum of ``Ds(0)`` over the 16 positions of the sub-block, the end position included.
 * ``t`` is the reconstruction of the option's level ``L`` in its quantizer, and ``L`` its magnitude.
 
 The destination takes the option of lowest cost; of equal costs the first in the order A, B, C, D, E. If no
@@ -228,7 +228,8 @@ After the position, ``Z`` grows by ``Ds(0)``. At the entry position of every sub
 ``saved_metric`` take the path state as it stood before that position. All states are invalid and ``Z`` is
 zero before a block's first position.
 
-No cost can exceed 2^48: a position adds at most about 2^34, and a block has at most 1,024 positions.
+A position adds less than 2^32 of distortion and less than 2^13 of rate, and a block has at most 1,024
+positions, so every metric and cost stays below 2^43 and fits the 45-bit cost field.
 
 Block result
 ~~~~~~~~~~~~
@@ -262,7 +263,7 @@ order. At each position the path's option gives the level and the state at the n
 
 An all-zero block gives N zero levels. A level is a signed 16-bit two's-complement number, negative where the
 coefficient is negative and the level nonzero. A lane emits exactly N levels for a block, in forward scan order
-(DC first), and one cost, whichever comes first.
+(DC first), and one cost; the levels and the cost may come in either order.
 
 Rate model
 ----------

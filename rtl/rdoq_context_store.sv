@@ -65,7 +65,6 @@ module rdoq_context_store (
   logic        snapshot_stage;
 
   logic [6:0]  shadow [CONTEXTS];
-  logic [6:0]  frozen_inverted [CONTEXTS];
 
   // Take a bin
   always_ff @(posedge clk) begin
@@ -198,9 +197,11 @@ module rdoq_context_store (
       .scan_enable (scan_en),
       .gated_clk   (entry_clk)
     );
+    logic [6:0] entry;
     always_ff @(posedge entry_clk) begin
-      shadow[x] <= shadow_data;
+      entry <= shadow_data;
     end
+    assign shadow[x] = entry;
   end
 
   // Snapshot two edges after the open, before that edge's shadow write
@@ -226,10 +227,11 @@ module rdoq_context_store (
   // Keep the snapshot inverted
   // The kit's flops have only a QN output, so an inverted copy needs no inverter between the two arrays.
   for (genvar x = 0; x < CONTEXTS; x++) begin : g_frozen
+    logic [6:0] entry_inverted;
     always_ff @(posedge frozen_clk) begin
-      frozen_inverted[x] <= ~shadow[x];
+      entry_inverted <= ~shadow[x];
     end
-    assign frozen_indexes[7 * x +: 7] = ~frozen_inverted[x];
+    assign frozen_indexes[7 * x +: 7] = ~entry_inverted;
   end
 
 endmodule

@@ -1,0 +1,41 @@
+{
+  "top": "rdoq",
+  "files": [
+    "rtl/rdoq_frac_bits_pkg.sv",
+    "rtl/rdoq_sync.sv",
+    "rtl/rdoq_reset_sync.sv",
+    "rtl/rdoq_clock_gate.sv",
+    "rtl/rdoq_regfile_64x64.sv",
+    "rtl/rdoq_sram_256x64.sv",
+    "rtl/rdoq_front_end.sv",
+    "rtl/rdoq_rate_select.sv",
+    "rtl/rdoq_state_unit.sv",
+    "rtl/rdoq_trellis.sv",
+    "rtl/rdoq_traceback.sv",
+    "rtl/rdoq_lane.sv",
+    "rtl/rdoq_context_store.sv",
+    "rtl/rdoq_rate_table.sv",
+    "rtl/rdoq_sequencer.sv",
+    "rtl/rdoq_apb_slave.sv",
+    "rtl/rdoq_apb_core.sv",
+    "rtl/rdoq_apb_regs.sv",
+    "rtl/rdoq.sv"
+  ],
+  "inc": [],
+  "clocks": [
+    {"port": "clk", "period_ns": 1.176, "target_ns": 1.176},
+    {"port": "pclk", "period_ns": 10.0, "target_ns": 10.0}
+  ],
+  "reset": {"port": "rst_n", "active": "low", "sync": false},
+  "more_resets": [
+    {"port": "presetn", "active": "low", "sync": false}
+  ],
+  "bench": null,
+  "spec": "doc/specification.rst",
+  "model": "model/rdoq_model.py",
+  "macros": ["fakeram_256x64", "fakeregfile_64x64"],
+  "platform": "asap7",
+  "flow": {"config": "flow/config.mk", "sdc": ["constraints/func.sdc"]},
+  "goal": {"figure": "bench_coef_per_kcycle", "claimed": null},
+  "lineage": {"kind": "own", "documents": []}
+}

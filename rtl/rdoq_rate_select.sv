@@ -35,13 +35,18 @@ module rdoq_rate_select (
   input  logic [37:0]       cd_zsum,
   input  logic [13:0]       cd_q,
   input  logic              cd_sign,
+  input  logic [3:0]        saved_valid,
+  input  logic [191:0]      saved_metric,
+
+  output logic [161:0]      next_sig_rate,
+  output logic [159:0]      next_gt_rate,
+  output logic [159:0]      next_rice_rate,
 
   output logic              opt_valid,
   output logic              opt_first,
   output logic              opt_dc,
   output logic [9:0]        opt_n,
   output logic              opt_entry,
-  output logic              opt_end,
   output logic [1:0]        opt_log2w,
   output logic [1:0]        opt_log2h,
   output logic [13:0]       opt_q,
@@ -53,18 +58,9 @@ module rdoq_rate_select (
   output logic [34:0]       opt_base_q1o,
   output logic [3:0]        opt_ok,
   output logic [23:0]       opt_level,
-  output logic [26:0]       opt_rate_zero_set0,
-  output logic [26:0]       opt_rate_zero_set1,
-  output logic [26:0]       opt_rate_zero_set2,
-  output logic [131:0]      opt_rate_q0e_set0,
-  output logic [131:0]      opt_rate_q0o_set0,
-  output logic [131:0]      opt_rate_q1e_set1,
-  output logic [131:0]      opt_rate_q1e_set2,
-  output logic [131:0]      opt_rate_q1o_set1,
-  output logic [131:0]      opt_rate_q1o_set2,
-  output logic [47:0]       opt_start_q0e,
-  output logic [47:0]       opt_start_q0o,
-  output logic [38:0]       opt_skip,
+  output logic [3:0]        opt_late_ok,
+  output logic [3:0]        opt_late_start,
+  output logic [191:0]      opt_late_cost,
   output logic [47:0]       opt_zero_cost,
   output logic [8:0]        opt_rate_cbf1
 );
@@ -406,22 +402,14 @@ module rdoq_rate_select (
     end
   end
 
-  // Level rates for every template class, six candidate and set pairs
-  localparam int PAIR_CANDIDATE [6] = '{0, 1, 2, 2, 3, 3};
-  localparam int PAIR_SET [6] = '{0, 0, 1, 2, 1, 2};
-  localparam int CLASS_SIG [12] = '{0, 1, 1, 2, 2, 2, 2, 2, 2, 2, 2, 2};
-  localparam int CLASS_GT [12] = '{0, 0, 1, 1, 2, 3, 2, 3, 2, 3, 2, 3};
-  localparam int CLASS_RICE [12] = '{0, 0, 0, 0, 0, 0, 1, 1, 2, 2, 3, 3};
+  // Rates of the coming position, for the trellis to pick by class
+  for (genvar sig_index = 0; sig_index < 9; sig_index++) begin : g_next_sig
+    assign next_sig_rate[18 * sig_index +: 18] = s4_sig_rate[sig_index];
+  end
 
-  logic [131:0] level_rate [6];
-
-  for (genvar pair = 0; pair < 6; pair++) begin : g_pair
-    for (genvar class_index = 0; class_index < 12; class_index++) begin : g_class
-      localparam int SIG = 3 * PAIR_SET[pair] + CLASS_SIG[class_index];
-      localparam int GT = 4 * PAIR_CANDIDATE[pair] + CLASS_GT[class_index];
-      localparam int RICE = 4 * PAIR_CANDIDATE[pair] + CLASS_RICE[class_index];
-      assign level_rate[pair][11 * class_index +: 11] = 11'(s4_sig_rate[SIG][17:9]) + 11'(gt_rate[GT]) + 11'(rice_rate[RICE]);
-    end
+  for (genvar rate_index = 0; rate_index < 16; rate_index++) begin : g_next_rate
+    assign next_gt_rate[10 * rate_index +: 10] = gt_rate[rate_index];
+    assign next_rice_rate[10 * rate_index +: 10] = rice_rate[rate_index];
   end
 
   // Track the all-zero cost before and after the position
@@ -435,6 +423,38 @@ module rdoq_rate_select (
   always_ff @(posedge clk) begin
     if (cd_valid) begin
       zero_total <= zero_after;
+    end
+  end
+
+  // Start costs of destinations 0 and 2
+  logic [47:0] start_cost [2];
+
+  assign start_cost[0] = zero_before + 48'(cd_q0e_ds) + 48'(s4_last_rate) + 48'(gt_rate[0]) + 48'(rice_rate[0]);
+  assign start_cost[1] = zero_before + 48'(cd_q0o_ds) + 48'(s4_last_rate) + 48'(gt_rate[4]) + 48'(rice_rate[4]);
+
+  // Choose between start and skip for each destination, start first among equals
+  logic [47:0] late_cost [4];
+  logic [3:0]  late_ok;
+  logic [3:0]  late_start;
+
+  for (genvar state = 0; state < 4; state++) begin : g_late
+    logic [47:0] skip_cost;
+    logic        skip_ok;
+
+    assign skip_cost = saved_metric[48 * state +: 48] + 48'(cd_zsum) + 48'(s4_csbf_rate[8:0]);
+    assign skip_ok = s4_end & saved_valid[state];
+
+    if (state == 0 || state == 2) begin : g_start
+      logic start_ok;
+
+      assign start_ok = state == 0 ? cd_q0e_ok : cd_q0o_ok;
+      assign late_start[state] = start_ok & (~skip_ok | (start_cost[state / 2] <= skip_cost));
+      assign late_ok[state] = start_ok | skip_ok;
+      assign late_cost[state] = late_start[state] ? start_cost[state / 2] : skip_cost;
+    end else begin : g_skip
+      assign late_start[state] = 1'b0;
+      assign late_ok[state] = skip_ok;
+      assign late_cost[state] = skip_cost;
     end
   end
 
@@ -457,7 +477,6 @@ module rdoq_rate_select (
     opt_dc <= s4_dc;
     opt_n <= s4_n;
     opt_entry <= s4_entry;
-    opt_end <= s4_end;
     opt_log2w <= s4_log2w;
     opt_log2h <= s4_log2h;
     opt_q <= cd_q;
@@ -471,18 +490,11 @@ module rdoq_rate_select (
     for (int candidate = 0; candidate < 4; candidate++) begin
       opt_level[6 * candidate +: 6] <= level[candidate] > 14'd63 ? 6'd63 : level[candidate][5:0];
     end
-    opt_rate_zero_set0 <= {s4_sig_rate[2][8:0], s4_sig_rate[1][8:0], s4_sig_rate[0][8:0]};
-    opt_rate_zero_set1 <= {s4_sig_rate[5][8:0], s4_sig_rate[4][8:0], s4_sig_rate[3][8:0]};
-    opt_rate_zero_set2 <= {s4_sig_rate[8][8:0], s4_sig_rate[7][8:0], s4_sig_rate[6][8:0]};
-    opt_rate_q0e_set0 <= level_rate[0];
-    opt_rate_q0o_set0 <= level_rate[1];
-    opt_rate_q1e_set1 <= level_rate[2];
-    opt_rate_q1e_set2 <= level_rate[3];
-    opt_rate_q1o_set1 <= level_rate[4];
-    opt_rate_q1o_set2 <= level_rate[5];
-    opt_start_q0e <= zero_before + 48'(cd_q0e_ds) + 48'(s4_last_rate) + 48'(gt_rate[0]) + 48'(rice_rate[0]);
-    opt_start_q0o <= zero_before + 48'(cd_q0o_ds) + 48'(s4_last_rate) + 48'(gt_rate[4]) + 48'(rice_rate[4]);
-    opt_skip <= 39'(cd_zsum) + 39'(s4_csbf_rate[8:0]);
+    opt_late_ok <= late_ok;
+    opt_late_start <= late_start;
+    for (int state = 0; state < 4; state++) begin
+      opt_late_cost[48 * state +: 48] <= late_cost[state];
+    end
     opt_zero_cost <= zero_after + 48'(s4_cbf_rate[8:0]);
     opt_rate_cbf1 <= s4_cbf_rate[17:9];
   end

@@ -1,72 +1,68 @@
 // Trellis state unit
 
-module rdoq_state_unit #(
-  parameter bit HAS_START = 1'b0
-) (
+module rdoq_state_unit (
   input  logic         clk,
 
   input  logic         valid,
   input  logic         first,
   input  logic         entry,
-  input  logic         skip_allowed,
 
   input  logic         same_valid,
   input  logic [47:0]  same_metric,
   input  logic [5:0]   same_level,
-  input  logic [11:0]  same_class,
+  input  logic [8:0]   same_rate_zero,
+  input  logic [10:0]  same_rate_even,
   input  logic         other_valid,
   input  logic [47:0]  other_metric,
   input  logic [5:0]   other_level,
-  input  logic [11:0]  other_class,
+  input  logic [10:0]  other_rate_odd,
 
   input  logic [34:0]  base_zero,
   input  logic [34:0]  base_even,
   input  logic [34:0]  base_odd,
-  input  logic [26:0]  rate_zero,
-  input  logic [131:0] rate_even,
-  input  logic [131:0] rate_odd,
   input  logic         even_ok,
   input  logic [5:0]   even_level,
   input  logic         odd_ok,
   input  logic [5:0]   odd_level,
-  input  logic         start_ok,
-  input  logic [47:0]  start_cost,
+  input  logic         late_ok,
+  input  logic         late_start,
+  input  logic [47:0]  late_cost,
   input  logic [5:0]   start_level,
-  input  logic [38:0]  skip_cost,
+
+  input  logic [53:0]  next_sig_rate,
+  input  logic [39:0]  next_gt_even,
+  input  logic [39:0]  next_gt_odd,
+  input  logic [39:0]  next_rice_even,
+  input  logic [39:0]  next_rice_odd,
 
   output logic         path_valid,
   output logic [47:0]  path_metric,
   output logic [5:0]   path_level,
-  output logic [11:0]  path_class,
-  output logic [4:0]   choice
+  output logic [8:0]   path_rate_zero,
+  output logic [10:0]  path_rate_even,
+  output logic [10:0]  path_rate_odd,
+  output logic [4:0]   choice,
+  output logic         saved_valid,
+  output logic [47:0]  saved_metric
 );
 
-  // Template class of the last two levels, one-hot
-  function automatic logic [11:0] template_class(input logic [5:0] newest, input logic [5:0] older);
-    logic [2:0]  small_sum;
-    logic [1:0]  nonzero;
-    logic [6:0]  full_sum;
-    logic [1:0]  sig_class;
-    logic [2:0]  gt_excess;
-    logic [1:0]  gt_class;
-    logic [1:0]  rice;
-    logic [3:0]  class_number;
-    logic [11:0] one_hot;
+  // Significance, greater-than and Rice class of the last two levels, as {sc, gc, k}
+  function automatic logic [5:0] class_fields(input logic [5:0] newest, input logic [5:0] older);
+    logic [2:0] small_sum;
+    logic [1:0] nonzero;
+    logic [6:0] full_sum;
+    logic [1:0] sig_class;
+    logic [2:0] gt_excess;
+    logic [1:0] gt_class;
+    logic [1:0] rice;
     small_sum = (newest > 6'd3 ? 3'd3 : newest[2:0]) + (older > 6'd3 ? 3'd3 : older[2:0]);
     nonzero = 2'(newest != 6'd0) + 2'(older != 6'd0);
     full_sum = 7'(newest) + 7'(older);
-    sig_class = small_sum > 3'd2 ? 2'd2 : 2'(small_sum + 3'd1 >> 1);
+    sig_class = small_sum > 3'd2 ? 2'd2 : 2'((small_sum + 3'd1) >> 1);
     gt_excess = small_sum - 3'(nonzero);
     gt_class = gt_excess > 3'd3 ? 2'd3 : gt_excess[1:0];
     rice = full_sum > 7'd63 ? 2'd3 : full_sum[5:4];
-    case (sig_class)
-      2'd0: class_number = 4'd0;
-      2'd1: class_number = 4'd1 + 4'(gt_class);
-      default: class_number = 4'd2 + {1'b0, rice, 1'b0} + 4'(gt_class);
-    endcase
-    one_hot = '0;
-    one_hot[class_number] = 1'b1;
-    return one_hot;
+    return {sig_class, gt_class, rice};
   endfunction
 
   // Mask the predecessors before a block's first position
@@ -78,47 +74,27 @@ module rdoq_state_unit #(
   assign other_live = other_valid & ~first;
   assign own_live = path_valid & ~first;
 
-  // Pick the predecessors' rates by template class
-  logic [8:0]  zero_rate;
-  logic [10:0] even_rate;
-  logic [10:0] odd_rate;
+  // Option costs: A, B, C and the late option (start or skip)
+  logic [47:0] cost [4];
+  logic [3:0]  exists;
 
-  always_comb begin
-    zero_rate = rate_zero[8:0] & {9{same_class[0]}};
-    zero_rate = zero_rate | (rate_zero[17:9] & {9{|same_class[2:1]}});
-    zero_rate = zero_rate | (rate_zero[26:18] & {9{|same_class[11:3]}});
-    even_rate = '0;
-    odd_rate = '0;
-    for (int class_index = 0; class_index < 12; class_index++) begin
-      even_rate = even_rate | (rate_even[11 * class_index +: 11] & {11{same_class[class_index]}});
-      odd_rate = odd_rate | (rate_odd[11 * class_index +: 11] & {11{other_class[class_index]}});
-    end
-  end
-
-  // Option costs, A to E
-  logic [47:0] cost [5];
-  logic [4:0]  exists;
-  logic [47:0] saved_metric;
-  logic        saved_valid;
-
-  assign cost[0] = same_metric + 48'(base_zero) + 48'(zero_rate);
-  assign cost[1] = same_metric + 48'(base_even) + 48'(even_rate);
-  assign cost[2] = other_metric + 48'(base_odd) + 48'(odd_rate);
-  assign cost[3] = start_cost;
-  assign cost[4] = saved_metric + 48'(skip_cost);
+  assign cost[0] = same_metric + 48'(base_zero) + 48'(same_rate_zero);
+  assign cost[1] = same_metric + 48'(base_even) + 48'(same_rate_even);
+  assign cost[2] = other_metric + 48'(base_odd) + 48'(other_rate_odd);
+  assign cost[3] = late_cost;
 
   assign exists[0] = same_live;
   assign exists[1] = same_live & even_ok;
   assign exists[2] = other_live & odd_ok;
-  assign exists[3] = HAS_START & start_ok;
-  assign exists[4] = skip_allowed & saved_valid;
+  assign exists[3] = late_ok;
 
   // Compare every pair, the earlier option winning ties
-  logic [4:0] beats [5];
+  logic [3:0] beats [4];
+  logic [3:0] win;
 
   always_comb begin
-    for (int option = 0; option < 5; option++) begin
-      for (int rival = 0; rival < 5; rival++) begin
+    for (int option = 0; option < 4; option++) begin
+      for (int rival = 0; rival < 4; rival++) begin
         if (rival == option) begin
           beats[option][rival] = 1'b1;
         end else if (rival > option) begin
@@ -127,50 +103,91 @@ module rdoq_state_unit #(
           beats[option][rival] = ~exists[rival] | (cost[option] < cost[rival]);
         end
       end
-    end
-  end
-
-  logic [4:0] win;
-
-  always_comb begin
-    for (int option = 0; option < 5; option++) begin
       win[option] = exists[option] & (&beats[option]);
     end
   end
 
-  // Select the winner's path state
-  logic [11:0] option_class [5];
-  logic [5:0]  option_level [5];
-  logic        next_valid;
-  logic [47:0] next_metric;
-  logic [5:0]  next_level;
-  logic [11:0] next_class;
-
-  assign option_class[0] = template_class(6'd0, same_level);
-  assign option_class[1] = template_class(even_level, same_level);
-  assign option_class[2] = template_class(odd_level, other_level);
-  assign option_class[3] = template_class(start_level, 6'd0);
-  assign option_class[4] = 12'd1;
+  // Last level and class that each option leaves
+  logic [5:0] option_level [4];
+  logic [5:0] option_class [4];
+  logic [5:0] path_class;
 
   assign option_level[0] = 6'd0;
   assign option_level[1] = even_level;
   assign option_level[2] = odd_level;
-  assign option_level[3] = start_level;
-  assign option_level[4] = 6'd0;
+  assign option_level[3] = late_start ? start_level : 6'd0;
+
+  assign option_class[0] = class_fields(6'd0, same_level);
+  assign option_class[1] = class_fields(even_level, same_level);
+  assign option_class[2] = class_fields(odd_level, other_level);
+  assign option_class[3] = late_start ? class_fields(start_level, 6'd0) : 6'd0;
+
+  // Pick the coming position's rates for each option's class
+  // The first slot takes the held class while no position is in S5, so that a
+  // position arriving after a gap still finds its rates picked.
+  logic [5:0]  slot_class [4];
+  logic [8:0]  slot_rate_zero [4];
+  logic [10:0] slot_rate_even [4];
+  logic [10:0] slot_rate_odd [4];
+
+  assign slot_class[0] = valid ? option_class[0] : path_class;
+  assign slot_class[1] = option_class[1];
+  assign slot_class[2] = option_class[2];
+  assign slot_class[3] = option_class[3];
+
+  for (genvar slot = 0; slot < 4; slot++) begin : g_slot
+    logic [1:0]  sig_class;
+    logic [1:0]  gt_class;
+    logic [1:0]  rice;
+    logic [17:0] sig_rate;
+    logic [9:0]  gt_even;
+    logic [9:0]  gt_odd;
+    logic [9:0]  rice_even;
+    logic [9:0]  rice_odd;
+
+    assign {sig_class, gt_class, rice} = slot_class[slot];
+    assign sig_rate = sig_class == 2'd0 ? next_sig_rate[17:0] : sig_class == 2'd1 ? next_sig_rate[35:18] : next_sig_rate[53:36];
+    assign gt_even = next_gt_even[10 * gt_class +: 10];
+    assign gt_odd = next_gt_odd[10 * gt_class +: 10];
+    assign rice_even = next_rice_even[10 * rice +: 10];
+    assign rice_odd = next_rice_odd[10 * rice +: 10];
+
+    assign slot_rate_zero[slot] = sig_rate[8:0];
+    assign slot_rate_even[slot] = 11'(sig_rate[17:9]) + 11'(gt_even) + 11'(rice_even);
+    assign slot_rate_odd[slot] = 11'(sig_rate[17:9]) + 11'(gt_odd) + 11'(rice_odd);
+  end
+
+  // Select the winner's path state
+  logic [3:0]  take;
+  logic        next_valid;
+  logic [47:0] next_metric;
+  logic [5:0]  next_level;
+  logic [5:0]  next_class;
+  logic [8:0]  next_rate_zero;
+  logic [10:0] next_rate_even;
+  logic [10:0] next_rate_odd;
+
+  assign take = valid ? win : 4'b0001;
 
   always_comb begin
     next_valid = |exists;
     next_metric = '0;
     next_level = '0;
     next_class = '0;
-    for (int option = 0; option < 5; option++) begin
+    next_rate_zero = '0;
+    next_rate_even = '0;
+    next_rate_odd = '0;
+    for (int option = 0; option < 4; option++) begin
       next_metric = next_metric | (cost[option] & {48{win[option]}});
       next_level = next_level | (option_level[option] & {6{win[option]}});
-      next_class = next_class | (option_class[option] & {12{win[option]}});
+      next_class = next_class | (option_class[option] & {6{win[option]}});
+      next_rate_zero = next_rate_zero | (slot_rate_zero[option] & {9{take[option]}});
+      next_rate_even = next_rate_even | (slot_rate_even[option] & {11{take[option]}});
+      next_rate_odd = next_rate_odd | (slot_rate_odd[option] & {11{take[option]}});
     end
   end
 
-  // Update the path state on valid positions only
+  // Update the path state on valid positions, the picked rates every cycle
   always_ff @(posedge clk) begin
     if (valid) begin
       path_valid <= next_valid;
@@ -178,6 +195,12 @@ module rdoq_state_unit #(
       path_level <= next_level;
       path_class <= next_class;
     end
+  end
+
+  always_ff @(posedge clk) begin
+    path_rate_zero <= next_rate_zero;
+    path_rate_even <= next_rate_even;
+    path_rate_odd <= next_rate_odd;
   end
 
   // Save the state ahead of each sub-block entry for the skip option
@@ -188,8 +211,9 @@ module rdoq_state_unit #(
     end
   end
 
+  // Record the option taken: A, B, C, D or E
   always_ff @(posedge clk) begin
-    choice <= win & {5{valid}};
+    choice <= {win[3] & ~late_start, win[3] & late_start, win[2:0]} & {5{valid}};
   end
 
 endmodule

@@ -9,7 +9,6 @@ module rdoq_trellis (
   input  logic         opt_dc,
   input  logic [9:0]   opt_n,
   input  logic         opt_entry,
-  input  logic         opt_end,
   input  logic [1:0]   opt_log2w,
   input  logic [1:0]   opt_log2h,
   input  logic [13:0]  opt_q,
@@ -21,20 +20,18 @@ module rdoq_trellis (
   input  logic [34:0]  opt_base_q1o,
   input  logic [3:0]   opt_ok,
   input  logic [23:0]  opt_level,
-  input  logic [26:0]  opt_rate_zero_set0,
-  input  logic [26:0]  opt_rate_zero_set1,
-  input  logic [26:0]  opt_rate_zero_set2,
-  input  logic [131:0] opt_rate_q0e_set0,
-  input  logic [131:0] opt_rate_q0o_set0,
-  input  logic [131:0] opt_rate_q1e_set1,
-  input  logic [131:0] opt_rate_q1e_set2,
-  input  logic [131:0] opt_rate_q1o_set1,
-  input  logic [131:0] opt_rate_q1o_set2,
-  input  logic [47:0]  opt_start_q0e,
-  input  logic [47:0]  opt_start_q0o,
-  input  logic [38:0]  opt_skip,
+  input  logic [3:0]   opt_late_ok,
+  input  logic [3:0]   opt_late_start,
+  input  logic [191:0] opt_late_cost,
   input  logic [47:0]  opt_zero_cost,
   input  logic [8:0]   opt_rate_cbf1,
+
+  input  logic [161:0] next_sig_rate,
+  input  logic [159:0] next_gt_rate,
+  input  logic [159:0] next_rice_rate,
+
+  output logic [3:0]   saved_valid,
+  output logic [191:0] saved_metric,
 
   output logic         dec_valid,
   output logic [9:0]   dec_n,
@@ -57,149 +54,66 @@ module rdoq_trellis (
   logic        path_valid [STATES];
   logic [47:0] path_metric [STATES];
   logic [5:0]  path_level [STATES];
-  logic [11:0] path_class [STATES];
+  logic [8:0]  path_rate_zero [STATES];
+  logic [10:0] path_rate_even [STATES];
+  logic [10:0] path_rate_odd [STATES];
   logic [4:0]  choice [STATES];
 
-  // Destinations 0 and 2 use Q0 and may start a path, 1 and 3 use Q1
-  rdoq_state_unit #(.HAS_START(1'b1)) u_state0 (
-    .clk          (clk),
-    .valid        (opt_valid),
-    .first        (opt_first),
-    .entry        (opt_entry),
-    .skip_allowed (opt_end),
-    .same_valid   (path_valid[0]),
-    .same_metric  (path_metric[0]),
-    .same_level   (path_level[0]),
-    .same_class   (path_class[0]),
-    .other_valid  (path_valid[1]),
-    .other_metric (path_metric[1]),
-    .other_level  (path_level[1]),
-    .other_class  (path_class[1]),
-    .base_zero    (opt_base_zero),
-    .base_even    (opt_base_q0e),
-    .base_odd     (opt_base_q0o),
-    .rate_zero    (opt_rate_zero_set0),
-    .rate_even    (opt_rate_q0e_set0),
-    .rate_odd     (opt_rate_q0o_set0),
-    .even_ok      (opt_ok[0]),
-    .even_level   (opt_level[5:0]),
-    .odd_ok       (opt_ok[1]),
-    .odd_level    (opt_level[11:6]),
-    .start_ok     (opt_ok[0]),
-    .start_cost   (opt_start_q0e),
-    .start_level  (opt_level[5:0]),
-    .skip_cost    (opt_skip),
-    .path_valid   (path_valid[0]),
-    .path_metric  (path_metric[0]),
-    .path_level   (path_level[0]),
-    .path_class   (path_class[0]),
-    .choice       (choice[0])
-  );
+  // Destination d follows same-parity state SAME[d] and the other state OTHER[d]
+  // States 0 and 1 use Q0 and states 2 and 3 Q1, for the position after them too.
+  localparam int SAME [STATES] = '{0, 2, 1, 3};
+  localparam int OTHER [STATES] = '{1, 3, 0, 2};
 
-  rdoq_state_unit #(.HAS_START(1'b0)) u_state1 (
-    .clk          (clk),
-    .valid        (opt_valid),
-    .first        (opt_first),
-    .entry        (opt_entry),
-    .skip_allowed (opt_end),
-    .same_valid   (path_valid[2]),
-    .same_metric  (path_metric[2]),
-    .same_level   (path_level[2]),
-    .same_class   (path_class[2]),
-    .other_valid  (path_valid[3]),
-    .other_metric (path_metric[3]),
-    .other_level  (path_level[3]),
-    .other_class  (path_class[3]),
-    .base_zero    (opt_base_zero),
-    .base_even    (opt_base_q1e),
-    .base_odd     (opt_base_q1o),
-    .rate_zero    (opt_rate_zero_set1),
-    .rate_even    (opt_rate_q1e_set1),
-    .rate_odd     (opt_rate_q1o_set2),
-    .even_ok      (opt_ok[2]),
-    .even_level   (opt_level[17:12]),
-    .odd_ok       (opt_ok[3]),
-    .odd_level    (opt_level[23:18]),
-    .start_ok     (1'b0),
-    .start_cost   (48'd0),
-    .start_level  (6'd0),
-    .skip_cost    (opt_skip),
-    .path_valid   (path_valid[1]),
-    .path_metric  (path_metric[1]),
-    .path_level   (path_level[1]),
-    .path_class   (path_class[1]),
-    .choice       (choice[1])
-  );
+  for (genvar state = 0; state < STATES; state++) begin : g_state
+    localparam int QUANTIZER = state == 0 || state == 2 ? 0 : 1;
+    localparam int OWN_QUANTIZER = state / 2;
+    localparam int OWN_SET = state == 0 ? 0 : state - 1;
 
-  rdoq_state_unit #(.HAS_START(1'b1)) u_state2 (
-    .clk          (clk),
-    .valid        (opt_valid),
-    .first        (opt_first),
-    .entry        (opt_entry),
-    .skip_allowed (opt_end),
-    .same_valid   (path_valid[1]),
-    .same_metric  (path_metric[1]),
-    .same_level   (path_level[1]),
-    .same_class   (path_class[1]),
-    .other_valid  (path_valid[0]),
-    .other_metric (path_metric[0]),
-    .other_level  (path_level[0]),
-    .other_class  (path_class[0]),
-    .base_zero    (opt_base_zero),
-    .base_even    (opt_base_q0e),
-    .base_odd     (opt_base_q0o),
-    .rate_zero    (opt_rate_zero_set0),
-    .rate_even    (opt_rate_q0e_set0),
-    .rate_odd     (opt_rate_q0o_set0),
-    .even_ok      (opt_ok[0]),
-    .even_level   (opt_level[5:0]),
-    .odd_ok       (opt_ok[1]),
-    .odd_level    (opt_level[11:6]),
-    .start_ok     (opt_ok[1]),
-    .start_cost   (opt_start_q0o),
-    .start_level  (opt_level[11:6]),
-    .skip_cost    (opt_skip),
-    .path_valid   (path_valid[2]),
-    .path_metric  (path_metric[2]),
-    .path_level   (path_level[2]),
-    .path_class   (path_class[2]),
-    .choice       (choice[2])
-  );
+    logic [5:0] start_level;
 
-  rdoq_state_unit #(.HAS_START(1'b0)) u_state3 (
-    .clk          (clk),
-    .valid        (opt_valid),
-    .first        (opt_first),
-    .entry        (opt_entry),
-    .skip_allowed (opt_end),
-    .same_valid   (path_valid[3]),
-    .same_metric  (path_metric[3]),
-    .same_level   (path_level[3]),
-    .same_class   (path_class[3]),
-    .other_valid  (path_valid[2]),
-    .other_metric (path_metric[2]),
-    .other_level  (path_level[2]),
-    .other_class  (path_class[2]),
-    .base_zero    (opt_base_zero),
-    .base_even    (opt_base_q1e),
-    .base_odd     (opt_base_q1o),
-    .rate_zero    (opt_rate_zero_set2),
-    .rate_even    (opt_rate_q1e_set2),
-    .rate_odd     (opt_rate_q1o_set1),
-    .even_ok      (opt_ok[2]),
-    .even_level   (opt_level[17:12]),
-    .odd_ok       (opt_ok[3]),
-    .odd_level    (opt_level[23:18]),
-    .start_ok     (1'b0),
-    .start_cost   (48'd0),
-    .start_level  (6'd0),
-    .skip_cost    (opt_skip),
-    .path_valid   (path_valid[3]),
-    .path_metric  (path_metric[3]),
-    .path_level   (path_level[3]),
-    .path_class   (path_class[3]),
-    .choice       (choice[3])
-  );
+    assign start_level = state == 0 ? opt_level[5:0] : state == 2 ? opt_level[11:6] : 6'd0;
+
+    rdoq_state_unit u_state (
+      .clk            (clk),
+      .valid          (opt_valid),
+      .first          (opt_first),
+      .entry          (opt_entry),
+      .same_valid     (path_valid[SAME[state]]),
+      .same_metric    (path_metric[SAME[state]]),
+      .same_level     (path_level[SAME[state]]),
+      .same_rate_zero (path_rate_zero[SAME[state]]),
+      .same_rate_even (path_rate_even[SAME[state]]),
+      .other_valid    (path_valid[OTHER[state]]),
+      .other_metric   (path_metric[OTHER[state]]),
+      .other_level    (path_level[OTHER[state]]),
+      .other_rate_odd (path_rate_odd[OTHER[state]]),
+      .base_zero      (opt_base_zero),
+      .base_even      (QUANTIZER == 0 ? opt_base_q0e : opt_base_q1e),
+      .base_odd       (QUANTIZER == 0 ? opt_base_q0o : opt_base_q1o),
+      .even_ok        (opt_ok[2 * QUANTIZER]),
+      .even_level     (opt_level[12 * QUANTIZER +: 6]),
+      .odd_ok         (opt_ok[2 * QUANTIZER + 1]),
+      .odd_level      (opt_level[12 * QUANTIZER + 6 +: 6]),
+      .late_ok        (opt_late_ok[state]),
+      .late_start     (opt_late_start[state]),
+      .late_cost      (opt_late_cost[48 * state +: 48]),
+      .start_level    (start_level),
+      .next_sig_rate  (next_sig_rate[54 * OWN_SET +: 54]),
+      .next_gt_even   (next_gt_rate[80 * OWN_QUANTIZER +: 40]),
+      .next_gt_odd    (next_gt_rate[80 * OWN_QUANTIZER + 40 +: 40]),
+      .next_rice_even (next_rice_rate[80 * OWN_QUANTIZER +: 40]),
+      .next_rice_odd  (next_rice_rate[80 * OWN_QUANTIZER + 40 +: 40]),
+      .path_valid     (path_valid[state]),
+      .path_metric    (path_metric[state]),
+      .path_level     (path_level[state]),
+      .path_rate_zero (path_rate_zero[state]),
+      .path_rate_even (path_rate_even[state]),
+      .path_rate_odd  (path_rate_odd[state]),
+      .choice         (choice[state]),
+      .saved_valid    (saved_valid[state]),
+      .saved_metric   (saved_metric[48 * state +: 48])
+    );
+  end
 
   // Carry the position into S6
   logic        s6_valid;

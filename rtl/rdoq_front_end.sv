@@ -53,9 +53,7 @@ module rdoq_front_end (
   output logic        cd_sign
 );
 
-  // ---------------------------------------------------------------------------------------------
-  // S0 input skid buffer
-
+  // Buffer two beats at the input
   logic [31:0] skid_head;
   logic [31:0] skid_tail;
   logic [1:0]  skid_count;
@@ -100,19 +98,20 @@ module rdoq_front_end (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S0 block tracking and release rules
-
+  // Decide when the head beat leaves S0
   logic [9:0]  beat;
   logic [9:0]  beat_last;
   logic        block_real;
   logic        head_first;
+  logic        head_second;
+  logic        head_third;
+  logic        head_last;
+  logic [9:0]  word_slack;
   logic        head_real;
   logic [1:0]  head_log2w;
   logic [1:0]  head_log2h;
   logic        head_ctu;
   logic [9:0]  head_words;
-  logic [9:0]  head_top_word;
   logic [9:0]  guard_distance;
   logic [9:0]  head_beat_last;
   logic        credit_ok;
@@ -123,16 +122,15 @@ module rdoq_front_end (
   logic        open_block;
   logic [1:0]  outstanding;
 
-  assign head_first = beat == 10'd0;
   assign head_log2w = skid_head[17:16];
   assign head_log2h = skid_head[19:18];
   assign head_ctu = skid_head[22];
   assign head_real = head_first ? (skid_head[21:20] != 2'd3) : block_real;
   assign head_words = 10'd4 << ({1'b0, head_log2w} + {1'b0, head_log2h});
-  assign head_top_word = alloc_word + head_words - 10'd1;
 
-  // Check that the old word under the block's top word has been read
-  assign guard_distance = head_top_word - read_word;
+  // Check that the old word under the block's top word has been read. The slack uses the read pointer
+  // of the cycle before, which is one word pessimistic at most.
+  assign guard_distance = word_slack + head_words;
   assign guard_ok = guard_distance < 10'd512;
   assign credit_ok = ~outstanding[1];
   assign room_ok = ~head_real | (credit_ok & guard_ok);
@@ -145,25 +143,40 @@ module rdoq_front_end (
   assign head_beat_last = head_real ? ((head_words << 2) - 10'd1) : 10'd2;
   assign blocks_open = outstanding != 2'd0;
 
+  // Track the beat index at the head, with its flags registered
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       beat <= 10'd0;
       beat_last <= 10'd2;
       block_real <= 1'b0;
+      head_first <= 1'b1;
+      head_second <= 1'b0;
+      head_third <= 1'b0;
+      head_last <= 1'b0;
+    end else if (release_beat) begin
+      if (head_first) begin
+        beat_last <= head_beat_last;
+        block_real <= head_real;
+      end
+      if (head_last) begin
+        beat <= 10'd0;
+      end else begin
+        beat <= beat + 10'd1;
+      end
+      head_first <= head_last;
+      head_second <= head_first;
+      head_third <= head_second;
+      head_last <= ~head_first & ~head_last & ((beat + 10'd1) == beat_last);
+    end
+  end
+
+  // Count the open blocks and allocate their ring words
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
       outstanding <= 2'd0;
       alloc_word <= 10'd0;
+      word_slack <= 10'd1023;
     end else begin
-      if (release_beat) begin
-        if (head_first) begin
-          beat_last <= head_beat_last;
-          block_real <= head_real;
-        end
-        if (~head_first & (beat == beat_last)) begin
-          beat <= 10'd0;
-        end else begin
-          beat <= beat + 10'd1;
-        end
-      end
       if (open_block & ~cost_pop) begin
         outstanding <= outstanding + 2'd1;
       end else if (~open_block & cost_pop) begin
@@ -171,6 +184,9 @@ module rdoq_front_end (
       end
       if (open_block) begin
         alloc_word <= alloc_word + head_words;
+        word_slack <= alloc_word + head_words - 10'd1 - read_word;
+      end else begin
+        word_slack <= alloc_word - 10'd1 - read_word;
       end
     end
   end
@@ -180,7 +196,7 @@ module rdoq_front_end (
   logic        block_copy;
 
   always_ff @(posedge clk) begin
-    if (release_beat & (beat == 10'd1)) begin
+    if (release_beat & head_second) begin
       block_scale <= skid_head[31:16];
     end
     if (open_block) begin
@@ -188,9 +204,7 @@ module rdoq_front_end (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S1 header hold: a first beat waits for the second and third beats
-
+  // Hold a block's first beat until its third beat leaves S0, so that scale and mu are known
   logic        in_valid;
   logic        in_first;
   logic        in_second;
@@ -206,8 +220,8 @@ module rdoq_front_end (
   assign coefficient = skid_head[15:0];
   assign in_valid = release_beat & head_real;
   assign in_first = head_first;
-  assign in_second = beat == 10'd1;
-  assign in_third = beat == 10'd2;
+  assign in_second = head_second;
+  assign in_third = head_third;
   assign in_sign = coefficient[15];
   assign in_magnitude = in_sign ? (16'd0 - coefficient) : coefficient;
   assign in_header = skid_head[31:16];
@@ -297,9 +311,7 @@ module rdoq_front_end (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S1 scaling multiply, straight from the hold flops
-
+  // Scale the head of the hold
   logic        scaled_valid;
   logic        scaled_first;
   logic [31:0] scaled_product;
@@ -339,9 +351,7 @@ module rdoq_front_end (
     end
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S1 shift and clip to quarter steps
-
+  // Shift and clip to quarter steps
   logic [31:0] shifted;
   logic [15:0] quarter;
   logic        quarter_valid;
@@ -376,9 +386,7 @@ module rdoq_front_end (
     quarter_copy <= scaled_copy;
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S1 scan walker, reverse diagonal order
-
+  // Walk the scan backwards
   logic [9:0] walk_n;
   logic [2:0] walk_sx;
   logic [2:0] walk_sy;
@@ -403,7 +411,7 @@ module rdoq_front_end (
   assign here_sx = quarter_first ? width_last : walk_sx;
   assign here_sy = quarter_first ? height_last : walk_sy;
 
-  // Order inside a 4x4 sub-block
+  // Look up the position inside the sub-block
   always_comb begin
     case (here_n[3:0])
       4'd0: begin inner_x = 2'd0; inner_y = 2'd0; end
@@ -478,9 +486,7 @@ module rdoq_front_end (
     pd_copy <= quarter_copy;
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S1 square of U and the candidates' small distortions
-
+  // Square U and weigh the candidate errors
   // A candidate lies within 11 quarter steps of U, so its error is one of r, r + 8, r - 4 and r + 4
   // with r = U mod 4, and its distortion needs only a 7-bit square.
   function automatic logic [6:0] weigh(input logic [3:0] error, input logic [15:0] mu);
@@ -526,9 +532,7 @@ module rdoq_front_end (
 
   assign square_copy = pd_copy;
 
-  // ---------------------------------------------------------------------------------------------
-  // S2 weighting of U squared and candidate levels
-
+  // Weigh U squared and pick the candidate levels
   logic [12:0] half_q;
   logic [13:0] top_q0;
   logic [13:0] top_q1;
@@ -600,9 +604,7 @@ module rdoq_front_end (
     weight_q1o_ds <= q1_top_odd ? q1_top_ds : q1_low_ds;
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // S3 Ds(0) and the sub-block zero sum
-
+  // Add up Ds(0) and the sub-block zero sum
   logic [32:0] ds_zero;
   logic [37:0] zsum_base;
   logic        summed_copy;
@@ -643,9 +645,7 @@ module rdoq_front_end (
     summed_copy <= weight_copy;
   end
 
-  // ---------------------------------------------------------------------------------------------
-  // Copies in use from S1 to S4, and activity
-
+  // Report the copies in use from S1 to S4
   logic [1:0] copy_in_hold;
   logic [1:0] copy_in_pipe;
 
@@ -657,6 +657,7 @@ module rdoq_front_end (
                          | (pd_valid & pd_copy) | (weight_valid & weight_copy) | (cd_valid & summed_copy);
   assign copy_busy = copy_in_hold | copy_in_pipe;
 
+  // Report activity
   assign front_busy = head_valid | hold0_valid | hold1_valid | scaled_valid | quarter_valid | weight_valid
                     | cd_valid;
 

@@ -63,7 +63,6 @@ module rdoq_lane (
   logic            opt_dc;
   logic [9:0]      opt_n;
   logic            opt_entry;
-  logic            opt_end;
   logic [1:0]      opt_log2w;
   logic [1:0]      opt_log2h;
   logic [13:0]     opt_q;
@@ -75,20 +74,18 @@ module rdoq_lane (
   logic [34:0]     opt_base_q1o;
   logic [3:0]      opt_ok;
   logic [23:0]     opt_level;
-  logic [26:0]     opt_rate_zero_set0;
-  logic [26:0]     opt_rate_zero_set1;
-  logic [26:0]     opt_rate_zero_set2;
-  logic [131:0]    opt_rate_q0e_set0;
-  logic [131:0]    opt_rate_q0o_set0;
-  logic [131:0]    opt_rate_q1e_set1;
-  logic [131:0]    opt_rate_q1e_set2;
-  logic [131:0]    opt_rate_q1o_set1;
-  logic [131:0]    opt_rate_q1o_set2;
-  logic [47:0]     opt_start_q0e;
-  logic [47:0]     opt_start_q0o;
-  logic [38:0]     opt_skip;
+  logic [3:0]      opt_late_ok;
+  logic [3:0]      opt_late_start;
+  logic [191:0]    opt_late_cost;
   logic [47:0]     opt_zero_cost;
   logic [8:0]      opt_rate_cbf1;
+  logic [161:0]    next_sig_rate;
+  logic [159:0]    next_gt_rate;
+  logic [159:0]    next_rice_rate;
+
+  // Trellis to rate select
+  logic [3:0]      saved_valid;
+  logic [191:0]    saved_metric;
 
   // Trellis to traceback
   logic            dec_valid;
@@ -106,12 +103,12 @@ module rdoq_lane (
   logic [47:0]     res_cost;
 
   // Ring pointers and activity
-  logic            cost_pop;
-  logic [9:0]      read_word;
   logic [9:0]      alloc_word;
-  logic [9:0]      traced_word;
   logic            blocks_open;
   logic            front_busy;
+  logic            cost_pop;
+  logic [9:0]      read_word;
+  logic [9:0]      traced_word;
   logic            back_busy;
 
   rdoq_front_end u_front_end (
@@ -163,118 +160,108 @@ module rdoq_lane (
   );
 
   rdoq_rate_select u_rate_select (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .pd_first           (pd_first),
-    .pd_dc              (pd_dc),
-    .pd_n               (pd_n),
-    .pd_x               (pd_x),
-    .pd_y               (pd_y),
-    .pd_d               (pd_d),
-    .pd_entry           (pd_entry),
-    .pd_end             (pd_end),
-    .pd_cs              (pd_cs),
-    .pd_log2w           (pd_log2w),
-    .pd_log2h           (pd_log2h),
-    .pd_comp            (pd_comp),
-    .lane_rates         (lane_rates),
-    .cd_valid           (cd_valid),
-    .cd_ds0             (cd_ds0),
-    .cd_q0e_ok          (cd_q0e_ok),
-    .cd_q0e_lvl         (cd_q0e_lvl),
-    .cd_q0e_ds          (cd_q0e_ds),
-    .cd_q0o_ok          (cd_q0o_ok),
-    .cd_q0o_lvl         (cd_q0o_lvl),
-    .cd_q0o_ds          (cd_q0o_ds),
-    .cd_q1e_ok          (cd_q1e_ok),
-    .cd_q1e_lvl         (cd_q1e_lvl),
-    .cd_q1e_ds          (cd_q1e_ds),
-    .cd_q1o_ok          (cd_q1o_ok),
-    .cd_q1o_lvl         (cd_q1o_lvl),
-    .cd_q1o_ds          (cd_q1o_ds),
-    .cd_zsum            (cd_zsum),
-    .cd_q               (cd_q),
-    .cd_sign            (cd_sign),
-    .opt_valid          (opt_valid),
-    .opt_first          (opt_first),
-    .opt_dc             (opt_dc),
-    .opt_n              (opt_n),
-    .opt_entry          (opt_entry),
-    .opt_end            (opt_end),
-    .opt_log2w          (opt_log2w),
-    .opt_log2h          (opt_log2h),
-    .opt_q              (opt_q),
-    .opt_sign           (opt_sign),
-    .opt_base_zero      (opt_base_zero),
-    .opt_base_q0e       (opt_base_q0e),
-    .opt_base_q0o       (opt_base_q0o),
-    .opt_base_q1e       (opt_base_q1e),
-    .opt_base_q1o       (opt_base_q1o),
-    .opt_ok             (opt_ok),
-    .opt_level          (opt_level),
-    .opt_rate_zero_set0 (opt_rate_zero_set0),
-    .opt_rate_zero_set1 (opt_rate_zero_set1),
-    .opt_rate_zero_set2 (opt_rate_zero_set2),
-    .opt_rate_q0e_set0  (opt_rate_q0e_set0),
-    .opt_rate_q0o_set0  (opt_rate_q0o_set0),
-    .opt_rate_q1e_set1  (opt_rate_q1e_set1),
-    .opt_rate_q1e_set2  (opt_rate_q1e_set2),
-    .opt_rate_q1o_set1  (opt_rate_q1o_set1),
-    .opt_rate_q1o_set2  (opt_rate_q1o_set2),
-    .opt_start_q0e      (opt_start_q0e),
-    .opt_start_q0o      (opt_start_q0o),
-    .opt_skip           (opt_skip),
-    .opt_zero_cost      (opt_zero_cost),
-    .opt_rate_cbf1      (opt_rate_cbf1)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .pd_first       (pd_first),
+    .pd_dc          (pd_dc),
+    .pd_n           (pd_n),
+    .pd_x           (pd_x),
+    .pd_y           (pd_y),
+    .pd_d           (pd_d),
+    .pd_entry       (pd_entry),
+    .pd_end         (pd_end),
+    .pd_cs          (pd_cs),
+    .pd_log2w       (pd_log2w),
+    .pd_log2h       (pd_log2h),
+    .pd_comp        (pd_comp),
+    .lane_rates     (lane_rates),
+    .cd_valid       (cd_valid),
+    .cd_ds0         (cd_ds0),
+    .cd_q0e_ok      (cd_q0e_ok),
+    .cd_q0e_lvl     (cd_q0e_lvl),
+    .cd_q0e_ds      (cd_q0e_ds),
+    .cd_q0o_ok      (cd_q0o_ok),
+    .cd_q0o_lvl     (cd_q0o_lvl),
+    .cd_q0o_ds      (cd_q0o_ds),
+    .cd_q1e_ok      (cd_q1e_ok),
+    .cd_q1e_lvl     (cd_q1e_lvl),
+    .cd_q1e_ds      (cd_q1e_ds),
+    .cd_q1o_ok      (cd_q1o_ok),
+    .cd_q1o_lvl     (cd_q1o_lvl),
+    .cd_q1o_ds      (cd_q1o_ds),
+    .cd_zsum        (cd_zsum),
+    .cd_q           (cd_q),
+    .cd_sign        (cd_sign),
+    .saved_valid    (saved_valid),
+    .saved_metric   (saved_metric),
+    .next_sig_rate  (next_sig_rate),
+    .next_gt_rate   (next_gt_rate),
+    .next_rice_rate (next_rice_rate),
+    .opt_valid      (opt_valid),
+    .opt_first      (opt_first),
+    .opt_dc         (opt_dc),
+    .opt_n          (opt_n),
+    .opt_entry      (opt_entry),
+    .opt_log2w      (opt_log2w),
+    .opt_log2h      (opt_log2h),
+    .opt_q          (opt_q),
+    .opt_sign       (opt_sign),
+    .opt_base_zero  (opt_base_zero),
+    .opt_base_q0e   (opt_base_q0e),
+    .opt_base_q0o   (opt_base_q0o),
+    .opt_base_q1e   (opt_base_q1e),
+    .opt_base_q1o   (opt_base_q1o),
+    .opt_ok         (opt_ok),
+    .opt_level      (opt_level),
+    .opt_late_ok    (opt_late_ok),
+    .opt_late_start (opt_late_start),
+    .opt_late_cost  (opt_late_cost),
+    .opt_zero_cost  (opt_zero_cost),
+    .opt_rate_cbf1  (opt_rate_cbf1)
   );
 
   rdoq_trellis u_trellis (
-    .clk                (clk),
-    .rst_n              (rst_n),
-    .opt_valid          (opt_valid),
-    .opt_first          (opt_first),
-    .opt_dc             (opt_dc),
-    .opt_n              (opt_n),
-    .opt_entry          (opt_entry),
-    .opt_end            (opt_end),
-    .opt_log2w          (opt_log2w),
-    .opt_log2h          (opt_log2h),
-    .opt_q              (opt_q),
-    .opt_sign           (opt_sign),
-    .opt_base_zero      (opt_base_zero),
-    .opt_base_q0e       (opt_base_q0e),
-    .opt_base_q0o       (opt_base_q0o),
-    .opt_base_q1e       (opt_base_q1e),
-    .opt_base_q1o       (opt_base_q1o),
-    .opt_ok             (opt_ok),
-    .opt_level          (opt_level),
-    .opt_rate_zero_set0 (opt_rate_zero_set0),
-    .opt_rate_zero_set1 (opt_rate_zero_set1),
-    .opt_rate_zero_set2 (opt_rate_zero_set2),
-    .opt_rate_q0e_set0  (opt_rate_q0e_set0),
-    .opt_rate_q0o_set0  (opt_rate_q0o_set0),
-    .opt_rate_q1e_set1  (opt_rate_q1e_set1),
-    .opt_rate_q1e_set2  (opt_rate_q1e_set2),
-    .opt_rate_q1o_set1  (opt_rate_q1o_set1),
-    .opt_rate_q1o_set2  (opt_rate_q1o_set2),
-    .opt_start_q0e      (opt_start_q0e),
-    .opt_start_q0o      (opt_start_q0o),
-    .opt_skip           (opt_skip),
-    .opt_zero_cost      (opt_zero_cost),
-    .opt_rate_cbf1      (opt_rate_cbf1),
-    .dec_valid          (dec_valid),
-    .dec_n              (dec_n),
-    .dec_bits           (dec_bits),
-    .dec_q              (dec_q),
-    .dec_sign           (dec_sign),
-    .dec_first          (dec_first),
-    .dec_dc             (dec_dc),
-    .dec_log2w          (dec_log2w),
-    .dec_log2h          (dec_log2h),
-    .res_valid          (res_valid),
-    .res_state          (res_state),
-    .res_zero           (res_zero),
-    .res_cost           (res_cost)
+    .clk            (clk),
+    .rst_n          (rst_n),
+    .opt_valid      (opt_valid),
+    .opt_first      (opt_first),
+    .opt_dc         (opt_dc),
+    .opt_n          (opt_n),
+    .opt_entry      (opt_entry),
+    .opt_log2w      (opt_log2w),
+    .opt_log2h      (opt_log2h),
+    .opt_q          (opt_q),
+    .opt_sign       (opt_sign),
+    .opt_base_zero  (opt_base_zero),
+    .opt_base_q0e   (opt_base_q0e),
+    .opt_base_q0o   (opt_base_q0o),
+    .opt_base_q1e   (opt_base_q1e),
+    .opt_base_q1o   (opt_base_q1o),
+    .opt_ok         (opt_ok),
+    .opt_level      (opt_level),
+    .opt_late_ok    (opt_late_ok),
+    .opt_late_start (opt_late_start),
+    .opt_late_cost  (opt_late_cost),
+    .opt_zero_cost  (opt_zero_cost),
+    .opt_rate_cbf1  (opt_rate_cbf1),
+    .next_sig_rate  (next_sig_rate),
+    .next_gt_rate   (next_gt_rate),
+    .next_rice_rate (next_rice_rate),
+    .saved_valid    (saved_valid),
+    .saved_metric   (saved_metric),
+    .dec_valid      (dec_valid),
+    .dec_n          (dec_n),
+    .dec_bits       (dec_bits),
+    .dec_q          (dec_q),
+    .dec_sign       (dec_sign),
+    .dec_first      (dec_first),
+    .dec_dc         (dec_dc),
+    .dec_log2w      (dec_log2w),
+    .dec_log2h      (dec_log2h),
+    .res_valid      (res_valid),
+    .res_state      (res_state),
+    .res_zero       (res_zero),
+    .res_cost       (res_cost)
   );
 
   rdoq_traceback u_traceback (

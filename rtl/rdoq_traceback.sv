@@ -34,10 +34,9 @@ module rdoq_traceback (
 
   localparam int BUFFER_WORDS = 4;
 
-  // Word layout in the index ring: bits 13:0 q, bit 14 sign, bit 15 a block mark. The marks of slots 0, 1
-  // and 2 of a block's DC word hold its all-zero flag and its state b, and the mark of slot 3 of its top
-  // word flags the block's last word. The read side needs no other record of the blocks in the ring.
-
+  // Bit 15 of each index slot marks blocks in the ring. In a block's DC word, slots 0 to 2 hold its all-zero
+  // flag and its state b, and slot 3 of its top word flags the block's last word. The read side needs no
+  // other record of the blocks, however many are in the ring.
   // Allocate the block's words after the previous block
   logic [9:0]  block_base;
   logic [9:0]  next_base;
@@ -89,7 +88,9 @@ module rdoq_traceback (
     end
   end
 
-  // Read the ring in order into a four-word buffer, ahead of the trace
+  // Read the ring in order, up to four words ahead of the trace. A block's first beat may leave S0 only
+  // once the word under its top word has been read, and the read-ahead keeps the 32x32 sequences free of
+  // input stalls.
   logic       read_issue;
   logic       read_bank;
   logic       read_pending;
@@ -145,7 +146,7 @@ module rdoq_traceback (
     end
   end
 
-  // Banks: writes win, and a read waits a cycle when it meets a write to its bank
+  // Give a write its bank first and let the read wait a cycle
   logic [63:0] survivor_read [2];
   logic [63:0] index_read [2];
 
@@ -231,7 +232,7 @@ module rdoq_traceback (
   assign mode_here = block_start ? (index_current[15] ? MODE_ZERO : MODE_PATH) : trace_mode;
   assign option = survivor_slot_here[4 * state_here +: 3];
 
-  // Options: 1 A, 2 B, 3 C, 4 D, 5 E
+  // Follow the option: 1 A, 2 B, 3 C, 4 D, 5 E
   assign take_even = (option == 3'd2) | ((option == 3'd4) & ~state_here[1]);
   assign take_odd = (option == 3'd3) | ((option == 3'd4) & state_here[1]);
   assign take_level = (mode_here == MODE_PATH) & (take_even | take_odd);
@@ -278,7 +279,7 @@ module rdoq_traceback (
     end
   end
 
-  // Rebuild the level: the destination state picks Q0 (states 0, 2) or Q1 (states 1, 3)
+  // Rebuild the level in Q0 (states 0, 2) or Q1 (states 1, 3)
   logic [13:0] position_q;
   logic        position_sign;
   logic [13:0] top_level;
@@ -291,7 +292,7 @@ module rdoq_traceback (
   assign magnitude = (take_odd == top_level[0]) ? top_level : (top_level - 14'd1);
   assign level = ~take_level ? 16'd0 : (position_sign ? (16'd0 - {2'd0, magnitude}) : {2'd0, magnitude});
 
-  // Two-entry level buffer
+  // Buffer two levels
   logic        level_pop;
   logic        level_second_valid;
   logic [15:0] level_second;
@@ -318,7 +319,7 @@ module rdoq_traceback (
     end
   end
 
-  // Two-entry cost queue
+  // Queue two costs
   logic        cost_second_valid;
   logic [47:0] cost_second;
 
@@ -345,6 +346,7 @@ module rdoq_traceback (
     end
   end
 
+  // Report activity
   assign back_busy = lvl_valid | cost_valid | (buffer_claimed != 3'd0) | (read_word != written_word);
 
 endmodule

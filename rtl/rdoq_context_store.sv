@@ -56,13 +56,13 @@ module rdoq_context_store (
   logic [31:0] stored_state;
   logic [31:0] current_state;
   logic [31:0] updated_state;
-  logic [31:0] next_write_state;
 
   logic [63:0] write_word;
   logic [63:0] write_mask;
   logic [6:0]  write_index;
+  logic [6:0]  written_index;
   logic [6:0]  shadow_data;
-  logic        snapshot_stage;
+  logic [1:0]  snapshot_delay;
 
   logic [6:0]  shadow [CONTEXTS];
 
@@ -134,33 +134,31 @@ module rdoq_context_store (
     end
   end
 
-  // Update both estimates
+  // Update both estimates with one add each
+  // A step of -p >>> w is written as ~(p >> w) with a carry-in unless a 1 was shifted out, so that the
+  // loop through the bypass holds a single carry chain.
   always_comb begin
-    logic [9:0]         p0;
-    logic [13:0]        p1;
-    logic [3:0]         w0;
-    logic [3:0]         w1;
-    logic signed [10:0] delta0;
-    logic signed [14:0] delta1;
-    logic signed [10:0] step0;
-    logic signed [14:0] step1;
-    p0 = current_state[9:0];
-    p1 = current_state[23:10];
-    w0 = current_state[27:24];
-    w1 = current_state[31:28];
-    delta0 = modify_value ? $signed({1'b0, ~p0}) : -$signed({1'b0, p0});
-    delta1 = modify_value ? $signed({1'b0, ~p1}) : -$signed({1'b0, p1});
-    step0 = delta0 >>> w0;
-    step1 = delta1 >>> w1;
-    updated_state = {w1, w0, 14'(p1 + step1), 10'(p0 + step0)};
+    logic [9:0]  shifted0;
+    logic [13:0] shifted1;
+    logic        sticky0;
+    logic        sticky1;
+    logic [9:0]  addend0;
+    logic [13:0] addend1;
+    shifted0 = current_state[9:0] >> current_state[27:24];
+    shifted1 = current_state[23:10] >> current_state[31:28];
+    sticky0 = |(current_state[9:0] & ~(10'h3ff << current_state[27:24]));
+    sticky1 = |(current_state[23:10] & ~(14'h3fff << current_state[31:28]));
+    addend0 = modify_value ? ~shifted0 & (10'h3ff >> current_state[27:24]) : ~shifted0;
+    addend1 = modify_value ? ~shifted1 & (14'h3fff >> current_state[31:28]) : ~shifted1;
+    updated_state[9:0] = 10'(({current_state[9:0], 1'b1} + {addend0, !modify_value && !sticky0}) >> 1);
+    updated_state[23:10] = 14'(({current_state[23:10], 1'b1} + {addend1, !modify_value && !sticky1}) >> 1);
+    updated_state[31:24] = current_state[31:24];
   end
 
   assign access_done = modify_read || load_issue;
   assign access_rdata = current_state;
 
   // Register the write; a load takes the held register data
-  assign next_write_state = modify_load ? access_wdata : updated_state;
-
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       write_valid <= 1'b0;
@@ -173,24 +171,25 @@ module rdoq_context_store (
 
   always_ff @(posedge clk) begin
     write_context <= modify_context;
-    write_state <= next_write_state;
+    write_state <= modify_load ? access_wdata : updated_state;
     written_context <= write_context;
     written_state <= write_state;
+    written_index <= write_index;
   end
 
   // Write one half of the word
   assign write_word = {write_state, write_state};
   assign write_mask = write_context[0] ? {{32{1'b1}}, 32'h0} : {32'h0, {32{1'b1}}};
 
-  // Rate index of the written state
+  // Rate index of the written state, entered in the shadow array a cycle later
   assign write_index = 7'(({1'b0, write_state[9:0], 4'b0000} + {1'b0, write_state[23:10]}) >> 8);
-  assign shadow_data = rst_n ? write_index : RESET_INDEX;
+  assign shadow_data = rst_n ? written_index : RESET_INDEX;
 
   // Shadow array, one gated entry per context
   for (genvar x = 0; x < CONTEXTS; x++) begin : g_shadow
     logic entry_enable;
     logic entry_clk;
-    assign entry_enable = !rst_n || (write_valid && write_context == 8'(x));
+    assign entry_enable = !rst_n || (written_valid && written_context == 8'(x));
     rdoq_clock_gate u_gate (
       .clk         (clk),
       .enable      (entry_enable),
@@ -204,14 +203,14 @@ module rdoq_context_store (
     assign shadow[x] = entry;
   end
 
-  // Snapshot two edges after the open, before that edge's shadow write
+  // Snapshot three edges after the open, before that edge's shadow write
   always_ff @(posedge clk) begin
     if (!rst_n) begin
-      snapshot_stage <= 1'b0;
+      snapshot_delay <= 2'b00;
       snapshot_taken <= 1'b0;
     end else begin
-      snapshot_stage <= snapshot_request;
-      snapshot_taken <= snapshot_stage;
+      snapshot_delay <= {snapshot_delay[0], snapshot_request};
+      snapshot_taken <= snapshot_delay[1];
     end
   end
 
@@ -219,7 +218,7 @@ module rdoq_context_store (
 
   rdoq_clock_gate u_frozen_gate (
     .clk         (clk),
-    .enable      (snapshot_stage),
+    .enable      (snapshot_delay[1]),
     .scan_enable (scan_en),
     .gated_clk   (frozen_clk)
   );

@@ -23,15 +23,16 @@ module rdoq_rate_table
   localparam logic [6:0] RESET_INDEX = 7'd64;
   localparam logic [17:0] RESET_ENTRY = {frac_bits1(RESET_INDEX), frac_bits0(RESET_INDEX)};
 
-  // Fill counter
-  logic       fill_active;
-  logic [4:0] fill_group;
-  logic       fill_target;
-  logic       fill_read;
+  // Fill position, one-hot by group
+  logic              fill_active;
+  logic [GROUPS-1:0] fill_select;
+  logic              fill_target;
+  logic              fill_read;
+  logic [55:0]       group_indexes;
 
   // Converted group
   logic                  convert_valid;
-  logic [4:0]            convert_group;
+  logic [GROUPS-1:0]     convert_select;
   logic                  convert_target;
   logic [55:0]           convert_indexes;
   logic [GROUP_BITS-1:0] group_data;
@@ -44,13 +45,13 @@ module rdoq_rate_table
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       fill_active <= 1'b0;
-      fill_group <= 5'd0;
+      fill_select <= GROUPS'(1);
       convert_valid <= 1'b0;
     end else begin
       convert_valid <= fill_read;
       if (fill_read) begin
-        fill_active <= fill_group != 5'(GROUPS - 1);
-        fill_group <= fill_group == 5'(GROUPS - 1) ? 5'd0 : fill_group + 5'd1;
+        fill_active <= !fill_select[GROUPS-1];
+        fill_select <= {fill_select[GROUPS-2:0], fill_select[GROUPS-1]};
       end
     end
   end
@@ -62,10 +63,17 @@ module rdoq_rate_table
   end
 
   // Read the group's rate indexes
+  always_comb begin
+    group_indexes = '0;
+    for (int g = 0; g < GROUPS; g++) begin
+      group_indexes = group_indexes | (frozen_indexes[56 * g +: 56] & {56{fill_select[g]}});
+    end
+  end
+
   always_ff @(posedge clk) begin
-    convert_group <= fill_group;
+    convert_select <= fill_select;
     convert_target <= fill_start ? fill_copy : fill_target;
-    convert_indexes <= frozen_indexes[56 * fill_group +: 56];
+    convert_indexes <= group_indexes;
   end
 
   // Convert through the fractional-bit table; reset writes rate index 64
@@ -75,7 +83,7 @@ module rdoq_rate_table
     assign group_data[18 * j +: 18] = rst_n ? {frac_bits1(index), frac_bits0(index)} : RESET_ENTRY;
   end
 
-  assign fill_last = convert_valid && convert_group == 5'(GROUPS - 1);
+  assign fill_last = convert_valid && convert_select[GROUPS-1];
 
   // Two copies, one gated clock per group
   for (genvar c = 0; c < 2; c++) begin : g_copy
@@ -83,7 +91,7 @@ module rdoq_rate_table
       logic                  group_enable;
       logic                  group_clk;
       logic [GROUP_BITS-1:0] group_rates;
-      assign group_enable = !rst_n || (convert_valid && convert_target == 1'(c) && convert_group == 5'(g));
+      assign group_enable = !rst_n || (convert_valid && convert_target == 1'(c) && convert_select[g]);
       rdoq_clock_gate u_gate (
         .clk         (clk),
         .enable      (group_enable),

@@ -444,7 +444,10 @@ Survivor and index banks
 Each position's decisions take 16 bits, four bits for each destination state ``d`` at bits ``4d+3:4d``:
 0 none, 1 A, 2 B, 3 C, 4 D, 5 E. Four positions share a 64-bit word, position ``n`` at bits
 ``16(n & 3)+15:16(n & 3)``. The index bank holds, in the same arrangement, ``q`` in bits 13:0 and the
-coefficient's sign in bit 14 of each position's 16 bits.
+coefficient's sign in bit 14 of each position's 16 bits. Bit 15 marks the block's boundaries, so that the
+traceback needs no record of the blocks in the ring: in the word that holds DC, bit 15 of position 0 is the
+all-zero flag and bits 15 of positions 1 and 2 are state ``b``; in the block's top word, bit 15 of position 3
+marks the last word.
 
 Each lane's two survivor banks form one ring of 512 words, with the top address bit choosing the bank, and its
 two index banks another with the same addresses. A block takes ``ceil(N / 4)`` words right after the previous
@@ -517,7 +520,7 @@ Each lane meets the shared units through these signals:
 signal                direction  meaning
 ====================  =========  ==========================================================================
 ``ctu_req``           to seq     S0 holds the first beat of a header with ``ctu_start`` (a no-block header
-                                 too), which may not leave yet
+                                 too), which could leave in this cycle but for the CTU start
 ``ctu_grant``         from seq   one-cycle pulse: the held header may leave S0 in this cycle
 ``lane_copy``         from seq   the copy that the lane reads; a block takes it as its first beat leaves S0
 ``copy_busy[1:0]``    to seq     a position reading copy 0 or 1 lies in S1 to S4

@@ -1,6 +1,8 @@
 // Lane rate select
 
-module rdoq_rate_select (
+module rdoq_rate_select #(
+  parameter int METRIC_BITS = 43
+) (
   input  logic              clk,
   input  logic              rst_n,
 
@@ -36,7 +38,7 @@ module rdoq_rate_select (
   input  logic [13:0]       cd_q,
   input  logic              cd_sign,
   input  logic [3:0]        saved_valid,
-  input  logic [191:0]      saved_metric,
+  input  logic [4*METRIC_BITS-1:0] saved_metric,
 
   output logic [161:0]      next_sig_rate,
   output logic [159:0]      next_gt_rate,
@@ -60,8 +62,8 @@ module rdoq_rate_select (
   output logic [23:0]       opt_level,
   output logic [3:0]        opt_late_ok,
   output logic [3:0]        opt_late_start,
-  output logic [191:0]      opt_late_cost,
-  output logic [47:0]       opt_zero_cost,
+  output logic [4*METRIC_BITS-1:0] opt_late_cost,
+  output logic [METRIC_BITS-1:0] opt_zero_cost,
   output logic [8:0]        opt_rate_cbf1
 );
 
@@ -413,12 +415,14 @@ module rdoq_rate_select (
   end
 
   // Track the all-zero cost before and after the position
-  logic [47:0] zero_total;
-  logic [47:0] zero_before;
-  logic [47:0] zero_after;
+  // Costs are kept in METRIC_BITS: Ds is below 2^32 and a position's rates below
+  // 2^13, so no cost of a 1,024-position block reaches 2^43.
+  logic [METRIC_BITS-1:0] zero_total;
+  logic [METRIC_BITS-1:0] zero_before;
+  logic [METRIC_BITS-1:0] zero_after;
 
   assign zero_before = s4_first ? '0 : zero_total;
-  assign zero_after = zero_before + 48'(cd_ds0);
+  assign zero_after = zero_before + METRIC_BITS'(cd_ds0);
 
   always_ff @(posedge clk) begin
     if (cd_valid) begin
@@ -427,21 +431,21 @@ module rdoq_rate_select (
   end
 
   // Start costs of destinations 0 and 2
-  logic [47:0] start_cost [2];
+  logic [METRIC_BITS-1:0] start_cost [2];
 
-  assign start_cost[0] = zero_before + 48'(cd_q0e_ds) + 48'(s4_last_rate) + 48'(gt_rate[0]) + 48'(rice_rate[0]);
-  assign start_cost[1] = zero_before + 48'(cd_q0o_ds) + 48'(s4_last_rate) + 48'(gt_rate[4]) + 48'(rice_rate[4]);
+  assign start_cost[0] = zero_before + METRIC_BITS'(cd_q0e_ds) + METRIC_BITS'(s4_last_rate) + METRIC_BITS'(gt_rate[0]) + METRIC_BITS'(rice_rate[0]);
+  assign start_cost[1] = zero_before + METRIC_BITS'(cd_q0o_ds) + METRIC_BITS'(s4_last_rate) + METRIC_BITS'(gt_rate[4]) + METRIC_BITS'(rice_rate[4]);
 
   // Choose between start and skip for each destination, start first among equals
-  logic [47:0] late_cost [4];
+  logic [METRIC_BITS-1:0] late_cost [4];
   logic [3:0]  late_ok;
   logic [3:0]  late_start;
 
   for (genvar state = 0; state < 4; state++) begin : g_late
-    logic [47:0] skip_cost;
+    logic [METRIC_BITS-1:0] skip_cost;
     logic        skip_ok;
 
-    assign skip_cost = saved_metric[48 * state +: 48] + 48'(cd_zsum) + 48'(s4_csbf_rate[8:0]);
+    assign skip_cost = saved_metric[METRIC_BITS * state +: METRIC_BITS] + METRIC_BITS'(cd_zsum) + METRIC_BITS'(s4_csbf_rate[8:0]);
     assign skip_ok = s4_end & saved_valid[state];
 
     if (state == 0 || state == 2) begin : g_start
@@ -493,9 +497,9 @@ module rdoq_rate_select (
     opt_late_ok <= late_ok;
     opt_late_start <= late_start;
     for (int state = 0; state < 4; state++) begin
-      opt_late_cost[48 * state +: 48] <= late_cost[state];
+      opt_late_cost[METRIC_BITS * state +: METRIC_BITS] <= late_cost[state];
     end
-    opt_zero_cost <= zero_after + 48'(s4_cbf_rate[8:0]);
+    opt_zero_cost <= zero_after + METRIC_BITS'(s4_cbf_rate[8:0]);
     opt_rate_cbf1 <= s4_cbf_rate[17:9];
   end
 

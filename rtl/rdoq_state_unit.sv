@@ -1,6 +1,8 @@
 // Trellis state unit
 
-module rdoq_state_unit (
+module rdoq_state_unit #(
+  parameter int METRIC_BITS = 43
+) (
   input  logic         clk,
 
   input  logic         valid,
@@ -8,12 +10,12 @@ module rdoq_state_unit (
   input  logic         entry,
 
   input  logic         same_valid,
-  input  logic [47:0]  same_metric,
+  input  logic [METRIC_BITS-1:0] same_metric,
   input  logic [5:0]   same_level,
   input  logic [8:0]   same_rate_zero,
   input  logic [10:0]  same_rate_even,
   input  logic         other_valid,
-  input  logic [47:0]  other_metric,
+  input  logic [METRIC_BITS-1:0] other_metric,
   input  logic [5:0]   other_level,
   input  logic [10:0]  other_rate_odd,
 
@@ -26,7 +28,7 @@ module rdoq_state_unit (
   input  logic [5:0]   odd_level,
   input  logic         late_ok,
   input  logic         late_start,
-  input  logic [47:0]  late_cost,
+  input  logic [METRIC_BITS-1:0] late_cost,
   input  logic [5:0]   start_level,
 
   input  logic [53:0]  next_sig_rate,
@@ -36,14 +38,14 @@ module rdoq_state_unit (
   input  logic [39:0]  next_rice_odd,
 
   output logic         path_valid,
-  output logic [47:0]  path_metric,
+  output logic [METRIC_BITS-1:0] path_metric,
   output logic [5:0]   path_level,
   output logic [8:0]   path_rate_zero,
   output logic [10:0]  path_rate_even,
   output logic [10:0]  path_rate_odd,
   output logic [4:0]   choice,
   output logic         saved_valid,
-  output logic [47:0]  saved_metric
+  output logic [METRIC_BITS-1:0] saved_metric
 );
 
   // Significance, greater-than and Rice class of the last two levels, as {sc, gc, k}
@@ -65,6 +67,46 @@ module rdoq_state_unit (
     return {sig_class, gt_class, rice};
   endfunction
 
+  // Carry of every bit through a Kogge-Stone tree, from generate and propagate
+  // The loop's adders and comparators are written out so that their depth does
+  // not depend on how synthesis maps arithmetic operators.
+  function automatic logic [METRIC_BITS-1:0] prefix_carry(input logic [METRIC_BITS-1:0] generate_in, input logic [METRIC_BITS-1:0] propagate_in);
+    logic [METRIC_BITS-1:0] group_generate;
+    logic [METRIC_BITS-1:0] group_propagate;
+    group_generate = generate_in;
+    group_propagate = propagate_in;
+    for (int span = 1; span < METRIC_BITS; span = span * 2) begin
+      for (int bit_index = METRIC_BITS - 1; bit_index >= span; bit_index--) begin
+        group_generate[bit_index] = group_generate[bit_index] | (group_propagate[bit_index] & group_generate[bit_index - span]);
+        group_propagate[bit_index] = group_propagate[bit_index] & group_propagate[bit_index - span];
+      end
+    end
+    return group_generate;
+  endfunction
+
+  // Sum of three values: one carry-save row, then the carry tree
+  function automatic logic [METRIC_BITS-1:0] sum_of_three(input logic [METRIC_BITS-1:0] first_term, input logic [METRIC_BITS-1:0] second_term, input logic [METRIC_BITS-1:0] third_term);
+    logic [METRIC_BITS-1:0] partial_sum;
+    logic [METRIC_BITS-1:0] partial_carry;
+    logic [METRIC_BITS-2:0] carry;
+    partial_sum = first_term ^ second_term ^ third_term;
+    partial_carry = {(first_term[METRIC_BITS-2:0] & second_term[METRIC_BITS-2:0]) | (third_term[METRIC_BITS-2:0] & (first_term[METRIC_BITS-2:0] | second_term[METRIC_BITS-2:0])), 1'b0};
+    carry = (METRIC_BITS-1)'(prefix_carry(partial_sum & partial_carry, partial_sum ^ partial_carry));
+    return partial_sum ^ partial_carry ^ {carry, 1'b0};
+  endfunction
+
+  // Whether left <= right, from the carry out of right - left
+  function automatic logic not_above(input logic [METRIC_BITS-1:0] left, input logic [METRIC_BITS-1:0] right);
+    logic [METRIC_BITS-1:0] generate_bits;
+    logic [METRIC_BITS-1:0] propagate_bits;
+    logic [METRIC_BITS-1:0] carry;
+    generate_bits = right & ~left;
+    propagate_bits = right ^ ~left;
+    generate_bits[0] = generate_bits[0] | propagate_bits[0];
+    carry = prefix_carry(generate_bits, propagate_bits);
+    return carry[METRIC_BITS-1];
+  endfunction
+
   // Mask the predecessors before a block's first position
   logic same_live;
   logic other_live;
@@ -75,12 +117,12 @@ module rdoq_state_unit (
   assign own_live = path_valid & ~first;
 
   // Option costs: A, B, C and the late option (start or skip)
-  logic [47:0] cost [4];
+  logic [METRIC_BITS-1:0] cost [4];
   logic [3:0]  exists;
 
-  assign cost[0] = same_metric + 48'(base_zero) + 48'(same_rate_zero);
-  assign cost[1] = same_metric + 48'(base_even) + 48'(same_rate_even);
-  assign cost[2] = other_metric + 48'(base_odd) + 48'(other_rate_odd);
+  assign cost[0] = sum_of_three(same_metric, METRIC_BITS'(base_zero), METRIC_BITS'(same_rate_zero));
+  assign cost[1] = sum_of_three(same_metric, METRIC_BITS'(base_even), METRIC_BITS'(same_rate_even));
+  assign cost[2] = sum_of_three(other_metric, METRIC_BITS'(base_odd), METRIC_BITS'(other_rate_odd));
   assign cost[3] = late_cost;
 
   assign exists[0] = same_live;
@@ -98,9 +140,9 @@ module rdoq_state_unit (
         if (rival == option) begin
           beats[option][rival] = 1'b1;
         end else if (rival > option) begin
-          beats[option][rival] = ~exists[rival] | (cost[option] <= cost[rival]);
+          beats[option][rival] = ~exists[rival] | not_above(cost[option], cost[rival]);
         end else begin
-          beats[option][rival] = ~exists[rival] | (cost[option] < cost[rival]);
+          beats[option][rival] = ~exists[rival] | ~not_above(cost[rival], cost[option]);
         end
       end
       win[option] = exists[option] & (&beats[option]);
@@ -160,7 +202,7 @@ module rdoq_state_unit (
   // Select the winner's path state
   logic [3:0]  take;
   logic        next_valid;
-  logic [47:0] next_metric;
+  logic [METRIC_BITS-1:0] next_metric;
   logic [5:0]  next_level;
   logic [5:0]  next_class;
   logic [8:0]  next_rate_zero;
@@ -178,7 +220,7 @@ module rdoq_state_unit (
     next_rate_even = '0;
     next_rate_odd = '0;
     for (int option = 0; option < 4; option++) begin
-      next_metric = next_metric | (cost[option] & {48{win[option]}});
+      next_metric = next_metric | (cost[option] & {METRIC_BITS{win[option]}});
       next_level = next_level | (option_level[option] & {6{win[option]}});
       next_class = next_class | (option_class[option] & {6{win[option]}});
       next_rate_zero = next_rate_zero | (slot_rate_zero[option] & {9{take[option]}});

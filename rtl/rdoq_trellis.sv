@@ -1,6 +1,8 @@
 // Lane trellis
 
-module rdoq_trellis (
+module rdoq_trellis #(
+  parameter int METRIC_BITS = 43
+) (
   input  logic         clk,
   input  logic         rst_n,
 
@@ -22,8 +24,8 @@ module rdoq_trellis (
   input  logic [23:0]  opt_level,
   input  logic [3:0]   opt_late_ok,
   input  logic [3:0]   opt_late_start,
-  input  logic [191:0] opt_late_cost,
-  input  logic [47:0]  opt_zero_cost,
+  input  logic [4*METRIC_BITS-1:0] opt_late_cost,
+  input  logic [METRIC_BITS-1:0] opt_zero_cost,
   input  logic [8:0]   opt_rate_cbf1,
 
   input  logic [161:0] next_sig_rate,
@@ -31,7 +33,7 @@ module rdoq_trellis (
   input  logic [159:0] next_rice_rate,
 
   output logic [3:0]   saved_valid,
-  output logic [191:0] saved_metric,
+  output logic [4*METRIC_BITS-1:0] saved_metric,
 
   output logic         dec_valid,
   output logic [9:0]   dec_n,
@@ -52,7 +54,7 @@ module rdoq_trellis (
 
   // Path state of the four destinations
   logic        path_valid [STATES];
-  logic [47:0] path_metric [STATES];
+  logic [METRIC_BITS-1:0] path_metric [STATES];
   logic [5:0]  path_level [STATES];
   logic [8:0]  path_rate_zero [STATES];
   logic [10:0] path_rate_even [STATES];
@@ -73,7 +75,7 @@ module rdoq_trellis (
 
     assign start_level = state == 0 ? opt_level[5:0] : state == 2 ? opt_level[11:6] : 6'd0;
 
-    rdoq_state_unit u_state (
+    rdoq_state_unit #(.METRIC_BITS(METRIC_BITS)) u_state (
       .clk            (clk),
       .valid          (opt_valid),
       .first          (opt_first),
@@ -95,8 +97,8 @@ module rdoq_trellis (
       .odd_ok         (opt_ok[2 * QUANTIZER + 1]),
       .odd_level      (opt_level[12 * QUANTIZER + 6 +: 6]),
       .late_ok        (opt_late_ok[state]),
-      .late_start     (opt_late_start[state]),
-      .late_cost      (opt_late_cost[48 * state +: 48]),
+      .late_start     (state == 0 || state == 2 ? opt_late_start[state] : 1'b0),
+      .late_cost      (opt_late_cost[METRIC_BITS * state +: METRIC_BITS]),
       .start_level    (start_level),
       .next_sig_rate  (next_sig_rate[54 * OWN_SET +: 54]),
       .next_gt_even   (next_gt_rate[80 * OWN_QUANTIZER +: 40]),
@@ -111,7 +113,7 @@ module rdoq_trellis (
       .path_rate_odd  (path_rate_odd[state]),
       .choice         (choice[state]),
       .saved_valid    (saved_valid[state]),
-      .saved_metric   (saved_metric[48 * state +: 48])
+      .saved_metric   (saved_metric[METRIC_BITS * state +: METRIC_BITS])
     );
   end
 
@@ -124,7 +126,7 @@ module rdoq_trellis (
   logic [1:0]  s6_log2h;
   logic [13:0] s6_q;
   logic        s6_sign;
-  logic [47:0] s6_zero_cost;
+  logic [METRIC_BITS-1:0] s6_zero_cost;
   logic [8:0]  s6_rate_cbf1;
 
   always_ff @(posedge clk) begin
@@ -165,8 +167,8 @@ module rdoq_trellis (
   logic [STATES-1:0] best;
   logic [1:0]        best_state;
   logic              any_valid;
-  logic [47:0]       best_metric;
-  logic [47:0]       coded_cost;
+  logic [METRIC_BITS-1:0] best_metric;
+  logic [METRIC_BITS-1:0] coded_cost;
   logic              all_zero;
   logic [44:0]       chosen_cost;
 
@@ -190,14 +192,14 @@ module rdoq_trellis (
       if (best[state]) begin
         best_state = 2'(state);
       end
-      best_metric = best_metric | (path_metric[state] & {48{best[state]}});
+      best_metric = best_metric | (path_metric[state] & {METRIC_BITS{best[state]}});
     end
   end
 
   assign any_valid = |best;
-  assign coded_cost = best_metric + 48'(s6_rate_cbf1);
+  assign coded_cost = best_metric + METRIC_BITS'(s6_rate_cbf1);
   assign all_zero = ~any_valid | (s6_zero_cost <= coded_cost);
-  assign chosen_cost = all_zero ? s6_zero_cost[44:0] : coded_cost[44:0];
+  assign chosen_cost = 45'(all_zero ? s6_zero_cost : coded_cost);
 
   // Register decisions and the block result at the end of S6
   always_ff @(posedge clk) begin

@@ -1,0 +1,68 @@
+# Halimede RDOQ build
+
+SHELL := /bin/bash
+.SHELLFLAGS := -o pipefail -c
+
+FLOW_HOME ?= /opt/orfs/flow
+NUM_CORES ?= 8
+DESIGN_JSON ?= design.json
+BUILD_DIR ?= $(CURDIR)/build/flow
+PYTHON ?= python3
+OPENROAD ?= openroad
+
+# Sources from the design description
+RTL_FILES = $(shell $(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); base = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(base, f) for f in d["files"]))' $(DESIGN_JSON))
+SDC ?= $(abspath $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' $(DESIGN_JSON)))
+
+# DFFHQx4 has no scan twin; the platform overwrites a DONT_USE_CELLS that is not given here.
+DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
+
+ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
+  DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
+  WORK_HOME=$(BUILD_DIR) \
+  NUM_CORES=$(NUM_CORES) \
+  RDOQ_RTL="$(RTL_FILES)" \
+  RDOQ_SDC=$(SDC) \
+  DONT_USE_CELLS="$(DONT_USE)" \
+  PLATFORM_TCL=$(CURDIR)/flow/platform.tcl
+
+RESULTS = $(BUILD_DIR)/results/asap7/rdoq/base
+LOGS = $(BUILD_DIR)/logs/asap7/rdoq/base
+REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/base
+
+.PHONY: all synth floorplan place place-check check-floorplan cts route final signoff clean-flow
+
+all: place
+
+synth: $(DESIGN_JSON)
+	$(ORFS) synth
+
+floorplan: synth
+	$(ORFS) floorplan
+
+place: floorplan
+	$(ORFS) place
+	$(MAKE) --no-print-directory place-check
+
+# Check constraints, legality and supplies of the placed database
+place-check:
+	$(ORFS) run RUN_SCRIPT=$(CURDIR)/flow/place_check.tcl RUN_LOG_NAME_STEM=3_6_place_check RDOQ_PLACE_CHECK_SDC=$(SDC)
+	@if grep -E '\[(WARNING|ERROR) STA-[0-9]+\].*not found' $(LOGS)/3_6_place_check.log; then \
+	  echo "place-check: FAIL, the constraints name objects that do not exist"; exit 1; fi
+	@grep -q '^place-check: PASS' $(LOGS)/3_6_place_check.log
+
+# Hold the placed design to the floorplan and scan targets
+check-floorplan:
+	$(OPENROAD) -python -exit $(CURDIR)/scripts/check_floorplan.py \
+	  --odb $(RESULTS)/3_place.odb --ports-from $(RESULTS)/1_synth.odb
+
+cts route final:
+	@echo "$@: not built yet"; exit 1
+
+signoff:
+	@echo "signoff: not built yet"; exit 1
+
+clean-flow:
+	rm -rf $(BUILD_DIR)
+
+-include ci.mk

@@ -1,0 +1,61 @@
+# Flow settings for rdoq
+
+FLOW_DIR := $(dir $(lastword $(MAKEFILE_LIST)))
+FLOW_DIR := $(abspath $(FLOW_DIR))
+PLATFORM_ASAP7 = $(FLOW_HOME)/platforms/asap7
+
+export PLATFORM = asap7
+export DESIGN_NAME = rdoq
+export DESIGN_NICKNAME = rdoq
+
+# Design sources
+export VERILOG_FILES = $(RDOQ_RTL)
+export SDC_FILE = $(RDOQ_SDC)
+export SYNTH_HDL_FRONTEND = slang
+export SYNTH_SLANG_ARGS = --blackboxed-module ICGx1_ASAP7_75t_R
+
+# Macros
+export ADDITIONAL_LEFS = $(PLATFORM_ASAP7)/lef/fakeram_256x64.lef \
+                         $(PLATFORM_ASAP7)/lef/fakeregfile_64x64.lef
+export ADDITIONAL_LIBS = $(PLATFORM_ASAP7)/lib/NLDM/fakeram_256x64.lib \
+                         $(PLATFORM_ASAP7)/lib/NLDM/fakeregfile_64x64.lib
+export GDS_ALLOW_EMPTY = fake.*
+
+# Synthesis
+# The slow corner sets the mapping. LVT comes first, so flops, clock buffers and
+# ties are LVT; RVT and SLVT are left to the resizer.
+export CORNER = WC
+export ASAP7_USE_VT = LVT RVT SLVT
+export DFF_LIB_FILE = $(PLATFORM_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
+export ADDER_MAP_FILE :=
+export SYNTH_ARGS ?= -noabc
+export ABC_AREA ?= 0
+export ABC_CLOCK_PERIOD_IN_PS = 1176
+export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
+export SYNTH_MEMORY_MAX_BITS = 65536
+export RDOQ_CLOCK_GATE_MIN_FLOPS ?= 16
+export RDOQ_MODULE_COUNT ?= 1
+
+# Floorplan
+# The outline comes from the synthesized area unless DIE_AREA and CORE_AREA are given.
+export RDOQ_UTILIZATION ?= 53
+export RDOQ_ASPECT ?= 1.4
+export RDOQ_PLACE_GROWTH ?= 0.04
+export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
+export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
+export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
+export MACRO_ROWS_HALO_X = 0.5
+export MACRO_ROWS_HALO_Y = 0.5
+export PDN_TCL = $(FLOW_DIR)/pdn.tcl
+export MAX_ROUTING_LAYER = M7
+
+# Placement
+export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
+export PLACE_DENSITY ?= 0.62
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+
+# Reports
+export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_rc.tcl

@@ -493,42 +493,79 @@ signal                    registered at       meaning
 ========================  ==================  ===============================================================
 
 The rate table returns the copy that ``rate_copy`` (the lane's ``pd_copy``, registered at the end of S1) names,
-as ``lane_rates``: 208 entries of ``{bits1[8:0], bits0[8:0]}``. The rate select registers every option's rate
-at the end of S4, beside the candidates' distortions, and the trellis registers the path state at the end of S5
-and the position's decisions at the end of S6:
+as ``lane_rates``: 208 entries of ``{bits1[8:0], bits0[8:0]}``, context ``x`` at bits ``18x+17:18x``. The rate
+select registers the position's cost parts at the end of S4, beside the candidates' distortions. It chooses
+between the start and skip options in S4 as well, from the state that the trellis saved at the sub-block
+entry. The rates that depend on a predecessor's template class are passed on unregistered in S4, so that the
+trellis can pick them for every option's class while it compares the costs of the position before, and
+register the winner's with the path state. Costs between the two units are 43 bits wide, which holds every
+cost (see `Path state`_).
 
-========================  ==================  ===============================================================
-signal                    registered at       meaning
-========================  ==================  ===============================================================
-``dec_valid``             end of S6           one position's decisions
-``dec_n[9:0]``                                scan position
-``dec_bits[15:0]``                            the four 4-bit option codes, state ``d`` at bits ``4d+3:4d``
-``dec_q[13:0]``,                              index-bank content of the position
+==========================  ==================  ===============================================================
+signal                      registered at       meaning
+==========================  ==================  ===============================================================
+``opt_valid``,              end of S4           the position's descriptor and index-bank content
+``opt_first``,
+``opt_dc``,
+``opt_n[9:0]``,
+``opt_entry``,
+``opt_log2w[1:0]``,
+``opt_log2h[1:0]``,
+``opt_q[13:0]``,
+``opt_sign``
+``opt_base_zero[34:0]``                         ``Ds(0) + chg``
+``opt_base_{c}[34:0]``                          ``Ds(t) + chg`` of candidate ``c``
+``opt_ok[3:0]``,                                candidate ``c`` exists (bit ``c``), and its level clipped to 63
+``opt_level[23:0]``                             (bits ``6c+5:6c``), ``c`` counting ``q0e``, ``q0o``, ``q1e``, ``q1o``
+``opt_late_ok[3:0]``,                           for destination ``d``: the cheaper of options D and E, D among
+``opt_late_start[3:0]``,                        equals, exists (bit ``d``), is D (bit ``d``), and its cost (bits
+``opt_late_cost[171:0]``                        ``43d+42:43d``)
+``opt_zero_cost[42:0]``                         ``Z`` after the position plus ``Rcbf0``
+``opt_rate_cbf1[8:0]``                          ``Rcbf1``
+``next_sig_rate[161:0]``    not registered, S4  ``{bits1, bits0}`` of the significance context of set ``s`` and
+                                                class ``sc``, at bits ``18i+17:18i`` with ``i = 3s + sc``
+``next_gt_rate[159:0]``     not registered, S4  ``Rgt(L, tc)`` without its Rice bits, for candidate ``c`` and class
+                                                ``gc``, at bits ``10i+9:10i`` with ``i = 4c + gc``
+``next_rice_rate[159:0]``   not registered, S4  ``32 * rice((L - 4) >> 1, k)`` for candidate ``c``, 0 where ``L < 4``,
+                                                at bits ``10i+9:10i`` with ``i = 4c + k``
+``saved_valid[3:0]``,       end of S5           from the trellis: ``saved_valid`` and ``saved_metric`` of state
+``saved_metric[171:0]``                         ``d`` (bit ``d``, bits ``43d+42:43d``)
+==========================  ==================  ===============================================================
+
+The trellis registers the path state at the end of S5 and the position's decisions at the end of S6:
+
+==========================  ==================  ===============================================================
+signal                      registered at       meaning
+==========================  ==================  ===============================================================
+``dec_valid``               end of S6           one position's decisions
+``dec_n[9:0]``                                  scan position
+``dec_bits[15:0]``                              the four 4-bit option codes, state ``d`` at bits ``4d+3:4d``
+``dec_q[13:0]``,                                index-bank content of the position
 ``dec_sign``
-``dec_first``, ``dec_dc``                     first and last position of the block
-``dec_log2w[1:0]``,                           block shape
+``dec_first``, ``dec_dc``                       first and last position of the block
+``dec_log2w[1:0]``,                             block shape
 ``dec_log2h[1:0]``
-``res_valid``             end of S6           with ``dec_dc``: the block's result
-``res_state[1:0]``                            state ``b``
-``res_zero``                                  the block is all zero
-``res_cost[47:0]``                            the cost result word
-========================  ==================  ===============================================================
+``res_valid``               end of S6           with ``dec_dc``: the block's result
+``res_state[1:0]``                              state ``b``
+``res_zero``                                    the block is all zero
+``res_cost[47:0]``                              the cost result word
+==========================  ==================  ===============================================================
 
 Each lane meets the shared units through these signals:
 
-====================  =========  ==========================================================================
-signal                direction  meaning
-====================  =========  ==========================================================================
-``ctu_req``           to seq     S0 holds the first beat of a header with ``ctu_start`` (a no-block header
-                                 too), which could leave in this cycle but for the CTU start
-``ctu_grant``         from seq   one-cycle pulse: the held header may leave S0 in this cycle
-``lane_copy``         from seq   the copy that the lane reads; a block takes it as its first beat leaves S0
-``copy_busy[1:0]``    to seq     a position reading copy 0 or 1 lies in S1 to S4
-``rate_copy``         to table   ``pd_copy``
-``lane_rates``        from table the 208 ``{bits1, bits0}`` entries of the copy that ``rate_copy`` names
-``block_done``        to seq     one-cycle pulse: a block's cost entered the cost queue
-``lane_busy``         to seq     a beat or a block is anywhere in the lane
-====================  =========  ==========================================================================
+====================  ===========  ==========================================================================
+signal                direction    meaning
+====================  ===========  ==========================================================================
+``ctu_req``           to seq       S0 holds the first beat of a header with ``ctu_start`` (a no-block header
+                                   too), which could leave in this cycle but for the CTU start
+``ctu_grant``         from seq     one-cycle pulse: the held header may leave S0 in this cycle
+``lane_copy``         from seq     the copy that the lane reads; a block takes it as its first beat leaves S0
+``copy_busy[1:0]``    to seq       a position reading copy 0 or 1 lies in S1 to S4
+``rate_copy``         to table     ``pd_copy``
+``lane_rates``        from table   the 208 ``{bits1, bits0}`` entries of the copy that ``rate_copy`` names
+``block_done``        to seq       one-cycle pulse: a block's cost entered the cost queue
+``lane_busy``         to seq       a beat or a block is anywhere in the lane
+====================  ===========  ==========================================================================
 
 ``ctu_grant`` may be given in the same cycle that ``ctu_req`` rises. While ``ctu_grant`` is high, ``lane_copy``
 already shows the copy that the granted block reads. An opening lane gets its grant when the fill is complete.

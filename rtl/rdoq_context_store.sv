@@ -52,8 +52,8 @@ module rdoq_context_store (
   logic [1:0]   read_enable;
   logic [1:0]   write_enable;
   logic [127:0] read_data;
-  logic [63:0]  read_word;
-  logic [31:0] stored_state;
+  logic [5:0]   next_select;
+  logic [5:0]   source_select;
   logic [31:0] current_state;
   logic [31:0] updated_state;
 
@@ -118,20 +118,31 @@ module rdoq_context_store (
   always_ff @(posedge clk) begin
     modify_context <= read_context;
     modify_value <= take_value;
+    source_select <= next_select;
   end
 
-  // Pick the half and bypass the two writes that the read missed
-  assign read_word = modify_context[7] ? read_data[127:64] : read_data[63:0];
-  assign stored_state = modify_context[0] ? read_word[63:32] : read_word[31:0];
-
+  // Choose the source of the state a cycle ahead: the write behind, the one behind that, or the macro half
   always_comb begin
-    if (write_valid && write_context == modify_context) begin
-      current_state = write_state;
-    end else if (written_valid && written_context == modify_context) begin
-      current_state = written_state;
-    end else begin
-      current_state = stored_state;
-    end
+    logic follows_modify;
+    logic follows_write;
+    follows_modify = (modify_bin || modify_load) && modify_context == read_context;
+    follows_write = write_valid && write_context == read_context && !follows_modify;
+    next_select[0] = !follows_modify && !follows_write && read_context[7:0] ==? 8'b0??????0;
+    next_select[1] = !follows_modify && !follows_write && read_context[7:0] ==? 8'b0??????1;
+    next_select[2] = !follows_modify && !follows_write && read_context[7:0] ==? 8'b1??????0;
+    next_select[3] = !follows_modify && !follows_write && read_context[7:0] ==? 8'b1??????1;
+    next_select[4] = follows_modify;
+    next_select[5] = follows_write;
+  end
+
+  // Pick the half, or bypass the two writes that the read missed
+  always_comb begin
+    current_state = ({32{source_select[0]}} & read_data[31:0])
+                  | ({32{source_select[1]}} & read_data[63:32])
+                  | ({32{source_select[2]}} & read_data[95:64])
+                  | ({32{source_select[3]}} & read_data[127:96])
+                  | ({32{source_select[4]}} & write_state)
+                  | ({32{source_select[5]}} & written_state);
   end
 
   // Update both estimates with one add each

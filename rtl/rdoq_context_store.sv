@@ -46,23 +46,23 @@ module rdoq_context_store (
   logic [7:0]  written_context;
   logic [31:0] written_state;
 
-  logic        read_issue;
-  logic        load_issue;
-  logic [7:0]  read_context;
+  logic         read_issue;
+  logic         load_issue;
+  logic [7:0]   read_context;
   logic [1:0]   read_enable;
   logic [1:0]   write_enable;
   logic [127:0] read_data;
   logic [5:0]   next_select;
   logic [5:0]   source_select;
-  logic [31:0] current_state;
-  logic [31:0] updated_state;
+  logic [31:0]  current_state;
+  logic [31:0]  updated_state;
 
-  logic [63:0] write_word;
-  logic [63:0] write_mask;
-  logic [6:0]  write_index;
-  logic [6:0]  written_index;
-  logic [6:0]  shadow_data;
-  logic [1:0]  snapshot_delay;
+  logic [63:0]  write_word;
+  logic [63:0]  write_mask;
+  logic [6:0]   write_index;
+  logic [6:0]   written_index;
+  logic [6:0]   shadow_data;
+  logic [1:0]   snapshot_delay;
 
   logic [6:0]  shadow [CONTEXTS];
 
@@ -145,6 +145,27 @@ module rdoq_context_store (
                   | ({32{source_select[5]}} & written_state);
   end
 
+  // Add with carry-in; the upper half is formed for both carries and picked by the lower half's carry
+  function automatic logic [9:0] add_select10(input logic [9:0] a, input logic [9:0] b, input logic carry_in);
+    logic [5:0] low;
+    logic [4:0] high0;
+    logic [4:0] high1;
+    low = 6'(({1'b0, a[4:0], 1'b1} + {1'b0, b[4:0], carry_in}) >> 1);
+    high0 = a[9:5] + b[9:5];
+    high1 = a[9:5] + b[9:5] + 5'd1;
+    return {low[5] ? high1 : high0, low[4:0]};
+  endfunction
+
+  function automatic logic [13:0] add_select14(input logic [13:0] a, input logic [13:0] b, input logic carry_in);
+    logic [7:0] low;
+    logic [6:0] high0;
+    logic [6:0] high1;
+    low = 8'(({1'b0, a[6:0], 1'b1} + {1'b0, b[6:0], carry_in}) >> 1);
+    high0 = a[13:7] + b[13:7];
+    high1 = a[13:7] + b[13:7] + 7'd1;
+    return {low[7] ? high1 : high0, low[6:0]};
+  endfunction
+
   // Update both estimates with one add each
   // A step of -p >>> w is written as ~(p >> w) with a carry-in unless a 1 was shifted out, so that the
   // loop through the bypass holds a single carry chain.
@@ -161,8 +182,8 @@ module rdoq_context_store (
     sticky1 = |(current_state[23:10] & ~(14'h3fff << current_state[31:28]));
     addend0 = modify_value ? ~shifted0 & (10'h3ff >> current_state[27:24]) : ~shifted0;
     addend1 = modify_value ? ~shifted1 & (14'h3fff >> current_state[31:28]) : ~shifted1;
-    updated_state[9:0] = 10'(({current_state[9:0], 1'b1} + {addend0, !modify_value && !sticky0}) >> 1);
-    updated_state[23:10] = 14'(({current_state[23:10], 1'b1} + {addend1, !modify_value && !sticky1}) >> 1);
+    updated_state[9:0] = add_select10(current_state[9:0], addend0, !modify_value && !sticky0);
+    updated_state[23:10] = add_select14(current_state[23:10], addend1, !modify_value && !sticky1);
     updated_state[31:24] = current_state[31:24];
   end
 
@@ -214,7 +235,8 @@ module rdoq_context_store (
     assign shadow[x] = entry;
   end
 
-  // Snapshot three edges after the open, before that edge's shadow write
+  // Copy the shadow at the fourth edge after the open cycle begins, before that edge's write, so that
+  // the copy holds exactly the bins taken before the open cycle.
   always_ff @(posedge clk) begin
     if (!rst_n) begin
       snapshot_delay <= 2'b00;

@@ -93,9 +93,19 @@ set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to [get_clocks
 set_false_path -hold -from [get_clocks pclk] -to [get_clocks clk]
 
 # Reset inputs
+# Time through the asynchronous clear of the reset synchronizers, which OpenSTA skips by default. The bounds below
+# then reach the handshake outputs that the synchronized resets gate.
+set ::sta_preset_clear_arcs_enabled 1
+
 # rst_n and presetn assert asynchronously and are released through reset synchronizers. Bound their paths to one
 # core period so that every synchronizer and reset gate sees the assertion within a cycle.
 set reset_inputs [get_ports {rst_n presetn}]
 set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 # A reset input has no clock, so it has no hold check.
 set_false_path -hold -from $reset_inputs
+
+# coef_ready, lvl_valid and cost_valid fall as soon as rst_n falls, through the clear of the core reset
+# synchronizer. Bound that path to one core period, so that no transfer completes at an edge in reset.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {coef_ready* lvl_valid* cost_valid*}]
+# pready falls as soon as presetn falls, through the clear of the APB reset synchronizer. Same bound.
+set_max_delay 1176 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]

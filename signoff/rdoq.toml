@@ -2,11 +2,14 @@
 include = "signoff/rdoq.limits.toml"
 design = "design.json"
 
+[vars]
+results = "build/flow/results/asap7/rdoq/base"
+
 # Flow results
 [files]
-synth = "build/flow/results/asap7/rdoq/base/1_2_yosys.v"
-odb = "build/flow/results/asap7/rdoq/base/6_final.odb"
-gds = "build/flow/results/asap7/rdoq/base/6_final.gds"
+synth = "$results/1_2_yosys.v"
+odb = "$results/6_final.odb"
+gds = "$results/6_final.gds"
 
 # Modes
 [[mode]]
@@ -32,6 +35,34 @@ hold = { scan_en = 0, test_mode = 0 }
 ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement; scan_out is tied low in the RTL until then"
+
+# Register access crossings
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_slave.request"]
+reason = "access request from the APB slave, taken into the core through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "synchroniser"
+from = ["u_apb_regs.u_core.acknowledge"]
+reason = "access acknowledge from the core, taken back to pclk through a two-flop synchronizer"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_slave.request_kind", "u_apb_regs.u_slave.request_index", "u_apb_regs.u_slave.request_write", "u_apb_regs.u_slave.request_wdata"]
+reason = "the access is held from before the request rises until the acknowledge returns, and the core takes it under the synchronized request"
+
+[[crossing]]
+scheme = "qualified"
+from = ["u_apb_regs.u_core.acknowledge_rdata"]
+reason = "the read data is held from before the acknowledge rises until the request falls, and the slave takes it under the synchronized acknowledge"
+
+# Reset inputs
+[[crossing]]
+scheme = "reset"
+from = ["rst_n", "presetn"]
+modes = ["func"]
+reason = "each reset asserts at once and is released through a two-flop reset synchronizer in its own clock domain, and rst_n has a second one in the pclk domain; in shift test_mode holds every synchronizer out of reset, so the reset inputs reach no flop there"
 
 # Power
 [power]

@@ -30,7 +30,27 @@
   "more_resets": [
     {"port": "presetn", "active": "low", "sync": false}
   ],
-  "bench": null,
+  "bench": {
+    "top": "rdoq_tb",
+    "files": ["tb/rdoq_tb.sv"],
+    "inc": [],
+    "data": ["tests/cases"],
+    "seconds": 40,
+    "timescale": "1ns/1ps",
+    "plusargs": [
+      "+test=workload",
+      "+test=random +seed=1",
+      "+test=random +seed=2",
+      "+test=sequences",
+      "+test=directed +seed=3",
+      "+test=credit",
+      "+test=ctu",
+      "+test=apb",
+      "+test=reset_traffic +seed=4",
+      "+test=reset_cross",
+      "+test=reset_power +seed=5 +verilator+rand+reset+2 +verilator+seed+5"
+    ]
+  },
   "spec": "doc/specification.rst",
   "model": "model/rdoq_model.py",
   "macros": ["fakeram_256x64", "fakeregfile_64x64"],

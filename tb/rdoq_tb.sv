@@ -173,6 +173,7 @@ module rdoq_tb;
   // lane drivers
   bit driver_busy [LANES];
   bit driver_hold [LANES];
+  int release_at_bins [LANES];
   int driver_header [LANES];
   int driver_beat [LANES];
   int driver_beats [LANES];
@@ -319,11 +320,14 @@ module rdoq_tb;
 
   function automatic string header_text(int lane, int header);
     logic [15:0] h0;
+    string component;
     if (header < 0) return "bench no-block header";
     h0 = header_mem[lane*HEADER_DEPTH + 4*header + 1][15:0];
     if (!header_is_block(lane, header)) return $sformatf("block %0d (no-block header)", header);
-    return $sformatf("block %0d (%0dx%0d %s)", header, 4 << h0[1:0], 4 << h0[3:2],
-                     h0[5:4] == 0 ? "luma" : h0[5:4] == 1 ? "Cb" : "Cr");
+    component = "luma";
+    if (h0[5:4] == 1) component = "Cb";
+    if (h0[5:4] == 2) component = "Cr";
+    return $sformatf("block %0d (%0dx%0d %s)", header, 4 << h0[1:0], 4 << h0[3:2], component);
   endfunction
 
   // The bench's own no-block header has random size, shift and reserved fields, and ctu_start unless cleared.
@@ -737,6 +741,10 @@ module rdoq_tb;
           program_ctu[lane*PROGRAM_DEPTH + program_tail[lane] % PROGRAM_DEPTH] = CTU_CLEAR;
           program_tail[lane]++;
           background_next[lane] = (background_next[lane] + 1) % background_count[lane];
+        end
+        if (driver_hold[lane] && release_at_bins[lane] >= 0 && bins_taken == release_at_bins[lane]) begin
+          driver_hold[lane] = 1'b0;
+          release_at_bins[lane] = -1;
         end
         if (!driver_busy[lane] && !driver_hold[lane] && program_head[lane] != program_tail[lane]) begin
           driver_busy[lane] = 1'b1;
@@ -1260,6 +1268,26 @@ module rdoq_tb;
     for (int lane = 0; lane < LANES; lane++) driver_hold[lane] = 1'b1;
   endtask
 
+  // Release the held lanes so that their next headers are taken at the edge after the cut'th bin, with a bin
+  // at that edge too, and check the cut that the bench saw.
+  task automatic open_at(input bit [LANES-1:0] lanes, input int cut);
+    int first_header [LANES];
+    if (bins_taken >= cut) fail($sformatf("bench: %0d bins already taken before the cut at %0d", bins_taken, cut));
+    for (int lane = 0; lane < LANES; lane++) begin
+      first_header[lane] = header_edge[lane];
+      if (lanes[lane]) release_at_bins[lane] = cut;
+    end
+    bin_per_mille = 1000;
+    bin_mode = BINS_CASE;
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane]) wait (release_at_bins[lane] < 0 && header_edge[lane] != first_header[lane]);
+    wait_clk(2);
+    for (int lane = 0; lane < LANES; lane++)
+      if (lanes[lane] && ctu_table[lane_ctu[lane] % CTU_DEPTH] != cut)
+        fail($sformatf("bench: lane %0d's header met table %0d, meant %0d", lane,
+                       ctu_table[lane_ctu[lane] % CTU_DEPTH], cut));
+  endtask
+
   task automatic test_ctu();
     int stalls_before;
     logic [31:0] value;
@@ -1270,6 +1298,9 @@ module rdoq_tb;
     bins_taken = 0;
     wait_clk(20);
 
+    // The cuts sit where both the bin before and the bin after them change the blocks' results, so that a
+    // cut one bin early or late shows.
+
     // open a CTU on both lanes in one cycle among bins to every context
     hold_lanes();
     queue_header(0, 0);
@@ -1277,16 +1308,11 @@ module rdoq_tb;
     queue_header(0, 2);
     queue_header(1, 0);
     for (int header = 1; header < 4; header++) queue_header(1, header);
-    bin_per_mille = 1000;
-    bin_mode = BINS_CASE;
-    wait_bins(90);
-    release_lanes();
-    wait (header_beats[0] > 0 && header_beats[1] > 0);
-    note($sformatf("ctu: lane headers taken at edges %0d and %0d, %0d bins before", header_edge[0],
-                   header_edge[1], ctu_table[ctu_newest % CTU_DEPTH]));
+    open_at(2'b11, 43);
+    note($sformatf("ctu: lane headers taken at edges %0d and %0d", header_edge[0], header_edge[1]));
     if (header_edge[0] != header_edge[1]) fail("bench: the two opening headers were not taken in one cycle");
-    wait_bins(40);
-    bin_per_mille = 200;
+    wait_bins(20);
+    bin_mode = BINS_IDLE;
     wait_idle("ctu, two lanes open in one cycle");
 
     // open on lane 0 and let lane 1 keep its copy for a while before it joins
@@ -1297,28 +1323,29 @@ module rdoq_tb;
     queue_header(1, 1, 0, CTU_CLEAR);
     queue_header(1, 2, 0, CTU_CLEAR);
     queue_header(1, 3, 0, CTU_CLEAR);
-    bin_per_mille = 700;
-    wait_bins(15);
-    driver_hold[0] = 1'b0;
-    wait_clk(20);
+    open_at(2'b01, 103);
+    wait_bins(20);
+    bin_mode = BINS_IDLE;
     driver_hold[1] = 1'b0;
     wait_clk(150);
     apb_check(REG_STATUS, expected_status(), "ctu: STATUS with lane 1 not joined", 32'h0103_0200);
     apb_check(REG_CTUS, 32'(ctu_newest), "ctu: CTUS");
     queue_header(1, 0);
     for (int header = 1; header < 4; header++) queue_header(1, header);
-    wait_bins(20);
     wait_idle("ctu, lane 1 joins late");
     apb_check(REG_STATUS, expected_status(), "ctu: STATUS with every lane joined", 32'h0103_0300);
 
     // bring lane 0 to its next CTU start before lane 1 switched, with the bins idle over the wait
+    hold_lanes();
     queue_header(0, 0);
     queue_header(0, 1);
-    wait (program_head[0] == program_tail[0] && header_beats[0] >= 3);
+    open_at(2'b01, 155);
     wait_bins(20);
     bin_mode = BINS_IDLE;
+    wait (program_head[0] == program_tail[0] && header_beats[0] >= 3);
     wait_clk(40);
     stalls_before = stall_edges[0];
+    driver_hold[1] = 1'b0;
     queue_header(0, 0);
     queue_header(0, 2);
     queue_header(1, 1, 0, CTU_CLEAR);
@@ -1331,8 +1358,6 @@ module rdoq_tb;
     note($sformatf("ctu: lane 0 waited %0d cycles for lane 1 to switch", stall_edges[0] - stalls_before));
     if (stall_edges[0] - stalls_before < 200) fail("ctu: lane 0 did not wait at its CTU start for lane 1 to switch");
     wait_clk(80);
-    bin_mode = BINS_CASE;
-    wait_bins(10);
     queue_header(1, 0);
     queue_header(1, 1);
     wait_idle("ctu, opening waits for the other lane");
@@ -1343,9 +1368,8 @@ module rdoq_tb;
     queue_header(1, 2);
     queue_header(0, 0, 8);
     queue_header(0, 2);
-    bin_per_mille = 1000;
-    wait_bins(5);
-    release_lanes();
+    open_at(2'b10, 188);
+    driver_hold[0] = 1'b0;
     wait_bins(30);
     wait_idle("ctu, no-block header opens and lane 0 joins during the fill");
 
@@ -1900,6 +1924,7 @@ module rdoq_tb;
       background_next[lane] = 0;
       driver_busy[lane] = 1'b0;
       driver_hold[lane] = 1'b0;
+      release_at_bins[lane] = -1;
       driver_beat[lane] = 0;
       driver_beats[lane] = 0;
       driver_header[lane] = 0;

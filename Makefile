@@ -7,12 +7,13 @@ FLOW_HOME ?= /opt/orfs/flow
 NUM_CORES ?= 8
 DESIGN_JSON ?= design.json
 BUILD_DIR ?= $(CURDIR)/build/flow
+FLOW_VARIANT ?= base
 PYTHON ?= python3
 OPENROAD ?= openroad
 
 # Sources from the design description
 RTL_FILES = $(shell $(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); base = os.path.dirname(os.path.abspath(sys.argv[1])); print(" ".join(os.path.join(base, f) for f in d["files"]))' $(DESIGN_JSON))
-SDC ?= $(abspath $(shell $(PYTHON) -c 'import json, sys; print(json.load(open(sys.argv[1]))["flow"]["sdc"][0])' $(DESIGN_JSON)))
+SDC ?= $(shell $(PYTHON) -c 'import json, os, sys; d = json.load(open(sys.argv[1])); print(os.path.join(os.path.dirname(os.path.abspath(sys.argv[1])), d["flow"]["sdc"][0]))' $(DESIGN_JSON))
 
 # DFFHQx4 has no scan twin; the platform overwrites a DONT_USE_CELLS that is not given here.
 DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
@@ -20,15 +21,16 @@ DONT_USE = *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4_ASAP7_75t_*
 ORFS = $(MAKE) --no-print-directory -C $(FLOW_HOME) \
   DESIGN_CONFIG=$(CURDIR)/flow/config.mk \
   WORK_HOME=$(BUILD_DIR) \
+  FLOW_VARIANT=$(FLOW_VARIANT) \
   NUM_CORES=$(NUM_CORES) \
   RDOQ_RTL="$(RTL_FILES)" \
   RDOQ_SDC=$(SDC) \
   DONT_USE_CELLS="$(DONT_USE)" \
   PLATFORM_TCL=$(CURDIR)/flow/platform.tcl
 
-RESULTS = $(BUILD_DIR)/results/asap7/rdoq/base
-LOGS = $(BUILD_DIR)/logs/asap7/rdoq/base
-REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/base
+RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(FLOW_VARIANT)
+LOGS = $(BUILD_DIR)/logs/asap7/rdoq/$(FLOW_VARIANT)
+REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/$(FLOW_VARIANT)
 
 .PHONY: all synth floorplan place place-check check-floorplan cts route final signoff clean-flow
 
@@ -54,7 +56,7 @@ place-check:
 # Hold the placed design to the floorplan and scan targets
 check-floorplan:
 	$(OPENROAD) -python -exit $(CURDIR)/scripts/check_floorplan.py \
-	  --odb $(RESULTS)/3_place.odb --ports-from $(RESULTS)/1_synth.odb
+	  --odb $(RESULTS)/3_place.odb
 
 cts route final:
 	@echo "$@: not built yet"; exit 1

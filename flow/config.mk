@@ -34,13 +34,13 @@ export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_MEMORY_MAX_BITS = 65536
 export RDOQ_CLOCK_GATE_MIN_FLOPS ?= 16
-export RDOQ_MODULE_COUNT ?= 1
+export RDOQ_MODULE_COUNT ?= 0
 
 # Floorplan
 # The outline comes from the synthesized area unless DIE_AREA and CORE_AREA are given.
 export RDOQ_UTILIZATION ?= 53
 export RDOQ_ASPECT ?= 1.4
-export RDOQ_PLACE_GROWTH ?= 0.04
+export RDOQ_PLACE_GROWTH ?= 0.11
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -56,6 +56,8 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+export RDOQ_PLACE_REPAIR_TNS ?= 5
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_rc.tcl

@@ -28,20 +28,24 @@ proc snap_up { value pitch { origin 0.0 } } {
 }
 
 # Keep-out for the process monitor
-# Its top edge is on a row boundary, so the rows below it are cut cleanly.
+# The routing blockages take the exact 12% by 10%. The placement blockage and the row
+# cut extend to the next site and row boundary, so the supply rail of the row above
+# stays clear of the blockages and keeps its vias.
 set keepout_width [expr {0.12 * $die_width}]
 set keepout_depth [expr {0.10 * $die_height}]
-set keepout_llx [snap_down [expr {($die_width - $keepout_width) / 2.0}] $site_width $core_llx]
-set keepout_urx [snap_up [expr {($die_width + $keepout_width) / 2.0}] $site_width $core_llx]
+set routing_llx [expr {($die_width - $keepout_width) / 2.0}]
+set routing_urx [expr {($die_width + $keepout_width) / 2.0}]
+set keepout_llx [snap_down $routing_llx $site_width $core_llx]
+set keepout_urx [snap_up $routing_urx $site_width $core_llx]
 set keepout_lly 0.0
 set keepout_ury [snap_up $keepout_depth $row_height $core_lly]
-puts [format "Keep-out: %.3f %.3f %.3f %.3f" $keepout_llx $keepout_lly $keepout_urx $keepout_ury]
+puts [format "Keep-out: %.3f %.3f %.3f %.3f" $routing_llx $keepout_lly $routing_urx $keepout_depth]
 
 set keepout [odb::dbBlockage_create $block [to_dbu $keepout_llx] [to_dbu $keepout_lly] \
   [to_dbu $keepout_urx] [to_dbu $keepout_ury]]
 foreach layer_name {M1 M2 M3 M4 M5 M6 M7} {
-  odb::dbObstruction_create $block [$tech findLayer $layer_name] [to_dbu $keepout_llx] \
-    [to_dbu $keepout_lly] [to_dbu $keepout_urx] [to_dbu $keepout_ury]
+  odb::dbObstruction_create $block [$tech findLayer $layer_name] [to_dbu $routing_llx] \
+    [to_dbu $keepout_lly] [to_dbu $routing_urx] [to_dbu $keepout_depth]
 }
 
 # Cut rows at the keep-out

@@ -40,21 +40,17 @@ set core_target [expr {$placed_area / $utilization}]
 # Solve (aspect * H - 2 * margin) * (H - 2 * margin) = core_target for the die height
 set row_height 0.27
 set site_width 0.054
-set margin 1.296
+set margin 1.35
 set a $aspect
 set b [expr {-2.0 * $margin * ($aspect + 1.0)}]
 set c [expr {4.0 * $margin * $margin - $core_target}]
 set die_height [expr {(-$b + sqrt($b * $b - 4.0 * $a * $c)) / (2.0 * $a)}]
 
-# Round to whole row groups
-# A core height of a multiple of 2.16 um (8 rows) puts both core edges on the M4
-# track pitch, so macros flush with either edge stay on track.
-set row_group 2.16
-set core_height [expr {$row_group * round(($die_height - 2 * $margin) / $row_group)}]
+# Round to whole rows and sites
+set core_height [expr {$row_height * round(($die_height - 2 * $margin) / $row_height)}]
 set die_height [expr {$core_height + 2 * $margin}]
 set die_width [expr {$site_width * round($aspect * $die_height / $site_width)}]
 set core_width [expr {$die_width - 2 * $margin}]
-set core_width [expr {$site_width * floor($core_width / $site_width)}]
 
 set ::env(DIE_AREA) [format "0 0 %.3f %.3f" $die_width $die_height]
 set ::env(CORE_AREA) [format "%.3f %.3f %.3f %.3f" $margin $margin \

@@ -2,5 +2,10 @@
 
 source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 
-# Time scan_en and test_mode as clocked inputs, so that shift paths are repaired too
-set ::test_controls_free 1
+# Hold scan_en and test_mode at 0 through placement
+# Free, scan_en reaches every flop through one net of 18,000 loads that is not
+# buffered before global placement. Its slack of about -75 ns then sets the scale of
+# the timing-driven net weights and hides the real critical paths. The clock tree
+# stage reads the constraints again with the test controls free, so that shift
+# paths get hold repair.
+set ::test_controls_free 0

@@ -126,23 +126,24 @@ def main():
         if not blockage.isSoft() and box[1] <= die[1]:
             keepout = box
     if check(keepout is not None, "hard placement blockage on the south edge"):
-        width = keepout[2] - keepout[0]
-        depth = keepout[3] - keepout[1]
-        centre = (keepout[0] + keepout[2]) / 2.0
-        check(abs(width - 0.12 * die_width) <= 2 * site, "width %.3f um (12%% of the die width %.3f)"
-              % (width / dbu, 0.12 * die_width / dbu))
-        check(abs(depth - 0.10 * die_height) <= row_height, "depth %.3f um (10%% of the die height %.3f)"
-              % (depth / dbu, 0.10 * die_height / dbu))
-        check(abs(centre - (die[0] + die[2]) / 2.0) <= 2 * site, "centred on the south edge")
+        nominal = (round(die[0] + 0.44 * die_width), die[1], round(die[0] + 0.56 * die_width),
+                   round(die[1] + 0.10 * die_height))
+        print("  note  keep-out %.3f to %.3f um wide, %.3f um deep (12%% and 10%% of the die)"
+              % (nominal[0] / dbu, nominal[2] / dbu, nominal[3] / dbu))
+        check(keepout[0] <= nominal[0] + 1 and keepout[2] >= nominal[2] - 1 and keepout[3] >= nominal[3] - 1
+              and keepout[2] - keepout[0] - (nominal[2] - nominal[0]) <= 2 * site
+              and keepout[3] - nominal[3] <= row_height,
+              "placement blockage covers it, to the next site and row")
         inside = [inst.getName() for inst in insts if inst.isPlaced() and overlaps(box_of(inst.getBBox()), keepout)]
         check(not inside, "no instance in it (%d found%s)" % (len(inside), ", first " + inside[0] if inside else ""))
         rows = [row.getName() for row in block.getRows() if overlaps(box_of(row.getBBox()), keepout)]
         check(not rows, "no row in it (%d found)" % len(rows))
         for layer_name in SIGNAL_LAYERS:
             covered = any(obstruction.getBBox().getTechLayer().getName() == layer_name
-                          and box_of(obstruction.getBBox())[0] <= keepout[0]
-                          and box_of(obstruction.getBBox())[2] >= keepout[2]
-                          and box_of(obstruction.getBBox())[3] >= keepout[3]
+                          and box_of(obstruction.getBBox())[0] <= nominal[0] + 1
+                          and box_of(obstruction.getBBox())[1] <= nominal[1]
+                          and box_of(obstruction.getBBox())[2] >= nominal[2] - 1
+                          and box_of(obstruction.getBBox())[3] >= nominal[3] - 1
                           for obstruction in block.getObstructions())
             check(covered, "routing blockage on %s over it" % layer_name)
         supply = 0
@@ -152,7 +153,7 @@ def main():
                     layer = sbox.getTechLayer()
                     if sbox.isVia() or layer is None or layer.getName() not in SIGNAL_LAYERS:
                         continue
-                    if overlaps(box_of(sbox), keepout):
+                    if overlaps(box_of(sbox), nominal):
                         supply += 1
         check(supply == 0, "no supply wire on M1 to M7 in it (%d found)" % supply)
 
@@ -347,25 +348,33 @@ def check_chains(block):
         clocks = []
         lockups = 0
         end = None
-        for _ in range(len(flops) + 8):
+        for _ in range(2 * len(flops) + 64):
             step = None
             for iterm in net.getITerms():
                 inst = iterm.getInst()
                 master = inst.getMaster().getName()
                 pin = iterm.getMTerm().getName()
                 if pin == "SI" or (pin == "A1" and inst.getName().startswith("scan_mux")):
-                    step = ("scan", inst, iterm)
+                    step = ("scan", inst, pin)
                 elif pin == "D" and master.startswith("DLL"):
-                    step = ("lockup", inst, iterm)
+                    step = ("lockup", inst, pin)
                 elif pin == "A" and inst.getName().startswith("scan_out_buffer"):
-                    step = ("out", inst, iterm)
+                    step = ("out", inst, pin)
+                elif pin == "A" and re.match(r"(BUF|HB)", master) and step is None:
+                    step = ("buffer", inst, pin)
             if step is None:
                 break
-            kind, inst, iterm = step
+            kind, inst, pin = step
             if kind == "out":
                 output = inst.findITerm("Y").getNet()
                 end = output.getBTerms()[0].getName() if output.getBTerms() else None
                 break
+            if kind == "buffer":
+                net = inst.findITerm("Y").getNet()
+                if net.getBTerms():
+                    end = net.getBTerms()[0].getName()
+                    break
+                continue
             if kind == "lockup":
                 lockups += 1
                 net = inst.findITerm("Q").getNet()

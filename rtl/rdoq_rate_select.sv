@@ -40,6 +40,7 @@ module rdoq_rate_select #(
   input  logic [3:0]        saved_valid,
   input  logic [4*METRIC_BITS-1:0] saved_metric,
 
+  output logic [8:0]        next_flag_rate,
   output logic [161:0]      next_sig_rate,
   output logic [159:0]      next_gt_rate,
   output logic [159:0]      next_rice_rate,
@@ -53,11 +54,11 @@ module rdoq_rate_select #(
   output logic [1:0]        opt_log2h,
   output logic [13:0]       opt_q,
   output logic              opt_sign,
-  output logic [34:0]       opt_base_zero,
-  output logic [34:0]       opt_base_q0e,
-  output logic [34:0]       opt_base_q0o,
-  output logic [34:0]       opt_base_q1e,
-  output logic [34:0]       opt_base_q1o,
+  output logic [33:0]       opt_ds0,
+  output logic [33:0]       opt_ds_q0e,
+  output logic [33:0]       opt_ds_q0o,
+  output logic [33:0]       opt_ds_q1e,
+  output logic [33:0]       opt_ds_q1o,
   output logic [3:0]        opt_ok,
   output logic [23:0]       opt_level,
   output logic [3:0]        opt_late_ok,
@@ -91,25 +92,27 @@ module rdoq_rate_select #(
   endfunction
 
   // Rice code length in bits, zero below level 4
+  // With m = (level - 4) >> (shift + 1), the length is m + 1 + shift below m = 6
+  // and 7 + shift + 2 * floor(log2(m - 5)) above. Both are found from constant
+  // thresholds on the level, to keep the subtract and the priority encoder off
+  // the path into the trellis.
   function automatic logic [4:0] rice_length(input logic [13:0] level, input int shift);
-    logic [11:0] remainder;
-    logic [11:0] quotient;
-    logic [11:0] excess;
-    logic [3:0]  exponent;
-    logic [4:0]  length;
-    remainder = 12'((level - 14'd4) >> 1);
-    quotient = remainder >> shift;
-    excess = quotient - 12'd5;
+    logic [6:0] excess;
+    logic [2:0] quotient;
+    logic [3:0] exponent;
+    logic [4:0] length;
+    excess = 7'(level) - 7'd4;
+    quotient = 3'(excess >> (shift + 1));
     exponent = '0;
-    for (int bit_index = 1; bit_index < 12; bit_index++) begin
-      if (excess[bit_index]) begin
-        exponent = 4'(bit_index);
+    for (int power = 1; power < 12; power++) begin
+      if (32'(level) >= 4 + ((5 + (1 << power)) << (shift + 1))) begin
+        exponent = 4'(power);
       end
     end
     if (level < 14'd4) begin
       length = '0;
-    end else if (quotient < 12'd6) begin
-      length = 5'(quotient + 12'(1 + shift));
+    end else if (32'(level) < 4 + (6 << (shift + 1))) begin
+      length = 5'(quotient) + 5'(1 + shift);
     end else begin
       length = 5'(7 + shift) + {exponent, 1'b0};
     end
@@ -405,6 +408,8 @@ module rdoq_rate_select #(
   end
 
   // Rates of the coming position, for the trellis to pick by class
+  assign next_flag_rate = s4_entry ? s4_csbf_rate[17:9] : '0;
+
   for (genvar sig_index = 0; sig_index < 9; sig_index++) begin : g_next_sig
     assign next_sig_rate[18 * sig_index +: 18] = s4_sig_rate[sig_index];
   end
@@ -437,35 +442,47 @@ module rdoq_rate_select #(
   assign start_cost[1] = zero_before + METRIC_BITS'(cd_q0o_ds) + METRIC_BITS'(s4_last_rate) + METRIC_BITS'(gt_rate[4]) + METRIC_BITS'(rice_rate[4]);
 
   // Choose between start and skip for each destination, start first among equals
+  // The choice comes from the sign of one sum of every term of both costs, which
+  // runs beside the two cost sums rather than after them.
+  localparam int MARGIN_BITS = METRIC_BITS + 2;
+
   logic [METRIC_BITS-1:0] late_cost [4];
-  logic [3:0]  late_ok;
-  logic [3:0]  late_start;
+  logic [3:0]             late_ok;
+  logic [3:0]             late_start;
+  logic [38:0]            skip_part;
+
+  assign skip_part = 39'(cd_zsum) + 39'(s4_csbf_rate[8:0]);
 
   for (genvar state = 0; state < 4; state++) begin : g_late
+    logic [METRIC_BITS-1:0] saved;
     logic [METRIC_BITS-1:0] skip_cost;
-    logic        skip_ok;
+    logic                   skip_ok;
 
-    assign skip_cost = saved_metric[METRIC_BITS * state +: METRIC_BITS] + METRIC_BITS'(cd_zsum) + METRIC_BITS'(s4_csbf_rate[8:0]);
+    assign saved = saved_metric[METRIC_BITS * state +: METRIC_BITS];
+    assign skip_cost = saved + METRIC_BITS'(skip_part);
     assign skip_ok = s4_end & saved_valid[state];
 
     if (state == 0 || state == 2) begin : g_start
-      logic start_ok;
+      localparam int CANDIDATE = state / 2;
+
+      logic                   start_ok;
+      logic [33:0]            start_distortion;
+      logic [MARGIN_BITS-1:0] margin;
 
       assign start_ok = state == 0 ? cd_q0e_ok : cd_q0o_ok;
-      assign late_start[state] = start_ok & (~skip_ok | (start_cost[state / 2] <= skip_cost));
+      assign start_distortion = state == 0 ? cd_q0e_ds : cd_q0o_ds;
+      assign margin = MARGIN_BITS'(saved) + MARGIN_BITS'(skip_part)
+                    - MARGIN_BITS'(zero_before) - MARGIN_BITS'(start_distortion) - MARGIN_BITS'(s4_last_rate)
+                    - MARGIN_BITS'(gt_rate[4 * CANDIDATE]) - MARGIN_BITS'(rice_rate[4 * CANDIDATE]);
+      assign late_start[state] = start_ok & (~skip_ok | ~margin[MARGIN_BITS-1]);
       assign late_ok[state] = start_ok | skip_ok;
-      assign late_cost[state] = late_start[state] ? start_cost[state / 2] : skip_cost;
+      assign late_cost[state] = late_start[state] ? start_cost[CANDIDATE] : skip_cost;
     end else begin : g_skip
       assign late_start[state] = 1'b0;
       assign late_ok[state] = skip_ok;
       assign late_cost[state] = skip_cost;
     end
   end
-
-  // Add the coded sub-block flag at a sub-block entry
-  logic [8:0] flag_rate;
-
-  assign flag_rate = s4_entry ? s4_csbf_rate[17:9] : '0;
 
   // Register every option's rate and cost part at the end of S4
   always_ff @(posedge clk) begin
@@ -485,11 +502,11 @@ module rdoq_rate_select #(
     opt_log2h <= s4_log2h;
     opt_q <= cd_q;
     opt_sign <= cd_sign;
-    opt_base_zero <= 35'(cd_ds0) + 35'(flag_rate);
-    opt_base_q0e <= 35'(cd_q0e_ds) + 35'(flag_rate);
-    opt_base_q0o <= 35'(cd_q0o_ds) + 35'(flag_rate);
-    opt_base_q1e <= 35'(cd_q1e_ds) + 35'(flag_rate);
-    opt_base_q1o <= 35'(cd_q1o_ds) + 35'(flag_rate);
+    opt_ds0 <= cd_ds0;
+    opt_ds_q0e <= cd_q0e_ds;
+    opt_ds_q0o <= cd_q0o_ds;
+    opt_ds_q1e <= cd_q1e_ds;
+    opt_ds_q1o <= cd_q1o_ds;
     opt_ok <= {cd_q1o_ok, cd_q1e_ok, cd_q0o_ok, cd_q0e_ok};
     for (int candidate = 0; candidate < 4; candidate++) begin
       opt_level[6 * candidate +: 6] <= level[candidate] > 14'd63 ? 6'd63 : level[candidate][5:0];

@@ -15,11 +15,11 @@ module rdoq_trellis #(
   input  logic [1:0]   opt_log2h,
   input  logic [13:0]  opt_q,
   input  logic         opt_sign,
-  input  logic [34:0]  opt_base_zero,
-  input  logic [34:0]  opt_base_q0e,
-  input  logic [34:0]  opt_base_q0o,
-  input  logic [34:0]  opt_base_q1e,
-  input  logic [34:0]  opt_base_q1o,
+  input  logic [33:0]  opt_ds0,
+  input  logic [33:0]  opt_ds_q0e,
+  input  logic [33:0]  opt_ds_q0o,
+  input  logic [33:0]  opt_ds_q1e,
+  input  logic [33:0]  opt_ds_q1o,
   input  logic [3:0]   opt_ok,
   input  logic [23:0]  opt_level,
   input  logic [3:0]   opt_late_ok,
@@ -28,6 +28,7 @@ module rdoq_trellis #(
   input  logic [METRIC_BITS-1:0] opt_zero_cost,
   input  logic [8:0]   opt_rate_cbf1,
 
+  input  logic [8:0]   next_flag_rate,
   input  logic [161:0] next_sig_rate,
   input  logic [159:0] next_gt_rate,
   input  logic [159:0] next_rice_rate,
@@ -53,12 +54,14 @@ module rdoq_trellis #(
   localparam int STATES = 4;
 
   // Path state of the four destinations
-  logic        path_valid [STATES];
+  logic                   path_valid [STATES];
+  logic [METRIC_BITS:0]   path_sum [STATES];
+  logic [METRIC_BITS:0]   path_carry [STATES];
   logic [METRIC_BITS-1:0] path_metric [STATES];
   logic [5:0]  path_level [STATES];
-  logic [8:0]  path_rate_zero [STATES];
-  logic [10:0] path_rate_even [STATES];
-  logic [10:0] path_rate_odd [STATES];
+  logic [9:0]  path_rate_zero [STATES];
+  logic [11:0] path_rate_even [STATES];
+  logic [11:0] path_rate_odd [STATES];
   logic [4:0]  choice [STATES];
 
   // Destination d follows same-parity state SAME[d] and the other state OTHER[d]
@@ -81,17 +84,19 @@ module rdoq_trellis #(
       .first          (opt_first),
       .entry          (opt_entry),
       .same_valid     (path_valid[SAME[state]]),
-      .same_metric    (path_metric[SAME[state]]),
+      .same_sum       (path_sum[SAME[state]]),
+      .same_carry     (path_carry[SAME[state]]),
       .same_level     (path_level[SAME[state]]),
       .same_rate_zero (path_rate_zero[SAME[state]]),
       .same_rate_even (path_rate_even[SAME[state]]),
       .other_valid    (path_valid[OTHER[state]]),
-      .other_metric   (path_metric[OTHER[state]]),
+      .other_sum      (path_sum[OTHER[state]]),
+      .other_carry    (path_carry[OTHER[state]]),
       .other_level    (path_level[OTHER[state]]),
       .other_rate_odd (path_rate_odd[OTHER[state]]),
-      .base_zero      (opt_base_zero),
-      .base_even      (QUANTIZER == 0 ? opt_base_q0e : opt_base_q1e),
-      .base_odd       (QUANTIZER == 0 ? opt_base_q0o : opt_base_q1o),
+      .ds_zero        (opt_ds0),
+      .ds_even        (QUANTIZER == 0 ? opt_ds_q0e : opt_ds_q1e),
+      .ds_odd         (QUANTIZER == 0 ? opt_ds_q0o : opt_ds_q1o),
       .even_ok        (opt_ok[2 * QUANTIZER]),
       .even_level     (opt_level[12 * QUANTIZER +: 6]),
       .odd_ok         (opt_ok[2 * QUANTIZER + 1]),
@@ -100,12 +105,15 @@ module rdoq_trellis #(
       .late_start     (state == 0 || state == 2 ? opt_late_start[state] : 1'b0),
       .late_cost      (opt_late_cost[METRIC_BITS * state +: METRIC_BITS]),
       .start_level    (start_level),
+      .next_flag_rate (next_flag_rate),
       .next_sig_rate  (next_sig_rate[54 * OWN_SET +: 54]),
       .next_gt_even   (next_gt_rate[80 * OWN_QUANTIZER +: 40]),
       .next_gt_odd    (next_gt_rate[80 * OWN_QUANTIZER + 40 +: 40]),
       .next_rice_even (next_rice_rate[80 * OWN_QUANTIZER +: 40]),
       .next_rice_odd  (next_rice_rate[80 * OWN_QUANTIZER + 40 +: 40]),
       .path_valid     (path_valid[state]),
+      .path_sum       (path_sum[state]),
+      .path_carry     (path_carry[state]),
       .path_metric    (path_metric[state]),
       .path_level     (path_level[state]),
       .path_rate_zero (path_rate_zero[state]),
@@ -127,6 +135,7 @@ module rdoq_trellis #(
   logic [13:0] s6_q;
   logic        s6_sign;
   logic [METRIC_BITS-1:0] s6_zero_cost;
+  logic [METRIC_BITS:0]   s6_zero_margin;
   logic [8:0]  s6_rate_cbf1;
 
   always_ff @(posedge clk) begin
@@ -146,6 +155,7 @@ module rdoq_trellis #(
     s6_q <= opt_q;
     s6_sign <= opt_sign;
     s6_zero_cost <= opt_zero_cost;
+    s6_zero_margin <= {1'b0, opt_zero_cost} - (METRIC_BITS+1)'(opt_rate_cbf1);
     s6_rate_cbf1 <= opt_rate_cbf1;
   end
 
@@ -196,9 +206,10 @@ module rdoq_trellis #(
     end
   end
 
+  // Compare Jz - Rcbf1 with the best metric, beside the Rcbf1 add
   assign any_valid = |best;
   assign coded_cost = best_metric + METRIC_BITS'(s6_rate_cbf1);
-  assign all_zero = ~any_valid | (s6_zero_cost <= coded_cost);
+  assign all_zero = ~any_valid | s6_zero_margin[METRIC_BITS] | (s6_zero_margin[METRIC_BITS-1:0] <= best_metric);
   assign chosen_cost = 45'(all_zero ? s6_zero_cost : coded_cost);
 
   // Register decisions and the block result at the end of S6

@@ -498,8 +498,8 @@ select registers the position's cost parts at the end of S4, beside the candidat
 between the start and skip options in S4 as well, from the state that the trellis saved at the sub-block
 entry. The rates that depend on a predecessor's template class are passed on unregistered in S4, so that the
 trellis can pick them for every option's class while it compares the costs of the position before, and
-register the winner's, with ``chg`` added, beside the path state. Costs between the two units are 43 bits
-wide, which holds every cost (see `Path state`_).
+register the winner's with the path state. Costs between the two units are 43 bits wide, which holds every
+cost (see `Path state`_).
 
 ==========================  ==================  ===============================================================
 signal                      registered at       meaning
@@ -513,8 +513,8 @@ signal                      registered at       meaning
 ``opt_log2h[1:0]``,
 ``opt_q[13:0]``,
 ``opt_sign``
-``opt_ds0[33:0]``                               ``Ds(0)``
-``opt_ds_{c}[33:0]``                            ``Ds(t)`` of candidate ``c``
+``opt_base_zero[34:0]``                         ``Ds(0) + chg``
+``opt_base_{c}[34:0]``                          ``Ds(t) + chg`` of candidate ``c``
 ``opt_ok[3:0]``,                                candidate ``c`` exists (bit ``c``), and its level clipped to 63
 ``opt_level[23:0]``                             (bits ``6c+5:6c``), ``c`` counting ``q0e``, ``q0o``, ``q1e``, ``q1o``
 ``opt_late_ok[3:0]``,                           for destination ``d``: the cheaper of options D and E, D among
@@ -522,7 +522,6 @@ signal                      registered at       meaning
 ``opt_late_cost[171:0]``                        ``43d+42:43d``)
 ``opt_zero_cost[42:0]``                         ``Z`` after the position plus ``Rcbf0``
 ``opt_rate_cbf1[8:0]``                          ``Rcbf1``
-``next_flag_rate[8:0]``     not registered, S4  ``chg``
 ``next_sig_rate[161:0]``    not registered, S4  ``{bits1, bits0}`` of the significance context of set ``s`` and
                                                 class ``sc``, at bits ``18i+17:18i`` with ``i = 3s + sc``
 ``next_gt_rate[159:0]``     not registered, S4  ``Rgt(L, tc)`` without its Rice bits, for candidate ``c`` and class

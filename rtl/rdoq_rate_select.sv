@@ -40,7 +40,6 @@ module rdoq_rate_select #(
   input  logic [3:0]        saved_valid,
   input  logic [4*METRIC_BITS-1:0] saved_metric,
 
-  output logic [8:0]        next_flag_rate,
   output logic [161:0]      next_sig_rate,
   output logic [159:0]      next_gt_rate,
   output logic [159:0]      next_rice_rate,
@@ -54,11 +53,11 @@ module rdoq_rate_select #(
   output logic [1:0]        opt_log2h,
   output logic [13:0]       opt_q,
   output logic              opt_sign,
-  output logic [33:0]       opt_ds0,
-  output logic [33:0]       opt_ds_q0e,
-  output logic [33:0]       opt_ds_q0o,
-  output logic [33:0]       opt_ds_q1e,
-  output logic [33:0]       opt_ds_q1o,
+  output logic [34:0]       opt_base_zero,
+  output logic [34:0]       opt_base_q0e,
+  output logic [34:0]       opt_base_q0o,
+  output logic [34:0]       opt_base_q1e,
+  output logic [34:0]       opt_base_q1o,
   output logic [3:0]        opt_ok,
   output logic [23:0]       opt_level,
   output logic [3:0]        opt_late_ok,
@@ -408,8 +407,6 @@ module rdoq_rate_select #(
   end
 
   // Rates of the coming position, for the trellis to pick by class
-  assign next_flag_rate = s4_entry ? s4_csbf_rate[17:9] : '0;
-
   for (genvar sig_index = 0; sig_index < 9; sig_index++) begin : g_next_sig
     assign next_sig_rate[18 * sig_index +: 18] = s4_sig_rate[sig_index];
   end
@@ -484,6 +481,11 @@ module rdoq_rate_select #(
     end
   end
 
+  // Add the coded sub-block flag at a sub-block entry
+  logic [8:0] flag_rate;
+
+  assign flag_rate = s4_entry ? s4_csbf_rate[17:9] : '0;
+
   // Register every option's rate and cost part at the end of S4
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -502,11 +504,11 @@ module rdoq_rate_select #(
     opt_log2h <= s4_log2h;
     opt_q <= cd_q;
     opt_sign <= cd_sign;
-    opt_ds0 <= cd_ds0;
-    opt_ds_q0e <= cd_q0e_ds;
-    opt_ds_q0o <= cd_q0o_ds;
-    opt_ds_q1e <= cd_q1e_ds;
-    opt_ds_q1o <= cd_q1o_ds;
+    opt_base_zero <= 35'(cd_ds0) + 35'(flag_rate);
+    opt_base_q0e <= 35'(cd_q0e_ds) + 35'(flag_rate);
+    opt_base_q0o <= 35'(cd_q0o_ds) + 35'(flag_rate);
+    opt_base_q1e <= 35'(cd_q1e_ds) + 35'(flag_rate);
+    opt_base_q1o <= 35'(cd_q1o_ds) + 35'(flag_rate);
     opt_ok <= {cd_q1o_ok, cd_q1e_ok, cd_q0o_ok, cd_q0e_ok};
     for (int candidate = 0; candidate < 4; candidate++) begin
       opt_level[6 * candidate +: 6] <= level[candidate] > 14'd63 ? 6'd63 : level[candidate][5:0];

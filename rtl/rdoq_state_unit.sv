@@ -13,17 +13,17 @@ module rdoq_state_unit #(
   input  logic [METRIC_BITS:0]   same_sum,
   input  logic [METRIC_BITS:0]   same_carry,
   input  logic [5:0]             same_level,
-  input  logic [9:0]             same_rate_zero,
-  input  logic [11:0]            same_rate_even,
+  input  logic [8:0]             same_rate_zero,
+  input  logic [10:0]            same_rate_even,
   input  logic                   other_valid,
   input  logic [METRIC_BITS:0]   other_sum,
   input  logic [METRIC_BITS:0]   other_carry,
   input  logic [5:0]             other_level,
-  input  logic [11:0]            other_rate_odd,
+  input  logic [10:0]            other_rate_odd,
 
-  input  logic [33:0]            ds_zero,
-  input  logic [33:0]            ds_even,
-  input  logic [33:0]            ds_odd,
+  input  logic [34:0]            base_zero,
+  input  logic [34:0]            base_even,
+  input  logic [34:0]            base_odd,
   input  logic                   even_ok,
   input  logic [5:0]             even_level,
   input  logic                   odd_ok,
@@ -33,7 +33,6 @@ module rdoq_state_unit #(
   input  logic [METRIC_BITS-1:0] late_cost,
   input  logic [5:0]             start_level,
 
-  input  logic [8:0]             next_flag_rate,
   input  logic [53:0]            next_sig_rate,
   input  logic [39:0]            next_gt_even,
   input  logic [39:0]            next_gt_odd,
@@ -45,9 +44,9 @@ module rdoq_state_unit #(
   output logic [METRIC_BITS:0]   path_carry,
   output logic [METRIC_BITS-1:0] path_metric,
   output logic [5:0]             path_level,
-  output logic [9:0]             path_rate_zero,
-  output logic [11:0]            path_rate_even,
-  output logic [11:0]            path_rate_odd,
+  output logic [8:0]             path_rate_zero,
+  output logic [10:0]            path_rate_even,
+  output logic [10:0]            path_rate_odd,
   output logic [4:0]             choice,
   output logic                   saved_valid,
   output logic [METRIC_BITS-1:0] saved_metric
@@ -145,7 +144,7 @@ module rdoq_state_unit #(
 
     assign metric_sum = option == 2 ? other_sum : same_sum;
     assign metric_carry = option == 2 ? other_carry : same_carry;
-    assign distortion = option == 0 ? WIDE'(ds_zero) : option == 1 ? WIDE'(ds_even) : WIDE'(ds_odd);
+    assign distortion = option == 0 ? WIDE'(base_zero) : option == 1 ? WIDE'(base_even) : WIDE'(base_odd);
     assign rate = option == 0 ? WIDE'(same_rate_zero) : option == 1 ? WIDE'(same_rate_even) : WIDE'(other_rate_odd);
     assign {row_carry, row_sum} = save_carry(metric_sum, metric_carry, distortion, 1'b0);
     assign {cost_carry[option], cost_sum[option]} = save_carry(row_sum, row_carry, rate, 1'b0);
@@ -166,7 +165,7 @@ module rdoq_state_unit #(
   logic  even_not_above_odd;
   logic [2:0] not_above_late;
 
-  assign {local_row_carry, local_row_sum} = save_carry(WIDE'(ds_even), WIDE'(same_rate_even), ~WIDE'(ds_zero), 1'b1);
+  assign {local_row_carry, local_row_sum} = save_carry(WIDE'(base_even), WIDE'(same_rate_even), ~WIDE'(base_zero), 1'b1);
   assign {local_carry, local_sum} = save_carry(local_row_sum, local_row_carry, ~WIDE'(same_rate_zero), 1'b1);
   assign zero_not_above_even = ~sign_of(local_sum, local_carry, 1'b0);
 
@@ -226,13 +225,13 @@ module rdoq_state_unit #(
   assign option_class[2] = class_fields(odd_level, other_level);
   assign option_class[3] = late_start ? class_fields(start_level, 6'd0) : 6'd0;
 
-  // Pick the coming position's rates for each option's class, with its flag rate
+  // Pick the coming position's rates for each option's class
   // The first slot takes the held class while no position is in S5, so that a
   // position arriving after a gap still finds its rates picked.
   logic [5:0]  slot_class [4];
-  logic [9:0]  slot_rate_zero [4];
-  logic [11:0] slot_rate_even [4];
-  logic [11:0] slot_rate_odd [4];
+  logic [8:0]  slot_rate_zero [4];
+  logic [10:0] slot_rate_even [4];
+  logic [10:0] slot_rate_odd [4];
 
   assign slot_class[0] = valid ? option_class[0] : path_class;
   assign slot_class[1] = option_class[1];
@@ -256,9 +255,9 @@ module rdoq_state_unit #(
     assign rice_even = next_rice_even[10 * rice +: 10];
     assign rice_odd = next_rice_odd[10 * rice +: 10];
 
-    assign slot_rate_zero[slot] = 10'(sig_rate[8:0]) + 10'(next_flag_rate);
-    assign slot_rate_even[slot] = 12'(sig_rate[17:9]) + 12'(gt_even) + 12'(rice_even) + 12'(next_flag_rate);
-    assign slot_rate_odd[slot] = 12'(sig_rate[17:9]) + 12'(gt_odd) + 12'(rice_odd) + 12'(next_flag_rate);
+    assign slot_rate_zero[slot] = sig_rate[8:0];
+    assign slot_rate_even[slot] = 11'(sig_rate[17:9]) + 11'(gt_even) + 11'(rice_even);
+    assign slot_rate_odd[slot] = 11'(sig_rate[17:9]) + 11'(gt_odd) + 11'(rice_odd);
   end
 
   // Select the winner's path state
@@ -269,9 +268,9 @@ module rdoq_state_unit #(
   logic [METRIC_BITS-1:0] next_metric;
   logic [5:0]             next_level;
   logic [5:0]             next_class;
-  logic [9:0]             next_rate_zero;
-  logic [11:0]            next_rate_even;
-  logic [11:0]            next_rate_odd;
+  logic [8:0]             next_rate_zero;
+  logic [10:0]            next_rate_even;
+  logic [10:0]            next_rate_odd;
 
   assign take = valid ? win : 4'b0001;
 
@@ -293,9 +292,9 @@ module rdoq_state_unit #(
       next_metric = next_metric | (whole_cost[option] & {METRIC_BITS{win[option]}});
       next_level = next_level | (option_level[option] & {6{win[option]}});
       next_class = next_class | (option_class[option] & {6{win[option]}});
-      next_rate_zero = next_rate_zero | (slot_rate_zero[option] & {10{take[option]}});
-      next_rate_even = next_rate_even | (slot_rate_even[option] & {12{take[option]}});
-      next_rate_odd = next_rate_odd | (slot_rate_odd[option] & {12{take[option]}});
+      next_rate_zero = next_rate_zero | (slot_rate_zero[option] & {9{take[option]}});
+      next_rate_even = next_rate_even | (slot_rate_even[option] & {11{take[option]}});
+      next_rate_odd = next_rate_odd | (slot_rate_odd[option] & {11{take[option]}});
     end
   end
 

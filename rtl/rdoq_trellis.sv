@@ -15,11 +15,11 @@ module rdoq_trellis #(
   input  logic [1:0]   opt_log2h,
   input  logic [13:0]  opt_q,
   input  logic         opt_sign,
-  input  logic [33:0]  opt_ds0,
-  input  logic [33:0]  opt_ds_q0e,
-  input  logic [33:0]  opt_ds_q0o,
-  input  logic [33:0]  opt_ds_q1e,
-  input  logic [33:0]  opt_ds_q1o,
+  input  logic [34:0]  opt_base_zero,
+  input  logic [34:0]  opt_base_q0e,
+  input  logic [34:0]  opt_base_q0o,
+  input  logic [34:0]  opt_base_q1e,
+  input  logic [34:0]  opt_base_q1o,
   input  logic [3:0]   opt_ok,
   input  logic [23:0]  opt_level,
   input  logic [3:0]   opt_late_ok,
@@ -28,7 +28,6 @@ module rdoq_trellis #(
   input  logic [METRIC_BITS-1:0] opt_zero_cost,
   input  logic [8:0]   opt_rate_cbf1,
 
-  input  logic [8:0]   next_flag_rate,
   input  logic [161:0] next_sig_rate,
   input  logic [159:0] next_gt_rate,
   input  logic [159:0] next_rice_rate,
@@ -59,9 +58,9 @@ module rdoq_trellis #(
   logic [METRIC_BITS:0]   path_carry [STATES];
   logic [METRIC_BITS-1:0] path_metric [STATES];
   logic [5:0]  path_level [STATES];
-  logic [9:0]  path_rate_zero [STATES];
-  logic [11:0] path_rate_even [STATES];
-  logic [11:0] path_rate_odd [STATES];
+  logic [8:0]  path_rate_zero [STATES];
+  logic [10:0] path_rate_even [STATES];
+  logic [10:0] path_rate_odd [STATES];
   logic [4:0]  choice [STATES];
 
   // Destination d follows same-parity state SAME[d] and the other state OTHER[d]
@@ -94,9 +93,9 @@ module rdoq_trellis #(
       .other_carry    (path_carry[OTHER[state]]),
       .other_level    (path_level[OTHER[state]]),
       .other_rate_odd (path_rate_odd[OTHER[state]]),
-      .ds_zero        (opt_ds0),
-      .ds_even        (QUANTIZER == 0 ? opt_ds_q0e : opt_ds_q1e),
-      .ds_odd         (QUANTIZER == 0 ? opt_ds_q0o : opt_ds_q1o),
+      .base_zero      (opt_base_zero),
+      .base_even      (QUANTIZER == 0 ? opt_base_q0e : opt_base_q1e),
+      .base_odd       (QUANTIZER == 0 ? opt_base_q0o : opt_base_q1o),
       .even_ok        (opt_ok[2 * QUANTIZER]),
       .even_level     (opt_level[12 * QUANTIZER +: 6]),
       .odd_ok         (opt_ok[2 * QUANTIZER + 1]),
@@ -105,7 +104,6 @@ module rdoq_trellis #(
       .late_start     (state == 0 || state == 2 ? opt_late_start[state] : 1'b0),
       .late_cost      (opt_late_cost[METRIC_BITS * state +: METRIC_BITS]),
       .start_level    (start_level),
-      .next_flag_rate (next_flag_rate),
       .next_sig_rate  (next_sig_rate[54 * OWN_SET +: 54]),
       .next_gt_even   (next_gt_rate[80 * OWN_QUANTIZER +: 40]),
       .next_gt_odd    (next_gt_rate[80 * OWN_QUANTIZER + 40 +: 40]),

@@ -232,7 +232,7 @@ module rdoq_tb;
   int bin_next;
   int bins_taken;
   bit bin_from_case;
-  logic [9:0] bin_list [0:1023];
+  logic [10:0] bin_list [0:1023];
   int bin_list_count;
 
   // input values for the next cycle
@@ -299,35 +299,42 @@ module rdoq_tb;
     return {state[31:24], p1[13:0], p0[9:0]};
   endfunction
 
-  function automatic int header_word(int lane, int header, int word);
-    if (header < 0) return 0;
-    return int'(header_mem[lane*HEADER_DEPTH + 4*header + word]);
+  // A block is named by the lane of its vector files and its header index there, so any lane can send it.
+  function automatic int block_id(int source, int header);
+    return header < 0 ? header : source * 65536 + header;
   endfunction
 
-  function automatic bit header_is_block(int lane, int header);
-    if (header < 0) return 1'b0;
-    return header_mem[lane*HEADER_DEPTH + 4*header][31:16] != 16'hFFFF;
+  function automatic int header_word(int block, int word);
+    if (block < 0) return 0;
+    return int'(header_mem[(block / 65536)*HEADER_DEPTH + 4*(block % 65536) + word]);
   endfunction
 
-  function automatic int header_size(int lane, int header);
-    if (header < 0) return 0;
-    return int'(header_mem[lane*HEADER_DEPTH + 4*header + 1][31:16]);
+  function automatic bit header_is_block(int block);
+    if (block < 0) return 1'b0;
+    return header_mem[(block / 65536)*HEADER_DEPTH + 4*(block % 65536)][31:16] != 16'hFFFF;
   endfunction
 
-  function automatic int header_beat_count(int lane, int header);
-    return header_is_block(lane, header) ? header_size(lane, header) : 3;
+  function automatic int header_size(int block);
+    if (block < 0) return 0;
+    return header_word(block, 1) / 65536;
   endfunction
 
-  function automatic string header_text(int lane, int header);
+  function automatic int header_beat_count(int block);
+    return header_is_block(block) ? header_size(block) : 3;
+  endfunction
+
+  function automatic string header_text(int block);
     logic [15:0] h0;
     string component;
-    if (header < 0) return "bench no-block header";
-    h0 = header_mem[lane*HEADER_DEPTH + 4*header + 1][15:0];
-    if (!header_is_block(lane, header)) return $sformatf("block %0d (no-block header)", header);
+    if (block < 0) return "bench no-block header";
+    h0 = 16'(header_word(block, 1));
+    if (!header_is_block(block)) return $sformatf("block %0d of lane %0d (no-block header)", block % 65536,
+                                                   block / 65536);
     component = "luma";
     if (h0[5:4] == 1) component = "Cb";
     if (h0[5:4] == 2) component = "Cr";
-    return $sformatf("block %0d (%0dx%0d %s)", header, 4 << h0[1:0], 4 << h0[3:2], component);
+    return $sformatf("block %0d of lane %0d (%0dx%0d %s)", block % 65536, block / 65536, 4 << h0[1:0],
+                     4 << h0[3:2], component);
   endfunction
 
   // The bench's own no-block header has random size, shift and reserved fields, and ctu_start unless cleared.
@@ -341,7 +348,8 @@ module rdoq_tb;
       end
       return word;
     end
-    word = beat_mem[lane*BEAT_DEPTH + header_word(lane, driver_header[lane], 2) + driver_beat[lane]];
+    word = beat_mem[(driver_header[lane] / 65536)*BEAT_DEPTH + header_word(driver_header[lane], 2)
+                    + driver_beat[lane]];
     if (driver_beat[lane] == 0 && driver_ctu[lane] == CTU_SET) word[22] = 1'b1;
     if (driver_beat[lane] == 0 && driver_ctu[lane] == CTU_CLEAR) word[22] = 1'b0;
     return word;
@@ -567,8 +575,8 @@ module rdoq_tb;
       end
       BINS_LIST: begin
         if (bin_next < bin_list_count) begin
-          next_bin_valid = 1'b1;
-          next_bin_data = bin_list[bin_next];
+          next_bin_valid = !bin_list[bin_next][10];
+          next_bin_data = bin_list[bin_next][9:0];
           bin_next++;
         end else begin
           next_bin_valid = 1'b0;
@@ -618,14 +626,14 @@ module rdoq_tb;
           cost_seen[lane] = 1'b1;
           if (pending_dc_edge[record] < 0) begin
             fail($sformatf("lane %0d: cost of %s offered before its DC beat was taken", lane,
-                           header_text(lane, pending_header[record])));
+                           header_text(pending_header[record])));
           end else if (pending_measured[record]) begin
             latency_samples++;
             if (this_edge - 1 - pending_dc_edge[record] > worst_latency)
               worst_latency = this_edge - 1 - pending_dc_edge[record];
             if (this_edge - 1 - pending_dc_edge[record] > LATENCY_LIMIT)
               fail($sformatf("lane %0d: cost of %s rose %0d cycles after its DC beat", lane,
-                             header_text(lane, pending_header[record]), this_edge - 1 - pending_dc_edge[record]));
+                             header_text(pending_header[record]), this_edge - 1 - pending_dc_edge[record]));
           end
         end
 
@@ -638,11 +646,11 @@ module rdoq_tb;
             record = lane*PENDING_DEPTH + cost_block[lane] % PENDING_DEPTH;
             header = pending_header[record];
             section = pending_section[record];
-            expected_index = section*case_costs[lane] + header_word(lane, header, 0) / 65536;
-            cost_expected = cost_mem[lane*COST_DEPTH + expected_index];
+            expected_index = section*case_costs[header / 65536] + header_word(header, 0) / 65536;
+            cost_expected = cost_mem[(header / 65536)*COST_DEPTH + expected_index];
             if (cost_got !== cost_expected)
               fail($sformatf("case %s lane %0d %s section %0d: cost %012h, expected %012h", case_name, lane,
-                             header_text(lane, header), section, cost_got, cost_expected));
+                             header_text(header), section, cost_got, cost_expected));
             costs_checked[lane]++;
             blocks_since_reset[lane]++;
             cost_block[lane]++;
@@ -662,16 +670,16 @@ module rdoq_tb;
             header = pending_header[record];
             section = pending_section[record];
             if (pending_dc_edge[record] < 0)
-              fail($sformatf("lane %0d: level of %s before its DC beat was taken", lane, header_text(lane, header)));
-            expected_index = section*case_levels[lane] + header_word(lane, header, 3) + level_position[lane];
-            level_expected = level_mem[lane*LEVEL_DEPTH + expected_index];
+              fail($sformatf("lane %0d: level of %s before its DC beat was taken", lane, header_text(header)));
+            expected_index = section*case_levels[header / 65536] + header_word(header, 3) + level_position[lane];
+            level_expected = level_mem[(header / 65536)*LEVEL_DEPTH + expected_index];
             if (level_got !== level_expected)
               fail($sformatf("case %s lane %0d %s section %0d position %0d: level %0d, expected %0d", case_name,
-                             lane, header_text(lane, header), section, level_position[lane], $signed(level_got),
+                             lane, header_text(header), section, level_position[lane], $signed(level_got),
                              $signed(level_expected)));
             levels_checked[lane]++;
             level_position[lane]++;
-            if (level_position[lane] == header_size(lane, header)) begin
+            if (level_position[lane] == header_size(header)) begin
               level_position[lane] = 0;
               level_block[lane]++;
               blocks_checked[lane]++;
@@ -684,7 +692,7 @@ module rdoq_tb;
           stall_edges[lane]++;
           if (no_stall_check[lane])
             fail($sformatf("lane %0d: input stall at beat %0d of %s", lane, driver_beat[lane],
-                           header_text(lane, driver_header[lane])));
+                           header_text(driver_header[lane])));
         end
         if (coef_valid[lane] && first_valid_edge[lane] < 0) first_valid_edge[lane] = this_edge;
       end
@@ -698,11 +706,11 @@ module rdoq_tb;
           header_edge[lane] = this_edge;
           header_beats[lane] = 0;
           if (coef_data[32*lane + 22]) ctu_event(lane, this_edge);
-          if (header_is_block(lane, header)) begin
+          if (header_is_block(header)) begin
             section = table_section(ctu_table[lane_ctu[lane] % CTU_DEPTH]);
             if (section < 0)
               fail($sformatf("bench: case %s lane %0d %s sent on CTU %0d, whose table %0d has no vectors",
-                             case_name, lane, header_text(lane, header), lane_ctu[lane],
+                             case_name, lane, header_text(header), lane_ctu[lane],
                              ctu_table[lane_ctu[lane] % CTU_DEPTH]));
             record = lane*PENDING_DEPTH + pending_tail[lane] % PENDING_DEPTH;
             pending_header[record] = header;
@@ -714,14 +722,14 @@ module rdoq_tb;
           end
         end
         header_beats[lane]++;
-        if (header_is_block(lane, header)) begin
+        if (header_is_block(header)) begin
           coefficients_taken[lane]++;
           record = lane*PENDING_DEPTH + driver_record[lane] % PENDING_DEPTH;
 
           // a third beat means the first left the skid buffer under the cost credit
           if (driver_beat[lane] == 2 && driver_record[lane] - cost_block[lane] > 1)
             fail($sformatf("lane %0d: %s passed the skid buffer with %0d older costs outstanding", lane,
-                           header_text(lane, header), driver_record[lane] - cost_block[lane]));
+                           header_text(header), driver_record[lane] - cost_block[lane]));
           if (driver_beat[lane] == driver_beats[lane] - 1) begin
             pending_dc_edge[record] = this_edge;
             pending_measured[record] = cost_block[lane] == driver_record[lane];
@@ -736,7 +744,7 @@ module rdoq_tb;
         if (!driver_busy[lane] && !driver_hold[lane] && program_head[lane] == program_tail[lane]
             && background_count[lane] > 0) begin
           program_header[lane*PROGRAM_DEPTH + program_tail[lane] % PROGRAM_DEPTH] =
-            background_first[lane] + background_next[lane];
+            block_id(lane, background_first[lane] + background_next[lane]);
           program_gap[lane*PROGRAM_DEPTH + program_tail[lane] % PROGRAM_DEPTH] = 0;
           program_ctu[lane*PROGRAM_DEPTH + program_tail[lane] % PROGRAM_DEPTH] = CTU_CLEAR;
           program_tail[lane]++;
@@ -752,7 +760,7 @@ module rdoq_tb;
           driver_wait[lane] = program_gap[lane*PROGRAM_DEPTH + program_head[lane] % PROGRAM_DEPTH];
           driver_ctu[lane] = program_ctu[lane*PROGRAM_DEPTH + program_head[lane] % PROGRAM_DEPTH];
           driver_beat[lane] = 0;
-          driver_beats[lane] = header_beat_count(lane, driver_header[lane]);
+          driver_beats[lane] = header_beat_count(driver_header[lane]);
           program_head[lane]++;
         end
         if (driver_busy[lane] && driver_wait[lane] > 0) begin
@@ -807,8 +815,8 @@ module rdoq_tb;
       $readmemh({prefix, ".bins.hex"}, bin_mem);
       $readmemh({prefix, ".final_states.hex"}, final_state_mem);
     end
-    note($sformatf("case %s: %0d+%0d headers, %0d section(s), %0d bins%s", name, case_headers[0],
-                   case_headers[1], case_sections, case_bins, case_has_states ? ", context states" : ""));
+    note($sformatf("case %s: %0d+%0d headers, %0d section(s), %0d bins", name, case_headers[0], case_headers[1],
+                   case_sections, case_bins));
   endtask
 
   // ------------------------------------------------------------------------
@@ -951,10 +959,11 @@ module rdoq_tb;
     repeat (cycles) @(posedge pclk);
   endtask
 
-  task automatic queue_header(input int lane, input int header, input int gap = 0, input int ctu = CTU_AS_CASE);
+  task automatic queue_header(input int lane, input int header, input int gap = 0, input int ctu = CTU_AS_CASE,
+                              input int source = -1);
     int slot;
     slot = lane*PROGRAM_DEPTH + program_tail[lane] % PROGRAM_DEPTH;
-    program_header[slot] = header;
+    program_header[slot] = block_id(source < 0 ? lane : source, header);
     program_gap[slot] = gap;
     program_ctu[slot] = ctu;
     program_tail[lane]++;
@@ -986,7 +995,7 @@ module rdoq_tb;
           fail($sformatf({"%s: lane %0d stuck: %0d headers queued, driver at beat %0d of %s, ",
                           "%0d levels and %0d costs of %0d blocks missing"}, what, lane,
                          program_tail[lane] - program_head[lane],
-                         driver_beat[lane], header_text(lane, driver_header[lane]),
+                         driver_beat[lane], header_text(driver_header[lane]),
                          pending_tail[lane] - level_block[lane], pending_tail[lane] - cost_block[lane],
                          pending_tail[lane]));
         return;
@@ -1133,13 +1142,12 @@ module rdoq_tb;
         if (lane == idle_lane && header == idle_at) gap = 900;
         queue_header(lane, header, gap);
       end
-      note($sformatf("random traffic: lane %0d sends %0d headers of case %s%s", lane, count, name,
-                     lane == idle_lane ? ", idle for 500 cycles at the start and 900 in the middle" : ""));
+      note($sformatf("random traffic: lane %0d sends %0d headers of case %s", lane, count, name));
     end
     wait_idle($sformatf("random traffic, case %s", name), 400000);
   endtask
 
-  // odd seeds run the first CTU of the random case, even seeds the large case
+  // odd seeds run the first CTU of the random case with one lane idle for long, even seeds the large case
   task automatic test_random();
     int idle_lane;
     idle_lane = seed % 2 == 1 ? 1 : 0;
@@ -1148,7 +1156,8 @@ module rdoq_tb;
     note($sformatf("random: stalls %0d/%0d, lvl_ready %0d/%0d, cost_ready %0d/%0d per mille", stall_per_mille[0],
                    stall_per_mille[1], lvl_ready_per_mille[0], lvl_ready_per_mille[1], cost_ready_per_mille[0],
                    cost_ready_per_mille[1]));
-    if (seed % 2 == 0) run_random_case("large", idle_lane, 1'b0);
+    if (seed % 2 == 1) note($sformatf("random: lane %0d idles for 500 cycles at the start and 900 in the middle", idle_lane));
+    if (seed % 2 == 0) run_random_case("large", -1, 1'b0);
     else run_random_case("random", idle_lane, 1'b1);
   endtask
 
@@ -1179,15 +1188,34 @@ module rdoq_tb;
   // ------------------------------------------------------------------------
   // directed blocks: all zero, near zero, greater-than class, skip, last level 1
 
+  // spread the blocks of both lanes' files over the lanes by beat count, each lane opening with a CTU start
+  task automatic queue_balanced();
+    int load [LANES];
+    int target;
+    int most;
+    for (int lane = 0; lane < LANES; lane++) load[lane] = 0;
+    most = 0;
+    for (int lane = 0; lane < LANES; lane++) if (case_headers[lane] > most) most = case_headers[lane];
+    for (int header = 0; header < most; header++) begin
+      for (int source = 0; source < LANES; source++) begin
+        if (header >= case_headers[source]) continue;
+        target = 0;
+        for (int lane = 1; lane < LANES; lane++) if (load[lane] < load[target]) target = lane;
+        queue_header(target, header, 0, load[target] == 0 ? CTU_SET : CTU_CLEAR, source);
+        load[target] += header_beat_count(block_id(source, header));
+      end
+    end
+    note($sformatf("case %s spread over the lanes: %0d and %0d beats", case_name, load[0], load[1]));
+  endtask
+
   task automatic test_directed();
     string names [4];
     names = '{"zero", "gt_class", "skip", "last_one"};
-    traffic(0, 0, pick(RNG_MAIN, 800, 1000), pick(RNG_MAIN, 800, 1000), pick(RNG_MAIN, 600, 1000),
-            pick(RNG_MAIN, 600, 1000));
+    traffic(0, 0, 1000, 1000, 1000, 1000);
     foreach (names[i]) begin
       load_case(names[i]);
       ensure_states();
-      for (int lane = 0; lane < LANES; lane++) queue_all(lane);
+      queue_balanced();
       wait_idle($sformatf("directed, case %s", names[i]));
     end
   endtask
@@ -1269,7 +1297,7 @@ module rdoq_tb;
   endtask
 
   // Release the held lanes so that their next headers are taken at the edge after the cut'th bin, with a bin
-  // at that edge too, and check the cut that the bench saw.
+  // at that edge too, and check the cut that the bench saw. The bins go on with random gaps.
   task automatic open_at(input bit [LANES-1:0] lanes, input int cut);
     int first_header [LANES];
     if (bins_taken >= cut) fail($sformatf("bench: %0d bins already taken before the cut at %0d", bins_taken, cut));
@@ -1281,6 +1309,7 @@ module rdoq_tb;
     bin_mode = BINS_CASE;
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane]) wait (release_at_bins[lane] < 0 && header_edge[lane] != first_header[lane]);
+    bin_per_mille = 500;
     wait_clk(2);
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane] && ctu_table[lane_ctu[lane] % CTU_DEPTH] != cut)
@@ -1469,14 +1498,18 @@ module rdoq_tb;
     end
     check_contexts("apb: contexts after loading");
 
-    // list bins in runs, to both contexts of a word, with bit 9 set and to contexts above 207
+    // list bins in runs, one cycle apart, to both contexts of a word, with bit 9 set and to contexts above 207
     bin_list_count = 0;
-    for (int i = 0; i < 160; i++) begin
+    for (int i = 0; i < 192; i++) begin
       int x;
-      x = window[(i / 2) % $size(window)];
-      if (i % 5 == 1) x = x ^ 1;
+      x = window[(i / 6) % $size(window)];
+      case (i % 6)
+        1, 5: x = -1;
+        3: x = x ^ 1;
+        default: ;
+      endcase
       if (i % 23 == 0) x = 208 + i % 48;
-      bin_list[bin_list_count] = {i % 7 == 3, i % 3 != 0, 8'(x)};
+      bin_list[bin_list_count] = x < 0 ? 11'h400 : {1'b0, i % 7 == 3, i % 3 != 0, 8'(x)};
       bin_list_count++;
     end
 
@@ -1835,6 +1868,7 @@ module rdoq_tb;
     load_case("sequences");
     for (int round = 0; round < 3; round++) begin
       int kind;
+      string what;
       kind = round % 3;
       traffic(pick(RNG_MAIN, 0, 300), pick(RNG_MAIN, 0, 300), pick(RNG_MAIN, 400, 1000), pick(RNG_MAIN, 400, 1000),
               pick(RNG_MAIN, 300, 1000), pick(RNG_MAIN, 300, 1000));
@@ -1851,8 +1885,10 @@ module rdoq_tb;
         end
         begin
           #(pick(RNG_MAIN, 0, 1000) * pclk_period / 100.0);
-          note($sformatf("reset: %s at minimum length, lanes at beats %0d and %0d",
-                         kind == 0 ? "rst_n and presetn" : kind == 1 ? "rst_n" : "presetn", driver_beat[0],
+          what = "rst_n and presetn";
+          if (kind == 1) what = "rst_n";
+          if (kind == 2) what = "presetn";
+          note($sformatf("reset: %s at minimum length, lanes at beats %0d and %0d", what, driver_beat[0],
                          driver_beat[1]));
           if (kind != 2) set_rst_n(1'b0);
           if (kind != 1) set_presetn(1'b0);

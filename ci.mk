@@ -1,28 +1,45 @@
 # Continuous integration
 
 CI_OUT = build/signoff-ci
-CI_CORES ?= 8
+CI_SIGNOFF_CORES ?= 6
+CI_FLOW_CORES ?= 8
 CI_STEPS = ci-function ci-model ci-place ci-early ci-floorplan
 
-.PHONY: ci $(CI_STEPS)
+.PHONY: ci ci-step $(CI_STEPS)
 
-# Run every step, count the results and fail if any step failed
+# Run the flow beside the function checks, then check its database
+# Each step leaves a status file, and a step that leaves none counts as failed.
 ci:
+	@mkdir -p $(CI_OUT)
+	@rm -f $(CI_OUT)/*.status
+	@$(MAKE) --no-print-directory ci-step STEP=ci-place > $(CI_OUT)/ci-place.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-step STEP=ci-function; \
+	  $(MAKE) --no-print-directory ci-step STEP=ci-model; \
+	  echo "ci: waiting for ci-place"; \
+	  wait; \
+	  cat $(CI_OUT)/ci-place.log
+	@$(MAKE) --no-print-directory ci-step STEP=ci-early
+	@$(MAKE) --no-print-directory ci-step STEP=ci-floorplan
 	@passed=0; failed=0; \
-	for step in $(CI_STEPS); do \
-	  echo "ci: $$step started at $$(date +%T)"; \
-	  if $(MAKE) --no-print-directory $$step; then \
-	    passed=$$((passed + 1)); echo "ci: $$step passed at $$(date +%T)"; \
-	  else \
-	    failed=$$((failed + 1)); echo "ci: $$step FAILED at $$(date +%T)"; \
-	  fi; \
-	done; \
-	echo "$$passed passed, $$failed failed"; \
-	test $$failed -eq 0
+	  for step in $(CI_STEPS); do \
+	    if grep -qx pass $(CI_OUT)/$$step.status 2>/dev/null; then passed=$$((passed + 1)); \
+	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
+	  done; \
+	  echo "$$passed passed, $$failed failed"; \
+	  test $$failed -eq 0
+
+# Run one step and record its result
+ci-step:
+	@echo "ci: $(STEP) started at $$(date +%T)"
+	@if $(MAKE) --no-print-directory $(STEP); then \
+	  echo pass > $(CI_OUT)/$(STEP).status; echo "ci: $(STEP) passed at $$(date +%T)"; \
+	else \
+	  echo fail > $(CI_OUT)/$(STEP).status; echo "ci: $(STEP) FAILED at $$(date +%T)"; \
+	fi
 
 # Design description and testbench on the RTL
 ci-function:
-	signoff run signoff/rdoq.toml --only lock,design,bench -j $(CI_CORES) --out $(CI_OUT)/function
+	signoff run signoff/rdoq.toml --only lock,design,bench -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
 
 # Reference model
 ci-model:
@@ -30,11 +47,11 @@ ci-model:
 
 # Flow through global placement, with its constraint and supply checks
 ci-place:
-	$(MAKE) --no-print-directory place
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES)
 
 # Constraints and taps on the placed database
 ci-early:
-	signoff run signoff/rdoq.toml --early $(RESULTS)/3_place.odb -j $(CI_CORES) --out $(CI_OUT)/early
+	signoff run signoff/rdoq.toml --early $(RESULTS)/3_place.odb -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/early
 
 # Floorplan and scan targets
 ci-floorplan:

@@ -36,6 +36,12 @@ ports = ["scan_in*", "scan_out*"]
 stage = "layout"
 reason = "the flow swaps every flop for a scan flop after the floorplan and stitches the chains after global placement; scan_out is tied low in the RTL until then"
 
+# Lockup latches between the clock domains of a chain
+[[allow]]
+what = "latch"
+names = ["scan_lockup_*"]
+reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock domain to the other"
+
 # Register access crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -64,7 +70,11 @@ from = ["rst_n", "presetn"]
 modes = ["func"]
 reason = "each reset asserts at once and is released through a two-flop reset synchronizer in its own clock domain, and rst_n has a second one in the pclk domain; in shift test_mode holds every synchronizer out of reset, so the reset inputs reach no flop there"
 
-# Power
+# Power over the workload's sustained traffic
+# The grid is fed over every M9 strap until the specification gives the SoC's bump pitch. The feed points then
+# go under sources.VDD and sources.VSS, one on the strap under each bump.
 [power]
 mode = "func"
 workload = "test=workload"
+from_ns = "traffic_start_ns"
+to_ns = "traffic_end_ns"

@@ -204,6 +204,8 @@ module rdoq_tb;
   int costs_checked [LANES];
   int blocks_since_reset [LANES];
   int stall_edges [LANES];
+  int levels_due [LANES];
+  int levels_given [LANES];
   int first_valid_edge [LANES];
   int last_beat_edge [LANES];
   int first_level_edge [LANES];
@@ -658,6 +660,15 @@ module rdoq_tb;
           end
         end
 
+        // count cycles in which a traced block owes levels and the port is ready
+        if (lvl_ready[lane] && level_block[lane] != pending_tail[lane]) begin
+          record = lane*PENDING_DEPTH + level_block[lane] % PENDING_DEPTH;
+          if (pending_dc_edge[record] >= 0 && this_edge > pending_dc_edge[record] + LATENCY_LIMIT) begin
+            levels_due[lane]++;
+            if (lvl_valid[lane]) levels_given[lane]++;
+          end
+        end
+
         // levels
         if (lvl_take) begin
           level_got = lvl_data[16*lane +: 16];
@@ -1009,6 +1020,16 @@ module rdoq_tb;
                    costs_checked[0], costs_checked[1], stall_edges[0], stall_edges[1]));
   endtask
 
+  // With every output ready a traced block's levels leave at one a cycle, whatever the traceback's gaps.
+  task automatic check_level_rate(input string what);
+    for (int lane = 0; lane < LANES; lane++) begin
+      note($sformatf("%s: lane %0d gave a level in %0d of %0d cycles in which one was owed and ready", what, lane,
+                     levels_given[lane], levels_due[lane]));
+      if (levels_due[lane] == 0 || 1000 * levels_given[lane] < 990 * levels_due[lane])
+        fail($sformatf("%s: lane %0d gave levels in fewer than 990 of 1,000 owed cycles", what, lane));
+    end
+  endtask
+
   task automatic traffic(input int stall0, input int stall1, input int level0, input int level1, input int cost0,
                          input int cost1);
     stall_per_mille[0] = stall0;
@@ -1035,6 +1056,8 @@ module rdoq_tb;
       beats_taken[lane] = 0;
       coefficients_taken[lane] = 0;
       stall_edges[lane] = 0;
+      levels_due[lane] = 0;
+      levels_given[lane] = 0;
     end
   endtask
 
@@ -1072,7 +1095,6 @@ module rdoq_tb;
   task automatic test_workload();
     int window;
     int rate;
-    int level_rate;
     load_case("workload");
     load_states();
     traffic(0, 0, 1000, 1000, 1000, 1000);
@@ -1097,8 +1119,7 @@ module rdoq_tb;
     note($sformatf({"workload: lane 0 took %0d coefficients in %0d cycles from its first valid (%0d stalls); ",
                     "lane 1 %0d in %0d"}, coefficients_taken[0], window, stall_edges[0], coefficients_taken[1],
                    last_beat_edge[1] - first_valid_edge[1] + 1));
-    level_rate = 1000 * levels_checked[0] / (last_level_edge[0] - first_level_edge[0] + 1);
-    note($sformatf("workload: lane 0 levels per 1,000 cycles from its first level: %0d", level_rate));
+    check_level_rate("workload");
     note($sformatf("workload: worst cost latency %0d cycles over %0d blocks", worst_latency, latency_samples));
     $display("FIGURE coef_per_kcycle %0d", rate);
     $display("FIGURE cost_latency_cycles %0d", worst_latency);
@@ -1176,6 +1197,7 @@ module rdoq_tb;
     note("sequences: lane 0 32x32-4x4-32x32 then 24 back-to-back 4x4; lane 1 32x32-16x16-16x16-32x32 and 32x32 only");
     for (int lane = 0; lane < LANES; lane++) driver_hold[lane] = 1'b0;
     wait_idle("sequences");
+    check_level_rate("sequences");
     for (int lane = 0; lane < LANES; lane++) begin
       no_stall_check[lane] = 1'b0;
       note($sformatf("sequences: lane %0d took %0d beats in %0d cycles, %0d stalls", lane, beats_taken[lane],

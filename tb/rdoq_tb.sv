@@ -1318,19 +1318,24 @@ module rdoq_tb;
     for (int lane = 0; lane < LANES; lane++) driver_hold[lane] = 1'b1;
   endtask
 
-  // Release the held lanes so that their next headers are taken at the edge after the cut'th bin, with a bin
-  // at that edge too, and check the cut that the bench saw. The bins go on with random gaps.
-  task automatic open_at(input bit [LANES-1:0] lanes, input int cut);
+  // Release the held lanes so that their opening headers are taken at the edge after the cut'th bin, with a
+  // bin at that edge too, and check the cut that the bench saw. A lead of N beats sends a block of N beats
+  // back to back ahead of the header. The bins go on with random gaps.
+  task automatic open_at(input bit [LANES-1:0] lanes, input int cut, input int lead = 0);
     int first_header [LANES];
-    if (bins_taken >= cut) fail($sformatf("bench: %0d bins already taken before the cut at %0d", bins_taken, cut));
+    int opened;
+    if (bins_taken >= cut - lead)
+      fail($sformatf("bench: %0d bins already taken before the cut at %0d", bins_taken, cut));
+    opened = ctu_newest;
     for (int lane = 0; lane < LANES; lane++) begin
       first_header[lane] = header_edge[lane];
-      if (lanes[lane]) release_at_bins[lane] = cut;
+      if (lanes[lane]) release_at_bins[lane] = cut - lead;
     end
     bin_per_mille = 1000;
     bin_mode = BINS_CASE;
     for (int lane = 0; lane < LANES; lane++)
       if (lanes[lane]) wait (release_at_bins[lane] < 0 && header_edge[lane] != first_header[lane]);
+    wait (ctu_newest != opened);
     bin_per_mille = 500;
     wait_clk(2);
     for (int lane = 0; lane < LANES; lane++)
@@ -1366,15 +1371,16 @@ module rdoq_tb;
     bin_mode = BINS_IDLE;
     wait_idle("ctu, two lanes open in one cycle");
 
-    // open on lane 0 and let lane 1 keep its copy for a while before it joins
+    // open on lane 0 right behind a block of the old table, and let lane 1 keep its copy for a while
     hold_lanes();
+    queue_header(0, 2, 0, CTU_CLEAR);
     queue_header(0, 0);
     queue_header(0, 1);
     queue_header(0, 2);
     queue_header(1, 1, 0, CTU_CLEAR);
     queue_header(1, 2, 0, CTU_CLEAR);
     queue_header(1, 3, 0, CTU_CLEAR);
-    open_at(2'b01, 103);
+    open_at(2'b01, 103, header_beat_count(block_id(0, 2)));
     wait_bins(20);
     bin_mode = BINS_IDLE;
     driver_hold[1] = 1'b0;
@@ -2096,7 +2102,9 @@ module rdoq_tb;
   // watchdog
   initial begin
     real limit_us;
-    limit_us = 400.0;
+    string name;
+    if (!$value$plusargs("test=%s", name)) name = "workload";
+    limit_us = name == "workload" ? 90.0 : 60.0;
     void'($value$plusargs("watchdog_us=%f", limit_us));
     #(limit_us * 1000.0);
     $display("BENCH FAIL: watchdog after %0.1f us", limit_us);

@@ -308,6 +308,30 @@ def case_last_one(table_states):
                 states=table_states)
 
 
+def case_last_position(table_states):
+    """Last significant positions over the whole block, with the last-position contexts at extreme rates."""
+    rng = random.Random(1011)
+    states = list(table_states)
+    for context in list(range(108, 138)) + list(range(198, 204)):
+        centre = rng.choice([rng.randint(98, 112), rng.randint(12, 30)])
+        states[context] = pack_state(centre * 8 + rng.randint(0, 7), centre * 128 + rng.randint(0, 127),
+                                     rng.randint(1, 6), rng.randint(3, 10))
+    lanes = [[] for _ in range(LANES)]
+    for index, (log2_w, log2_h) in enumerate(SHAPES):
+        for comp in (index % 2, 1 + index % 2):
+            header = Header(log2_w, log2_h, comp, shift=8, scale=256, mu=rng.randint(20000, 65535))
+
+            # a strong coefficient at a random scan position, sparse ones below it
+            top = rng.randrange(header.size)
+            u = [rng.choice([0, 0, 0, rng.randint(4, 30)]) if n < top else 0 for n in range(header.size)]
+            u[top] = rng.randint(40, 160)
+            lanes[len(lanes[0]) > len(lanes[1])].append((header, coefficients_from_u(rng, header, u)))
+    for lane in lanes:
+        lane[0] = with_ctu_start(lane[0])
+    return Case("last_pos", "last positions over every shape with the last-position contexts at extreme rates",
+                lanes, states=states)
+
+
 def case_sequences():
     rng = random.Random(1007)
 
@@ -402,6 +426,7 @@ def build_cases():
         case_sequences(),
         case_workload(),
         case_ctu_bins(),
+        case_last_position(directed_states),
     ]
 
 

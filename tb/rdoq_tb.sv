@@ -931,12 +931,25 @@ module rdoq_tb;
     note("context states loaded");
   endtask
 
-  // load only when the case's states differ from the loaded ones
+  // load only the contexts whose states differ from the loaded ones
   task automatic ensure_states();
-    bit same;
-    same = shadow_table == 0;
-    for (int x = 0; x < CONTEXTS; x++) if (loaded_states[x] !== state_mem[x]) same = 1'b0;
-    if (!same) load_states();
+    int changed;
+    if (shadow_table != 0) begin
+      load_states();
+      return;
+    end
+    changed = 0;
+    fast_pclk(1'b1);
+    for (int x = 0; x < CONTEXTS; x++) begin
+      if (loaded_states[x] === state_mem[x]) continue;
+      write_context(x, state_mem[x]);
+      loaded_states[x] = state_mem[x];
+      changed++;
+    end
+    fast_pclk(1'b0);
+    shadow_table = 0;
+    bins_taken = 0;
+    if (changed > 0) note($sformatf("%0d context states of case %s loaded", changed, case_name));
   endtask
 
   task automatic check_contexts(input string what, input bit fast = 1'b0);
@@ -1208,7 +1221,7 @@ module rdoq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // directed blocks: all zero, near zero, greater-than class, skip, last level 1
+  // directed blocks: all zero, near zero, greater-than class, skip, last level 1, last positions
 
   // spread the blocks of both lanes' files over the lanes by beat count, each lane opening with a CTU start
   task automatic queue_balanced();
@@ -1231,8 +1244,8 @@ module rdoq_tb;
   endtask
 
   task automatic test_directed();
-    string names [4];
-    names = '{"zero", "gt_class", "skip", "last_one"};
+    string names [5];
+    names = '{"zero", "gt_class", "skip", "last_one", "last_pos"};
     traffic(0, 0, 1000, 1000, 1000, 1000);
     foreach (names[i]) begin
       load_case(names[i]);

@@ -127,9 +127,12 @@ reset                  effect
                        have taken effect. The core keeps running with its last ``CONTROL``.
 =====================  ====================================================================================
 
-After ``rst_n`` rises, the upstream starts with the first beat of a block. An APB access to a core register
-completes with ``pslverr`` if it begins before the second rising edge of ``pclk`` after ``rst_n`` rises. After
-``presetn`` rises, the first access may begin at the second rising edge of ``pclk``. Software reloads the
+After ``rst_n`` rises, the upstream starts with the first beat of a block; the first beat is taken at the
+fourth rising edge of ``clk`` after the rise at the earliest. An access begins at the rising edge of ``pclk``
+that samples its setup phase (``psel`` high, ``penable`` low). An APB access to a core register completes with
+``pslverr`` if it begins at or before the second rising edge of ``pclk`` after ``rst_n`` rises, and normally
+from the third edge on. After ``presetn`` rises, the slave leaves reset at the second rising edge of ``pclk``,
+so the first access must begin at the third edge or later; a setup phase sampled earlier is not seen. Software reloads the
 context states after a core reset, since the shadow array no longer follows them.
 
 ==============  =====================================================================================

@@ -23,13 +23,14 @@ export GDS_ALLOW_EMPTY = fake.*
 
 # Synthesis
 # The slow corner sets the mapping. LVT comes first, so flops, clock buffers and
-# ties are LVT; RVT and SLVT are left to the resizer.
+# ties are LVT; RVT and SLVT are left to the resizer. The area script of ABC maps
+# the add-compare-select loop about 280 ps shorter than the speed script.
 export CORNER = WC
 export ASAP7_USE_VT = LVT RVT SLVT
 export DFF_LIB_FILE = $(PLATFORM_ASAP7)/lib/NLDM/asap7sc7p5t_SEQ_LVT_SS_nldm_220123.lib
 export ADDER_MAP_FILE :=
 export SYNTH_ARGS ?= -noabc
-export ABC_AREA ?= 0
+export ABC_AREA ?= 1
 export ABC_CLOCK_PERIOD_IN_PS = 1176
 export SYNTH_SCRIPT = $(FLOW_DIR)/synth.tcl
 export SYNTH_MEMORY_MAX_BITS = 65536
@@ -56,8 +57,14 @@ export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
-export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+
+# Setup repair after detailed placement, off until the bound on pready can be met:
+# the repair works on the worst endpoint first and stalls there.
+export RDOQ_PLACE_REPAIR ?= 0
 export RDOQ_PLACE_REPAIR_TNS ?= 5
+ifeq ($(RDOQ_PLACE_REPAIR),1)
+export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
+endif
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_rc.tcl

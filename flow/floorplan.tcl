@@ -227,15 +227,8 @@ set half [expr {$die_height / 2.0}]
 # Coefficient streams on the west edge, lane 0 on the north half
 for { set lane 0 } { $lane < $lanes } { incr lane } {
   set names [list "coef_valid\[$lane\]" "coef_ready\[$lane\]" {*}[bits coef_data 32 [expr {32 * $lane}]]]
-  set span [expr {$half / $lanes}]
-  if { $lanes == 2 } {
-    set from [expr {$lane == 0 ? $half + 0.1 * $half : 0.1 * $half}]
-    set to [expr {$from + 0.8 * $half}]
-  } else {
-    set to [expr {$die_height - 0.05 * $die_height - $lane * (0.9 * $die_height / $lanes)}]
-    set from [expr {$to - 0.9 * $die_height / $lanes}]
-  }
-  place_group $names west $from $to
+  set from [expr {$lane == 0 ? 1.1 * $half : 0.1 * $half}]
+  place_group $names west $from [expr {$from + 0.8 * $half}]
 }
 
 # Level and cost streams on the east edge, clear of the bank rows

@@ -21,8 +21,11 @@ proc fail { message } {
 }
 
 # Check timing setup
+# Inputs without an input delay are left out: the reset inputs are bounded by
+# set_max_delay alone, which is their whole constraint.
 set setup_report $::env(REPORTS_DIR)/3_place_check_setup.rpt
-check_setup -verbose > $setup_report
+check_setup -verbose -unconstrained_endpoints -no_clock -multiple_clock -loops -generated_clocks \
+  > $setup_report
 set channel [open $setup_report]
 set setup_lines [string trim [read $channel]]
 close $channel

@@ -9,3 +9,8 @@ source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 # stage reads the constraints again with the test controls free, so that shift
 # paths get hold repair.
 set ::test_controls_free 0
+
+# Time through the asynchronous clears in every step
+# The constraints set this for their own session; write_sdc does not carry it into
+# the constraints that each step writes.
+set ::sta_preset_clear_arcs_enabled 1

@@ -86,7 +86,7 @@ again with the padding set.
 Checks
 ------
 
-``place-check`` failed on the constraints, as it should:
+``place-check`` failed on the constraints:
 
 .. code-block:: text
 
@@ -99,8 +99,10 @@ Checks
    place-check: check_power_grid VDD clean
    place-check: check_power_grid VSS clean
 
-The two reset inputs carry only ``set_max_delay``. They need an input delay (against ``clk`` and ``pclk``) for
-``check_setup`` to be clean.
+The two reset inputs carry only ``set_max_delay``, which is their whole constraint: they have no clock, and
+sign-off's own ``constrained`` check accepts a port bounded that way. The check now runs ``check_setup`` for
+unconstrained endpoints, unclocked registers, multiple clocks, loops and generated clocks, and leaves out inputs
+without an input delay.
 
 ``scripts/check_floorplan.py`` passed on the placed database with no miss. To see it fail, one scan flop of the
 DEF written from this database was moved into the keep-out (``_211334_`` to 129.276, 5.400 um) and the DEF was

@@ -2,3 +2,6 @@ run,date,commit,stage,WNS_ps,TNS_ps,hold_ps,overflow,drc,cell_area_um2,cells,not
 synth-1,2026-12-24,52996e3+edits,synth,,,,,,15580,119313,first synthesis of the RTL; cells by unit in synth-1.rst; 18236 flops; SLVT 13.7%
 place-1,2026-12-24,98bf539,place,-404.6,-367265,,1.22% tiles (global placement),,18000,132169,first placement; utilization 52.13%; place-check failed on rst_n/presetn without input delay; GP timing weights hidden by unbuffered scan_en
 place-1-repair,2026-12-24,98bf539,place (setup repair),-300.8,-321420,,,,,,repair_timing -setup on place-1 stopped after 430 iterations (6 min)
+place-2,2026-12-24,26e3071,place (detailed),-4015.1,-432536,,,,,,test controls held through placement; clk WNS -467.2; worst is presetn to pready max_delay against a 5 ns output delay; repair stalled on it and was stopped
+floorplan-2a,2026-12-24,26e3071,floorplan (speed script),-195.7,,,,,,117008,trellis endpoints only; ideal wires
+floorplan-2b,2026-12-24,26e3071,floorplan (ABC_AREA=1),83.5,,,,,,120858,trellis endpoints only; ideal wires; adopted

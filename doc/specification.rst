@@ -277,18 +277,18 @@ Contexts
 The 208 residual contexts are numbered as below. ``rs`` and ``rg`` are the significance and greater-than
 regions of the position's anti-diagonal ``d``.
 
-=====================  =====================  ==============================================
-context                luma index             chroma index (Cb and Cr share)
-=====================  =====================  ==============================================
-significance           ``12*set + 4*sc + rs``  ``141 + 3*set + sc``
-greater than 1         ``36 + 6*gc + rg``      ``150 + 4*gc + rg``
-parity                 ``60 + 6*gc + rg``      ``166 + 4*gc + rg``
-greater than 3         ``84 + 6*gc + rg``      ``182 + 4*gc + rg``
-last x prefix          ``108 + ctx``           ``198 + ctx``
-last y prefix          ``123 + ctx``           ``201 + ctx``
-coded sub-block flag   ``138 + cs``            ``204 + cs``
-coded block flag       140                     206 (Cb), 207 (Cr)
-=====================  =====================  ==============================================
+======================  ==========================  ==================================
+context                 luma index                  chroma index (Cb and Cr share)
+======================  ==========================  ==================================
+significance            ``12*set + 4*sc + rs``      ``141 + 3*set + sc``
+greater than 1          ``36 + 6*gc + rg``          ``150 + 4*gc + rg``
+parity                  ``60 + 6*gc + rg``          ``166 + 4*gc + rg``
+greater than 3          ``84 + 6*gc + rg``          ``182 + 4*gc + rg``
+last x prefix           ``108 + ctx``               ``198 + ctx``
+last y prefix           ``123 + ctx``               ``201 + ctx``
+coded sub-block flag    ``138 + cs``                ``204 + cs``
+coded block flag        140                         206 (Cb), 207 (Cr)
+======================  ==========================  ==================================
 
 Luma has 141 contexts and chroma 67.
 

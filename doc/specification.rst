@@ -604,3 +604,67 @@ eight chains by location after global placement, balanced to within one flop. A 
 the ``shift`` mode ``test_mode`` and ``scan_en`` are 1, both clocks run at 10 ns in phase, and the reset
 synchronizers' reset is held off by ``test_mode`` through a plain mux ahead of their reset pin. Clock gates are
 ICGx1 cells in ``rdoq_clock_gate``, with their test enable tied to ``scan_en``.
+
+Size and floorplan
+------------------
+
+Size
+~~~~
+
+The first synthesis (run ``synth-1`` in ``runs/``) counted about 119,000 cells flat at ``LANES`` = 2, of which
+18,236 are flops, against about 50,000 in the requirements and 80,000 in the first plan. A lane comes to about
+45,000 cells, far above the 12,600 under which a third lane would come nearer 50,000, so the design keeps two
+lanes. The difference from the plan lies in the rate select (about 13,700 cells a lane against 4,000) and the
+rate table (about 29,000 against 11,000). Both hold a registered rate for every candidate, context class and
+copy, so their size follows the number of template classes and contexts that the rate model needs, and the
+rate table also selects a whole copy for each lane. The planned size of the block is therefore about 120,000
+cells. Nothing is padded and no function is cut; the limit of 100,000 cells in the locked limits is a planning
+ceiling, and sign-off's size check allows 1.5 times it.
+
+Outline
+~~~~~~~
+
+The outline is sized by ``flow/outline.tcl`` from the synthesized netlist: the cell area with every flop counted
+as its scan flop (16,770 um2), 11% for placement buffers, taps and the scan stitching, and the ten macros
+(6,086 um2), at 53% of the core. With a 1.35 um core margin and a width of 1.4 times the height, that gives a
+die of 258.552 x 184.680 um. The first placement (run ``place-1``) came to 52.1% utilization.
+
+The keep-out for the SoC's process monitor is centered on the south edge, 12% of the die width (31.0 um) wide
+and 10% of its height (18.5 um) deep. It carries a hard placement blockage and routing blockages on M1 to M7,
+and no rows or rails cross it.
+
+Placement follows the data flow. Lane 0 takes the north half and lane 1 the south half, each running from its
+coefficient pins on the west edge through the front end and trellis to its banks and output pins on the east.
+Each lane's four ``fakeram_256x64`` stand in a row along its outer edge in the east half, flush with the core
+edge, in orientation R0 with their pins facing west, and with a halo of at least 6 um for hold buffers and
+taps. Lane 1's row fits east of the keep-out. The two ``fakeregfile_64x64`` stand at the north edge under the
+bin and APB pins, and the rate table lies between the two lanes' trellises.
+
+Routing and power
+~~~~~~~~~~~~~~~~~
+
+Signals use M1 to M7, and M8 and M9 carry power only. On M7, 16 of every 64 tracks, counted from the die's west
+edge, are reserved for the SoC in evenly spaced bands (25%), held by routing blockages in the flow and kept free
+in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh that also joins the macros' M4 supply pins, and
+an M8 and M9 mesh that carries the current. The block's supply pins are its M9 straps, and the SoC feeds them
+from its bumps above the block. Vias from M6 to M8 land on M7 outside the reserved bands.
+
+Clock nets from the root to the leaf buffers and clock gates route on M5 and M6. The SRAMs' clock pins hang on
+the register tree. Every cell with six or more signal pins gets one site of placement padding on each side.
+
+Budgets
+~~~~~~~
+
+=====================  =====================================================================================
+item                   budget
+=====================  =====================================================================================
+add-compare-select     about 1,000 ps at SS in LVT and SLVT cells with scan flops, 35 ps uncertainty and 5%
+                       derate: the compare of carry-save metrics, the option select and the winner's rates
+                       for the next position, which are picked one position ahead
+skew, core domain      80 ps
+SLVT                   28% of instances at most
+power at TT            estimated at about 12 mW of logic and clock plus 27 mW of macros (3.0 mW for each
+                       256x64 and 1.5 mW for each 64x64); the macro figures rest on typical-only views
+static IR drop         2.5% per rail, at the block's M9 pins
+throughput             995 coefficients per lane per 1,000 cycles or better over the workload
+=====================  =====================================================================================

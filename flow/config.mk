@@ -41,7 +41,7 @@ export RDOQ_MODULE_COUNT ?= 0
 # The outline comes from the synthesized area unless DIE_AREA and CORE_AREA are given.
 export RDOQ_UTILIZATION ?= 53
 export RDOQ_ASPECT ?= 1.4
-export RDOQ_PLACE_GROWTH ?= 0.11
+export RDOQ_PLACE_GROWTH ?= 0.073
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl

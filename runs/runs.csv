@@ -5,3 +5,4 @@ place-1-repair,2026-12-24,98bf539,place (setup repair),-300.8,-321420,,,,,,repai
 place-2,2026-12-24,26e3071,place (detailed),-4015.1,-432536,,,,,,test controls held through placement; clk WNS -467.2; worst is presetn to pready max_delay against a 5 ns output delay; repair stalled on it and was stopped
 floorplan-2a,2026-12-24,26e3071,floorplan (speed script),-195.7,,,,,,117008,trellis endpoints only; ideal wires
 floorplan-2b,2026-12-24,26e3071,floorplan (ABC_AREA=1),83.5,,,,,,120858,trellis endpoints only; ideal wires; adopted
+place-3,2026-12-24,26e3071,place,-4008.7,-154738,,,,17753,132443,ABC_AREA=1; clk WNS -237.2 (rate select from front end); state loop -208.6; place-check PASS; utilization 51.60% (miss); growth estimate set to 0.073

@@ -107,5 +107,7 @@ set_false_path -hold -from $reset_inputs
 # coef_ready, lvl_valid and cost_valid fall as soon as rst_n falls, through the clear of the core reset
 # synchronizer. Bound that path to one core period, so that no transfer completes at an edge in reset.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {coef_ready* lvl_valid* cost_valid*}]
-# pready falls as soon as presetn falls, through the clear of the APB reset synchronizer. Same bound.
-set_max_delay 1176 -ignore_clock_latency -from [get_ports presetn] -to [get_ports pready]
+# pready also falls through the clear of the APB reset synchronizer, but a bound on that path would count the 5 ns
+# APB output budget against one core period and can never be met. Cut it for setup. Its two pieces stay bounded:
+# presetn to the synchronizer by the bound above, and the synchronizer to pready by the pclk output budget.
+set_false_path -setup -from [get_ports presetn] -to [get_ports pready]

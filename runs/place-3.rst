@@ -85,3 +85,21 @@ lvl_status_missing]``:
    place-check: FAIL (1 problems)
 
 ``make place-check`` exited with status 2.
+
+Rerun at the new outline
+------------------------
+
+The floorplan and placement were run again from the same netlist with the growth estimate at 0.073. The die
+became 255.150 x 182.250 um, and every floorplan and scan target held:
+
+.. code-block:: text
+
+     ok    die 255.150 x 182.250 um, aspect 1.400 (1.4)
+     ok    cells, taps and macros over the core 52.91% (53 +- 1)
+   0 misses
+   worst slack max -4013.52
+   tns max -169241.45
+   place-check: PASS
+
+The core clock's worst path was then the state loop, ``u_lane[1].u_trellis.g_state[1].u_state.path_metric[3]``,
+at -235.9 ps, with 131,946 cells (17,710 um2, SLVT 8.6%). Floorplan and placement took 20 minutes.

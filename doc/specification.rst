@@ -647,7 +647,11 @@ Signals use M1 to M7, and M8 and M9 carry power only. On M7, 16 of every 64 trac
 edge, are reserved for the SoC in evenly spaced bands (25%), held by routing blockages in the flow and kept free
 in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh that also joins the macros' M4 supply pins, and
 an M8 and M9 mesh that carries the current. The block's supply pins are its M9 straps, and the SoC feeds them
-from its bumps above the block. Vias from M6 to M8 land on M7 outside the reserved bands.
+from its bump array above the block. The bumps stand on a 43.2 um grid, two M9 strap pitches, in both
+directions from the die's lower left corner, with VDD and VSS alternating along each row and column. Each bump
+lands on the M9 straps of its rail beneath it through a 16 um redistribution pad, so the static IR analysis
+feeds each rail at the centre line of every strap of that rail that crosses a pad of that rail. The generator
+``scripts/power_sources.py`` writes these feed points into the sign-off configuration. Vias from M6 to M8 land on M7 outside the reserved bands.
 
 Clock nets from the root to the leaf buffers and clock gates route on M5 and M6. The SRAMs' clock pins hang on
 the register tree. Every cell with six or more signal pins gets one site of placement padding on each side.

@@ -68,3 +68,4 @@ clean-flow:
 	rm -rf $(BUILD_DIR)
 
 -include ci.mk
+include checks.mk

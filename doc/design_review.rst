@@ -84,19 +84,19 @@ plan against the requirements.
      - The unit table and the outline did not add up.
      - Sizes restated from the first synthesis.
      - first synthesis cell count in ``runs/``; the floorplan check on the first placement
-     - passed0
+     - done: about 119,000 cells, two lanes, size restated
    * - R11
      - serious
      - Lane 1's macros with their halos did not fit east of the keep-out.
      - The die follows the real size; the row keeps a 6 um halo and splits around the keep-out if needed.
      - the floorplan check; placement without overflow; hold at FF on the macro pins
-     - passed1
+     - floorplan check passed; hold at FF open until the clock tree
    * - R12
      - moderate
      - The loop does not close in RVT cells (about 1,200 ps).
      - The loop maps to LVT and SLVT cells within the 28% SLVT limit.
      - placed timing at SS; the SLVT share check
-     - passed2
+     - open: SLVT 8.6%, placed loop timing short (see README)
    * - S1
      - serious
      - A 32x32 block coded only in the DC sub-block and the 40th sub-block pays 608 zero significance flags

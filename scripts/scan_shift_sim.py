@@ -97,29 +97,12 @@ def default_odb():
 
 def write_netlist(odb_path, work):
     netlist = os.path.join(work, "rdoq_scan.v")
-    masters = os.path.join(work, "masters.txt")
     script = os.path.join(work, "write_netlist.tcl")
     with open(script, "w") as tcl:
         tcl.write("read_db %s\n" % odb_path)
         tcl.write("write_verilog %s\n" % netlist)
-        tcl.write("set out [open %s w]\n" % masters)
-        tcl.write("foreach lib [[ord::get_db] getLibs] {\n"
-                  "  foreach master [$lib getMasters] {\n"
-                  "    set pins 0\n"
-                  "    foreach mterm [$master getMTerms] {\n"
-                  "      if { [$mterm getSigType] ni {POWER GROUND} } { incr pins }\n"
-                  "    }\n"
-                  "    puts $out \"[$master getName] $pins\"\n"
-                  "  }\n"
-                  "}\n"
-                  "close $out\n")
     run(["openroad", "-no_init", "-exit", script], os.path.join(work, "write_netlist.log"))
-    pins = {}
-    with open(masters) as listing:
-        for line in listing:
-            name, count = line.split()
-            pins[name] = int(count)
-    return netlist, pins
+    return netlist
 
 
 def cell_models(work):
@@ -187,13 +170,16 @@ def rename_clashes(netlist, work):
 
 def used_masters(netlist):
     masters = {}
-    pattern = re.compile(r"^\s+([A-Za-z]\w*)\s+(?:\\\S+|\S+)\s*\(")
+    connected = set()
+    pattern = re.compile(r"^\s+([A-Za-z]\w*)\s+(?:\\\S+|\S+)\s*\((.*)")
     with open(netlist) as text:
         for line in text:
             match = pattern.match(line)
             if match and match.group(1) not in ("module", "input", "output", "wire", "assign"):
                 masters[match.group(1)] = masters.get(match.group(1), 0) + 1
-    return masters
+                if not re.match(r"\s*\)\s*;", match.group(2)):
+                    connected.add(match.group(1))
+    return masters, connected
 
 
 def stimulus_bits(chain, cycles, marker_at):
@@ -235,19 +221,18 @@ def main():
     if arguments.netlist:
         netlist = os.path.abspath(arguments.netlist)
         print("scan-shift: netlist %s" % netlist)
-        master_pins = {}
     else:
         if not os.path.exists(odb_path):
             fail("no database at %s" % odb_path)
         print("scan-shift: database %s" % odb_path)
-        netlist, master_pins = write_netlist(odb_path, work)
+        netlist = write_netlist(odb_path, work)
     if not os.path.exists(netlist):
         fail("no netlist at %s" % netlist)
     netlist = rename_clashes(netlist, work)
 
     # Cell models
     models, modelled = cell_models(work)
-    masters = used_masters(netlist)
+    masters, connected = used_masters(netlist)
     extra = os.path.join(work, "extra_models.v")
     sources = [models, extra]
     flops = 0
@@ -261,7 +246,7 @@ def main():
                 text.write(CLOCK_GATE_MODEL.format(name=master))
             elif master in ("fakeram_256x64", "fakeregfile_64x64"):
                 sources.append(os.path.join(ROOT, "rtl", "models", master + ".v"))
-            elif master_pins.get(master) == 0:
+            elif master not in connected:
                 text.write("module %s;\nendmodule\n" % master)
             else:
                 fail("no model for %s (%d instances)" % (master, count))

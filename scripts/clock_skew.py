@@ -48,6 +48,8 @@ if {{"{spef}" ne ""}} {{
   puts "parasitics: extracted from the routed wires"
   define_process_corner -ext_model_index 0 X
   extract_parasitics -ext_model_file {platform}/rcx_patterns.rules
+  write_spef {work}/extracted_{corner}.spef
+  read_spef {work}/extracted_{corner}.spef
 }} else {{
   puts "parasitics: estimated from placement"
   estimate_parasitics -placement
@@ -169,6 +171,12 @@ def main():
         return 1
     print("  note  no set_max_transition -clock_path in constraints/*.sdc, so clock slew is not measured here")
 
+    # Take the flow's own extraction of the final database where there is one
+    final_spef = os.path.splitext(odb_path)[0] + ".spef"
+    if not arguments.spef and os.path.exists(final_spef):
+        arguments.spef = final_spef
+        print("  note  parasitics from %s at every corner" % final_spef)
+
     # Start one session for each corner
     sessions = {}
     for corner in CORNERS:
@@ -179,7 +187,7 @@ def main():
         script = os.path.join(work, "skew_%s.tcl" % corner)
         with open(script, "w") as text:
             text.write(SESSION.format(platform=PLATFORM, libs=" ".join(corner_libs(corner)), odb=odb_path,
-                                      sdc=os.path.abspath(arguments.sdc), spef=spef))
+                                      sdc=os.path.abspath(arguments.sdc), spef=spef, work=work, corner=corner))
         log = open(os.path.join(work, "skew_%s.log" % corner), "w")
         sessions[corner] = (subprocess.Popen(["openroad", "-no_init", "-exit", script], stdout=log,
                                              stderr=subprocess.STDOUT), log)

@@ -11,7 +11,7 @@ CI_STEPS = ci-function ci-model ci-place ci-early ci-floorplan
 # Each step leaves a status file, and a step that leaves none counts as failed.
 ci:
 	@mkdir -p $(CI_OUT)
-	@rm -f $(CI_OUT)/*.status
+	@rm -f $(CI_OUT)/*.status $(CI_OUT)/summary.txt
 	@$(MAKE) --no-print-directory ci-step STEP=ci-place > $(CI_OUT)/ci-place.log 2>&1 & \
 	  $(MAKE) --no-print-directory ci-step STEP=ci-function; \
 	  $(MAKE) --no-print-directory ci-step STEP=ci-model; \
@@ -25,7 +25,7 @@ ci:
 	    if grep -qx pass $(CI_OUT)/$$step.status 2>/dev/null; then passed=$$((passed + 1)); \
 	    else failed=$$((failed + 1)); echo "ci: $$step failed"; fi; \
 	  done; \
-	  echo "$$passed passed, $$failed failed"; \
+	  echo "$$passed passed, $$failed failed" | tee $(CI_OUT)/summary.txt; \
 	  test $$failed -eq 0
 
 # Run one step and record its result

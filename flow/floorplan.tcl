@@ -39,6 +39,12 @@ set keepout_llx [snap_down $routing_llx $site_width $core_llx]
 set keepout_urx [snap_up $routing_urx $site_width $core_llx]
 set keepout_lly 0.0
 set keepout_ury [snap_up $keepout_depth $row_height $core_lly]
+
+# Take one more row when the rail at that boundary would sit within half a row of the
+# routing blockages, since the grid then cuts the rail and the cells above lose their ground.
+if { $keepout_ury - $keepout_depth < 0.5 * $row_height } {
+  set keepout_ury [expr {$keepout_ury + $row_height}]
+}
 puts [format "Keep-out: %.3f %.3f %.3f %.3f" $routing_llx $keepout_lly $routing_urx $keepout_depth]
 
 set keepout [odb::dbBlockage_create $block [to_dbu $keepout_llx] [to_dbu $keepout_lly] \

@@ -132,8 +132,8 @@ def main():
               % (nominal[0] / dbu, nominal[2] / dbu, nominal[3] / dbu))
         check(keepout[0] <= nominal[0] + 1 and keepout[2] >= nominal[2] - 1 and keepout[3] >= nominal[3] - 1
               and keepout[2] - keepout[0] - (nominal[2] - nominal[0]) <= 2 * site
-              and keepout[3] - nominal[3] <= row_height,
-              "placement blockage covers it, to the next site and row")
+              and keepout[3] - nominal[3] < 1.5 * row_height,
+              "placement blockage covers it, to the next site and the row whose rail clears it")
         inside = [inst.getName() for inst in insts if inst.isPlaced() and overlaps(box_of(inst.getBBox()), keepout)]
         check(not inside, "no instance in it (%d found%s)" % (len(inside), ", first " + inside[0] if inside else ""))
         rows = [row.getName() for row in block.getRows() if overlaps(box_of(row.getBBox()), keepout)]

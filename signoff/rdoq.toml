@@ -1,5 +1,5 @@
 # Halimede RDOQ sign-off
-include = "signoff/rdoq.limits.toml"
+include = ["signoff/rdoq.limits.toml", "signoff/rdoq.power.toml"]
 design = "design.json"
 
 [vars]
@@ -42,6 +42,17 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "a DLLx1 lockup latch holds the scan data for half a cycle where a chain passes from one clock domain to the other"
 
+# Bits that the specification fixes
+[[allow]]
+what = "constant_output"
+names = ["cost_data[43]", "cost_data[44]", "cost_data[45]", "cost_data[46]", "cost_data[91]", "cost_data[92]", "cost_data[93]", "cost_data[94]"]
+reason = "every cost stays below 2^43, so bits 43 and 44 of each lane's result are 0, and bits 45 and 46 are 0 by the result format"
+
+[[allow]]
+what = "unread_input"
+names = ["bin_data[9]", "paddr[0]", "paddr[1]"]
+reason = "bin_data bit 9 is reserved, and APB byte address bits 1:0 are ignored"
+
 # Register access crossings
 [[crossing]]
 scheme = "synchroniser"
@@ -71,8 +82,7 @@ modes = ["func"]
 reason = "each reset asserts at once and is released through a two-flop reset synchronizer in its own clock domain, and rst_n has a second one in the pclk domain; in shift test_mode holds every synchronizer out of reset, so the reset inputs reach no flop there"
 
 # Power over the workload's sustained traffic
-# The grid is fed over every M9 strap until the specification gives the SoC's bump pitch. The feed points then
-# go under sources.VDD and sources.VSS, one on the strap under each bump.
+# The supply feed points under the SoC's bumps are in signoff/rdoq.power.toml.
 [power]
 mode = "func"
 workload = "test=workload"

@@ -150,7 +150,8 @@ if { [llength $asynchronous] > 0 } {
     set data [$inst findITerm D]
     set data_net [$data getNet]
     set mux [new_inst AO22x1_ASAP7_75t_L scan_mux_$index $inst]
-    set mux_net [new_net scan_mux_$index]
+    # A net named like its cell stops Yosys reading the final netlist, so the outputs get their own names.
+    set mux_net [new_net scan_mux_${index}_out]
     $data disconnect
     $data connect $mux_net
     [$mux findITerm Y] connect $mux_net
@@ -201,7 +202,7 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
     lassign $member clock inst
     if { $previous_clock ne "" && $clock ne $previous_clock } {
       set latch [new_inst DLLx1_ASAP7_75t_R scan_lockup_$chain $previous_inst]
-      set latch_net [new_net scan_lockup_$chain]
+      set latch_net [new_net scan_lockup_${chain}_out]
       [$latch findITerm D] connect $previous_net
       [$latch findITerm CLK] connect [[$previous_inst findITerm CLK] getNet]
       [$latch findITerm Q] connect $latch_net

@@ -37,9 +37,9 @@ ci-step:
 	  echo fail > $(CI_OUT)/$(STEP).status; echo "ci: $(STEP) FAILED at $$(date +%T)"; \
 	fi
 
-# Design description, testbench and mutants on the RTL
+# Design description, testbench, coverage and mutants on the RTL
 ci-function:
-	signoff run signoff/rdoq.toml --only lock,design,bench,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
+	signoff run signoff/rdoq.toml --only lock,design,bench,coverage,mutants -j $(CI_SIGNOFF_CORES) --out $(CI_OUT)/function
 
 # Reference model
 ci-model:

@@ -41,7 +41,8 @@ export RDOQ_MODULE_COUNT ?= 0
 # The outline comes from the synthesized area unless DIE_AREA and CORE_AREA are given.
 export RDOQ_UTILIZATION ?= 53
 export RDOQ_ASPECT ?= 1.4
-export RDOQ_PLACE_GROWTH ?= 0.073
+# Placed cells and taps came to 2.24% over the synthesized area with setup repair (run place-h1r).
+export RDOQ_PLACE_GROWTH ?= 0.024
 export PRE_FLOORPLAN_TCL = $(FLOW_DIR)/outline.tcl
 export FOOTPRINT_TCL = $(FLOW_DIR)/floorplan.tcl
 export POST_FLOORPLAN_TCL = $(FLOW_DIR)/scan_swap.tcl
@@ -58,9 +59,8 @@ export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
 export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
-# Setup repair after detailed placement, off until the bound on pready can be met:
-# the repair works on the worst endpoint first and stalls there.
-export RDOQ_PLACE_REPAIR ?= 0
+# Setup repair after detailed placement
+export RDOQ_PLACE_REPAIR ?= 1
 export RDOQ_PLACE_REPAIR_TNS ?= 5
 ifeq ($(RDOQ_PLACE_REPAIR),1)
 export POST_DETAIL_PLACE_TCL = $(FLOW_DIR)/place_repair.tcl
@@ -68,3 +68,34 @@ endif
 
 # Reports
 export PRE_FINAL_REPORT_TCL = $(FLOW_DIR)/final_report_rc.tcl
+
+# Corners after placement
+# The Makefile sets RDOQ_CORNERS for the clock tree stage onwards, so placement
+# keeps the slow corner alone. The macros have only a typical view, which serves
+# both corners under the constraints' 10% derate.
+ifneq ($(RDOQ_CORNERS),)
+export CORNERS = $(RDOQ_CORNERS)
+export SLOW_LIB_FILES = $(WC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export FAST_LIB_FILES = $(BC_NLDM_LIB_FILES) $(ADDITIONAL_LIBS)
+export TNS_END_PERCENT ?= 10
+export SKIP_REPORT_METRICS ?= 1
+endif
+
+# Clock tree
+# The hook after the tree reads the constraints again from RDOQ_CTS_SDC, since the
+# flow drops SDC_FILE by then, and repairs setup and hold there.
+export PRE_CTS_TCL = $(FLOW_DIR)/cts_pre.tcl
+export POST_CTS_TCL = $(FLOW_DIR)/cts_post.tcl
+export SKIP_CTS_REPAIR_TIMING = 1
+export RDOQ_CTS_SDC = $(RDOQ_SDC)
+export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
+export RDOQ_SETUP_MARGIN ?= 0
+export RDOQ_HOLD_MARGIN ?= 10
+export RDOQ_REPAIR_TNS ?= 10
+export RDOQ_BALANCE_STEP ?= 20
+export RDOQ_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
+export HOLD_SLACK_MARGIN ?= 10
+
+# Global route
+export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
+export RDOQ_LAYER_ADJUSTMENT ?= 0.25

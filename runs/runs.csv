@@ -7,3 +7,5 @@ floorplan-2a,2026-12-24,26e3071,floorplan (speed script),-195.7,,,,,,117008,trel
 floorplan-2b,2026-12-24,26e3071,floorplan (ABC_AREA=1),83.5,,,,,,120858,trellis endpoints only; ideal wires; adopted
 place-3,2026-12-24,26e3071,place,-4008.7,-154738,,,,17753,132443,ABC_AREA=1; clk WNS -237.2 (rate select from front end); state loop -208.6; place-check PASS; utilization 51.60% (miss); growth estimate set to 0.073
 place-4,2026-12-24,26e3071,place,-4013.5,-169241,,,,17710,131946,ABC_AREA=1; outline at growth 0.073 (die 255.150 x 182.250); utilization 52.91%; check-floorplan 0 misses; clk WNS -235.9 (state loop); place-check PASS
+place-h1,2026-12-24,3142d3f,place (no repair),-64.9,-2991,,,,19498,,first placement with the carry-save loop; worst is the rate select's copy select from pd_copy; utilization 51.10% (miss); place-check FAIL: 4 cells above the keep-out without ground (PSM-0069)
+place-h1r,2026-12-24,3142d3f,place (setup repair),2.0,0,,,,19499,152585,same with setup repair after detailed placement; timing met at placement; SLVT 19.3% of instances; utilization 51.10% (miss); same ground fault

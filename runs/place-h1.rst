@@ -12,7 +12,7 @@ Figures
 =========================  ==============  ==============
 item                       place-h1        place-h1r
 =========================  ==============  ==============
-die                        268.002 x 191.430 um
+die (um)                   268.0 x 191.4   268.0 x 191.4
 cell area, taps included   19,498 um2      19,499 um2
 instances                                  152,585
 SLVT share                                 19.3%

@@ -32,7 +32,7 @@ RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(FLOW_VARIANT)
 LOGS = $(BUILD_DIR)/logs/asap7/rdoq/$(FLOW_VARIANT)
 REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place place-check check-floorplan cts route final signoff clean-flow
+.PHONY: all synth floorplan place place-check check-floorplan cts route final step eco images signoff clean-flow
 
 all: place
 
@@ -58,11 +58,54 @@ check-floorplan:
 	$(OPENROAD) -python -exit $(CURDIR)/scripts/check_floorplan.py \
 	  --odb $(RESULTS)/3_place.odb
 
-cts route final:
-	@echo "$@: not built yet"; exit 1
+# Clock tree, routing and GDS, timed and repaired at the slow and fast corners
+LATE = $(ORFS) RDOQ_CORNERS="slow fast"
 
+cts:
+	$(LATE) cts
+
+route:
+	$(LATE) route
+
+final:
+	$(LATE) SKIP_REPORT_METRICS=0 finish
+
+# Run or restart one step of the flow without its dependencies (STEP=do-5_1_grt)
+step:
+	$(LATE) $(STEP)
+
+# Repair the last violations on the routed database
+# The repaired database is a variant of its own, so the routed one stays as make
+# rebuilt it. Its final report and GDS come from the flow's own steps.
+ECO_VARIANT = $(FLOW_VARIANT)-eco
+ECO_RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(ECO_VARIANT)
+
+eco: final
+	mkdir -p $(ECO_RESULTS)
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco RDOQ_ECO_RESULTS=$(ECO_RESULTS)
+	$(LATE) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=0 do-6_report do-gds
+
+# Layout pictures of the placed and the final database
+images:
+	mkdir -p doc/images
+	QT_QPA_PLATFORM=offscreen RDOQ_IMAGE_DB=$(RESULTS)/3_place.odb RDOQ_IMAGE_PNG=$(CURDIR)/doc/images/rdoq_placed.png \
+	  $(OPENROAD) -no_splash -exit $(CURDIR)/flow/image.tcl
+	if [ -f $(RESULTS)/6_final.odb ]; then \
+	  QT_QPA_PLATFORM=offscreen RDOQ_IMAGE_DB=$(RESULTS)/6_final.odb RDOQ_IMAGE_PNG=$(CURDIR)/doc/images/rdoq_routed.png \
+	    $(OPENROAD) -no_splash -exit $(CURDIR)/flow/image.tcl; fi
+
+# Build to the repaired GDS, then run sign-off and the project's checks
+# Placement is built at the slow corner alone before the later stages take both.
+# Every check runs even after one has failed, and any failure fails the target.
 signoff:
-	@echo "signoff: not built yet"; exit 1
+	$(ORFS) place
+	$(MAKE) --no-print-directory eco
+	status=0; \
+	  $(MAKE) --no-print-directory place-check || status=1; \
+	  $(MAKE) --no-print-directory check-floorplan || status=1; \
+	  signoff run signoff/rdoq.toml || status=1; \
+	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	  exit $$status
 
 clean-flow:
 	rm -rf $(BUILD_DIR)

@@ -1,0 +1,130 @@
+# Clock tree completion and timing repair
+
+# Report slack and skew at both corners
+proc ::report_clock_stage { name } {
+  set file $::env(REPORTS_DIR)/4_cts_$name.rpt
+  set channel [open $file w]
+  foreach corner {slow fast} {
+    puts $channel "$corner setup WNS [format %.1f [worst_slack -corner $corner -max]]"
+    puts $channel "$corner setup TNS [format %.1f [total_negative_slack -corner $corner -max]]"
+    puts $channel "$corner hold WNS [format %.1f [worst_slack -corner $corner -min]]"
+    puts $channel "$corner hold TNS [format %.1f [total_negative_slack -corner $corner -min]]"
+  }
+  close $channel
+  sta::redirect_file_append_begin $file
+  report_clock_skew -setup -scenes slow
+  report_clock_skew -hold -scenes fast
+  report_checks -path_delay max -scenes slow -group_path_count 3 -format full_clock_expanded
+  report_checks -path_delay min -scenes fast -group_path_count 3 -format full_clock_expanded
+  sta::redirect_file_end
+  set channel [open $file]
+  set lines [split [read $channel] "\n"]
+  close $channel
+  foreach line [lrange $lines 0 7] {
+    utl::info FLW 941 "$name: $line"
+  }
+}
+
+# Find the leaf nets of a clock tree, with their drivers
+# A leaf net drives at least one register. The walk passes buffers and inverters
+# and stops at clock gates, so a gated branch is never chosen.
+proc ::clock_leaf_nets { root } {
+  set leaves {}
+  set queue [list $root]
+  while { [llength $queue] > 0 } {
+    set net [lindex $queue 0]
+    set queue [lrange $queue 1 end]
+    set driver NULL
+    set registers 0
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      set master_name [[$inst getMaster] getName]
+      if { [$iterm isOutputSignal] } {
+        set driver $inst
+        continue
+      }
+      if { [regexp {^(BUF|HB|INV|CKINV)} $master_name] } {
+        foreach output [$inst getITerms] {
+          if { [$output isOutputSignal] && [$output getNet] ne "NULL" } {
+            lappend queue [$output getNet]
+          }
+        }
+      } elseif { ![string match ICG* $master_name] && ![[$inst getMaster] isBlock] } {
+        incr registers
+      }
+    }
+    if { $registers > 0 && $driver ne "NULL" } {
+      lappend leaves [list $net $driver]
+    }
+  }
+  return $leaves
+}
+
+# Hang the macros' clock pins on the register tree
+# Each pin joins the leaf net whose buffer stands nearest to it, so the macro is
+# clocked with the registers around it.
+set block [ord::get_db_block]
+foreach entry $::macro_clock_pins {
+  lassign $entry inst_name pin_name net_name
+  set inst [$block findInst $inst_name]
+  set iterm [$inst findITerm $pin_name]
+  set leaves [clock_leaf_nets [$block findNet $net_name]]
+  lassign [$iterm getAvgXY] found pin_x pin_y
+  if { !$found } {
+    lassign [$inst getLocation] pin_x pin_y
+  }
+  set best ""
+  set best_distance 0
+  foreach leaf $leaves {
+    lassign $leaf net driver
+    lassign [$driver getLocation] x y
+    set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
+    if { $best eq "" || $distance < $best_distance } {
+      set best $net
+      set best_distance $distance
+    }
+  }
+  if { $best eq "" } {
+    set best [$block findNet $net_name]
+  }
+  $iterm connect $best
+  utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
+    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+}
+
+# Read the constraints again with the tree built and the test controls free
+# The flow holds scan_en and test_mode at 0 up to here. Freed, the shift paths get
+# hold repair together with the functional ones.
+set ::clock_tree_built 1
+set ::test_controls_free 1
+unset_case_analysis [get_ports {scan_en test_mode}]
+read_sdc $::env(RDOQ_CTS_SDC)
+
+# Leave the test controls out of setup repair
+# They are static in the functional mode and change only at the 10 ns shift period,
+# so a setup path from them at the core period is not real. The constraints of
+# both modes time them properly at sign-off.
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+estimate_parasitics -placement
+source [file join [file dirname [info script]] balance.tcl]
+
+# Buffer the test controls
+# Held constant until now, scan_en and test_mode still drive every scan flop and
+# reset bypass from one unbuffered net each.
+log_cmd repair_design -verbose
+estimate_parasitics -placement
+report_clock_stage tree
+write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+
+# Repair setup, then hold at both corners
+log_cmd repair_timing -setup -setup_margin $::env(RDOQ_SETUP_MARGIN) \
+  -repair_tns $::env(RDOQ_REPAIR_TNS) -skip_last_gasp -verbose
+log_cmd repair_timing -hold -hold_margin $::env(RDOQ_HOLD_MARGIN) -verbose
+
+# Legalize the repair with the padding in force
+source [file join [file dirname [info script]] padding.tcl]
+log_cmd detailed_placement
+optimize_mirroring
+check_placement -verbose
+estimate_parasitics -placement
+report_clock_stage repaired

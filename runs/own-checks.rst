@@ -62,7 +62,7 @@ pin and are left out of the count, which can only raise the share.
 widened by half a pitch on both sides. Every signal and supply shape on M7, and every via with a layer on M7,
 must stay out of them. A clock trunk net is one on the way from ``clk`` or ``pclk`` to the registers that
 feeds a buffer, an inverter or a clock gate whose output has loads (dummy loads on a leaf net do not count).
-On M1 to M4 a trunk shape or via must lie wholly within 1.0 um of a pin of its net. That is about four cell
+On M1 to M4 a trunk wire, or the metal of a via, must lie wholly within 1.0 um of a pin of its net. That is about four cell
 rows, enough for a via stack from a cell pin to M5 with a short jog. The padding is judged with the method of
 the floorplan check, from the neighbours in each row, with fill and decap cells not counted as neighbours.
 
@@ -82,9 +82,20 @@ check-rules   FAIL    no routed wires, so the M7 and trunk rules cannot be judge
                       for 3,598 cells
 ============  ======  =========================================================================
 
-A clock tree in progress (``dev/4_1_cts_tree.odb``, placement estimate) gave a core skew of 151.2 ps at SS,
-119.4 ps at TT and 102.1 ps at FF. The registers alone spread 128.4, 91.0 and 71.9 ps, and the macros' clock
-pins arrive up to 23 ps after the latest register.
+The clock tree stage in progress (``dev/4_cts.odb``) was checked as well:
+
+============  ======  =========================================================================
+check         result  figure
+============  ======  =========================================================================
+check-scan    pass    144,956 instances with the tree, 18,062 shifts, no mismatch
+check-xprop   pass    as above, the RTL is the same
+check-skew    FAIL    151.3 ps at SS, 119.5 ps at TT, 102.2 ps at FF (placement estimate); the
+                      registers alone spread 130.5, 92.6 and 72.0 ps, and the macros' clock pins
+                      arrive up to 23 ps after the latest register
+check-slvt    pass    11,773 of 138,605 instances, 8.49%
+check-rules   FAIL    no routed wires; 1,206 trunk and 2,300 leaf clock nets found, padding holds
+                      for 3,598 cells
+============  ======  =========================================================================
 
 Seen to fail
 ------------
@@ -141,7 +152,9 @@ rule. The trunk check found its clock root on M4, 4.31 um from the nearest pin:
 .. code-block:: text
 
    clk on M4, 4.31 um from its nearest pin, at 0.969 7.488
-   MISS  no trunk wire below M5 beyond pin access (4 of 43 M1 to M4 shapes beyond 1.00 um)
+   clk on M4, 3.26 um from its nearest pin, at 4.357 7.488
+   clknet_0_clk on M4, 1.54 um from its nearest pin, at 2.976 4.080
+   MISS  no trunk wire below M5 beyond pin access (7 of 75 M1 to M4 shapes beyond 1.00 um)
 
 Not checked
 -----------

@@ -53,7 +53,8 @@ def signal_pins(master):
 
 
 def wire_shapes(wire):
-    # Yield (layer names, box) for every segment and via of a routed net
+    # Yield (layer names, box) for every segment of a routed net, and for each metal
+    # layer of its vias
     iterator = odb.dbWirePathItr()
     iterator.begin(wire)
     path = odb.dbWirePath()
@@ -61,12 +62,16 @@ def wire_shapes(wire):
     while iterator.getNextPath(path):
         while iterator.getNextShape(path_shape):
             shape = path_shape.shape
-            if shape.isVia():
-                via = shape.getTechVia() or shape.getVia()
-                names = {via.getBottomLayer().getName(), via.getTopLayer().getName()}
-            else:
-                names = {shape.getTechLayer().getName()}
-            yield names, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+            if not shape.isVia():
+                yield {shape.getTechLayer().getName()}, (shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
+                continue
+            via = shape.getTechVia() or shape.getVia()
+            x, y = shape.getViaXY()
+            for box in via.getBoxes():
+                layer = box.getTechLayer()
+                if layer is None or layer.getType() != "ROUTING":
+                    continue
+                yield {layer.getName()}, (x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
 
 
 def special_shapes(net):
@@ -208,15 +213,14 @@ def main():
                 continue
             pins = net_pin_boxes(net)
             for names, box in wire_shapes(net.getWire()):
-                if len(names) == 1:
-                    layer = next(iter(names))
-                    lengths[layer] = lengths.get(layer, 0) + max(box[2] - box[0], box[3] - box[1])
-                if not names <= set(LOW_LAYERS):
+                layer = next(iter(names))
+                lengths[layer] = lengths.get(layer, 0) + max(box[2] - box[0], box[3] - box[1])
+                if layer not in LOW_LAYERS:
                     continue
                 low_shapes += 1
                 distance = min(farthest_distance(box, pin) for pin in pins) if pins else float("inf")
                 if distance > allowance:
-                    far.append((distance, net.getName(), "/".join(sorted(names)), box))
+                    far.append((distance, net.getName(), layer, box))
         total = sum(lengths.values()) or 1
         for layer in sorted(lengths):
             say("        %s %9.1f um  %5.1f%%" % (layer, lengths[layer] / dbu, 100.0 * lengths[layer] / total))

@@ -92,7 +92,7 @@ def default_odb():
         path = os.path.join(results, stage)
         if os.path.exists(path):
             return path
-    return os.path.join(results, STAGES[-1])
+    return os.path.join(results, STAGES[0])
 
 
 def write_netlist(odb_path, work):

@@ -62,8 +62,9 @@ pin and are left out of the count, which can only raise the share.
 widened by half a pitch on both sides. Every signal and supply shape on M7, and every via with a layer on M7,
 must stay out of them. A clock trunk net is one on the way from ``clk`` or ``pclk`` to the registers that
 feeds a buffer, an inverter or a clock gate whose output has loads (dummy loads on a leaf net do not count).
-On M1 to M4 a trunk wire, or the metal of a via, must lie wholly within 1.0 um of a pin of its net. That is about four cell
-rows, enough for a via stack from a cell pin to M5 with a short jog. The padding is judged with the method of
+A trunk has no wire on M7, and on M1 to M4 a trunk wire, or the metal of a via, must lie wholly within 1.0 um
+of a pin of its net. That is about four cell rows, enough for a via stack from a cell pin to M5 with a short
+jog. The padding is judged with the method of
 the floorplan check, from the neighbours in each row, with fill and decap cells not counted as neighbours.
 
 Results
@@ -146,7 +147,19 @@ Each check was run once on a bad input.
    ok    3598 cells with six or more signal pins keep a free site on each side (0 do not)
    rules: FAIL, 3 misses
 
-The wire rules were tried on the flow's stock ``gcd`` example, routed in scratch space with no trunk layer
+A copy of the placed database with one M7 wire added on ``scan_en``, on track 8 of the first band, fails the
+band rule. The same wire on track 15 fails it too, and on tracks 16 and 63, just outside the first two
+bands, it passes:
+
+.. code-block:: text
+
+   rules: 132730 nets, 1 with routed wires
+   ok    the database has routed signal wires, so the wire rules can be judged
+         scan_en: 1 shapes, first at 0.512 39.984
+   MISS  no wire or via on M7 in a reserved band (1 shapes on 1 nets)
+   MISS  every trunk net is routed (2 not, first clk)
+
+The trunk rule was tried on the flow's stock ``gcd`` example, routed in scratch space with no trunk layer
 rule. The trunk check found its clock root on M4, 4.31 um from the nearest pin:
 
 .. code-block:: text

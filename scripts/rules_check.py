@@ -206,6 +206,7 @@ def main():
         lengths = {}
         low_shapes = 0
         far = []
+        high = set()
         unrouted = []
         for net in trunk:
             if net.getWire() is None:
@@ -215,6 +216,8 @@ def main():
             for names, box in wire_shapes(net.getWire()):
                 layer = next(iter(names))
                 lengths[layer] = lengths.get(layer, 0) + max(box[2] - box[0], box[3] - box[1])
+                if layer not in LOW_LAYERS + TRUNK_LAYERS:
+                    high.add(net.getName())
                 if layer not in LOW_LAYERS:
                     continue
                 low_shapes += 1
@@ -232,6 +235,8 @@ def main():
               % (len(unrouted), ", first " + unrouted[0] if unrouted else ""))
         check(not far, "no trunk wire below M5 beyond pin access (%d of %d M1 to M4 shapes beyond %.2f um)"
               % (len(far), low_shapes, PIN_ACCESS_UM))
+        check(not high, "no trunk wire above M6 (%d nets%s)"
+              % (len(high), ", first " + sorted(high)[0] if high else ""))
     else:
         check(False, "clock trunk layers not judged: no routed wires")
 

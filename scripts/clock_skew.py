@@ -93,7 +93,11 @@ foreach group {{registers macros}} pins [list $sinks $macros] {{
   set high -1e30
   set count 0
   foreach pin $pins {{
-    if {{[lsearch -exact [get_full_name [get_property $pin clocks]] clk] < 0}} {{
+    set names {{}}
+    foreach clock [get_property $pin clocks] {{
+      lappend names [get_name $clock]
+    }}
+    if {{"clk" ni $names}} {{
       continue
     }}
     set arrival [get_property $pin arrival_max_rise]

@@ -289,9 +289,9 @@ def main():
                "--top-module", "scan_shift_tb", "-Mdir", build, "-j", str(arguments.jobs),
                "--build-jobs", str(arguments.jobs), "-CFLAGS", "-O1", harness, netlist] + sources
     run(command, os.path.join(work, "verilator.log"))
-    for stale in ("response.hex",):
-        if os.path.exists(os.path.join(work, stale)):
-            os.remove(os.path.join(work, stale))
+    response_path = os.path.join(work, "response.hex")
+    if os.path.exists(response_path):
+        os.remove(response_path)
     simulation = subprocess.Popen([os.path.join(build, "Vscan_shift_tb")], cwd=work, stdout=subprocess.PIPE,
                                   stderr=subprocess.STDOUT, text=True)
     for line in simulation.stdout:
@@ -300,7 +300,7 @@ def main():
             sys.stdout.flush()
     if simulation.wait() != 0:
         fail("the simulation stopped with status %d" % simulation.returncode)
-    with open(os.path.join(work, "response.hex")) as text:
+    with open(response_path) as text:
         response = [int(line, 16) for line in text if line.strip()]
     if len(response) != cycles:
         fail("%d of %d response cycles written" % (len(response), cycles))

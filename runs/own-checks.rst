@@ -34,9 +34,9 @@ cells (a latch and an AND gate, which ``read_liberty`` leaves out) and the macro
 Both clocks run at 10 ns in phase, with ``test_mode`` and ``scan_en`` at 1. Each chain gets ``0011`` repeated,
 shifted by its index, with a 24-bit marker after one chain length. Every cell of a chain drives it from
 ``QN``, so a chain of odd length returns the pattern inverted. The chain lengths are compared with the
-stitch report ``scan_chains.txt`` where the flow wrote one. The stitch names seven scan multiplexers and
-lockup latches like their output nets, which one Verilog scope does not allow, so the script renames those
-instances in its copy of the netlist.
+stitch report ``scan_chains.txt`` where the flow wrote one. Databases stitched before commit d4ac0cf name
+seven scan multiplexers and lockup latches like their output nets, which one Verilog scope does not allow, so
+the script renames such instances in its copy of the netlist.
 
 ``check-xprop`` elaborates the RTL with slang in Yosys and writes it out after ``proc`` only, since Icarus
 does not take every SystemVerilog form in the RTL (unpacked array parameters, for example). Icarus then runs it

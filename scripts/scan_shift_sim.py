@@ -143,8 +143,8 @@ def netlist_ports(netlist):
 
 def rename_clashes(netlist, work):
     # Rename instances that share a name with a net
-    # The scan stitch names a multiplexer or latch and its output net alike, which
-    # is legal in the database but not in one Verilog scope.
+    # Older stitched databases name a scan multiplexer or lockup latch like its output
+    # net, which is legal in the database but not in one Verilog scope.
     with open(netlist) as text:
         lines = text.readlines()
     nets = set()

@@ -76,12 +76,14 @@ step:
 
 # Repair the last violations on the routed database
 # The repaired database is a variant of its own, so the routed one stays as make
-# rebuilt it. Its final report and GDS come from the flow's own steps.
+# rebuilt it. Its final report and GDS come from the flow's own steps, and it
+# takes a copy of the synthesized netlist so that sign-off finds all three there.
 ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(ECO_VARIANT)
 
 eco: final
 	mkdir -p $(ECO_RESULTS)
+	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco RDOQ_ECO_RESULTS=$(ECO_RESULTS)
 	$(LATE) FLOW_VARIANT=$(ECO_VARIANT) SKIP_REPORT_METRICS=0 do-6_report do-gds
 
@@ -103,7 +105,7 @@ signoff:
 	status=0; \
 	  $(MAKE) --no-print-directory place-check || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
-	  signoff run signoff/rdoq.toml || status=1; \
+	  signoff run signoff/rdoq.toml -D results=$(ECO_RESULTS) || status=1; \
 	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	  exit $$status
 

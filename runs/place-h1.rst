@@ -52,3 +52,20 @@ floorplan check accepts a placement blockage up to a row and a half beyond the n
 The utilization came to 51.10% against 53 +- 1. The outline had assumed 7.3% of growth from synthesis to
 placement, measured on an older netlist with more buffering; here the growth was 2.24%, and the estimate is
 now 0.024.
+
+Follow-up run
+-------------
+
+Run ``place-h3r`` took commit 521a5e0 (setup repair on, growth 0.024, the extra row above the keep-out)
+through ``make place``:
+
+.. code-block:: text
+
+   Outline: DIE_AREA 0 0 263.466 188.190
+   place-check: check_power_grid VSS clean
+   worst slack max 7.19
+   tns max 0.00
+   place-check: PASS
+
+``make check-floorplan`` found no miss, with 52.95% utilization. SLVT cells are 19.4% of the instances. The
+supply feed points in ``signoff/rdoq.power.toml`` were generated again from this database.

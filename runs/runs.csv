@@ -9,3 +9,4 @@ place-3,2026-12-24,26e3071,place,-4008.7,-154738,,,,17753,132443,ABC_AREA=1; clk
 place-4,2026-12-24,26e3071,place,-4013.5,-169241,,,,17710,131946,ABC_AREA=1; outline at growth 0.073 (die 255.150 x 182.250); utilization 52.91%; check-floorplan 0 misses; clk WNS -235.9 (state loop); place-check PASS
 place-h1,2026-12-24,3142d3f,place (no repair),-64.9,-2991,,,,19498,,first placement with the carry-save loop; worst is the rate select's copy select from pd_copy; utilization 51.10% (miss); place-check FAIL: 4 cells above the keep-out without ground (PSM-0069)
 place-h1r,2026-12-24,3142d3f,place (setup repair),2.0,0,,,,19499,152585,same with setup repair after detailed placement; timing met at placement; SLVT 19.3% of instances; utilization 51.10% (miss); same ground fault
+place-h3r,2026-12-24,521a5e0,place (setup repair),7.2,0,,,,19525,152773,outline at growth 0.024 (die 263.466 x 188.190); utilization 52.95%; check-floorplan 0 misses; place-check PASS (ground fault gone); SLVT 19.4%; latest placed database

@@ -61,35 +61,58 @@ proc ::clock_leaf_nets { root } {
 }
 
 # Hang the macros' clock pins on the register tree
-# Each pin joins the leaf net whose buffer stands nearest to it, so the macro is
-# clocked with the registers around it.
+# Each macro gets a buffer of its own beside the leaf buffer that stands nearest
+# to it, driven from that leaf buffer's input. The macro is then clocked with the
+# registers around it, and their leaf net does not carry the macro's pin load.
 set block [ord::get_db_block]
+set dbu [$block getDbUnitsPerMicron]
+set macro_pins [dict create]
 foreach entry $::macro_clock_pins {
   lassign $entry inst_name pin_name net_name
+  dict lappend macro_pins $inst_name [list $pin_name $net_name]
+}
+set count 0
+dict for {inst_name pins} $macro_pins {
   set inst [$block findInst $inst_name]
-  set iterm [$inst findITerm $pin_name]
-  set leaves [clock_leaf_nets [$block findNet $net_name]]
-  lassign [$iterm getAvgXY] found pin_x pin_y
+  lassign [lindex $pins 0] pin_name net_name
+  lassign [[$inst findITerm $pin_name] getAvgXY] found pin_x pin_y
   if { !$found } {
     lassign [$inst getLocation] pin_x pin_y
   }
   set best ""
   set best_distance 0
-  foreach leaf $leaves {
+  foreach leaf [clock_leaf_nets [$block findNet $net_name]] {
     lassign $leaf net driver
     lassign [$driver getLocation] x y
     set distance [expr {abs($x - $pin_x) + abs($y - $pin_y)}]
     if { $best eq "" || $distance < $best_distance } {
-      set best $net
+      set best $driver
       set best_distance $distance
     }
   }
   if { $best eq "" } {
-    set best [$block findNet $net_name]
+    foreach pin $pins {
+      [$inst findITerm [lindex $pin 0]] connect [$block findNet [lindex $pin 1]]
+    }
+    utl::warn FLW 943 "$inst_name has no register tree near it and stays on its clock net"
+    continue
   }
-  $iterm connect $best
-  utl::info FLW 942 [format "%s/%s on %s, %.1f um from its driver" $inst_name $pin_name \
-    [$best getName] [expr {double($best_distance) / [$block getDbUnitsPerMicron]}]]
+  set parent [[$best findITerm A] getNet]
+  set load_pins {}
+  foreach pin $pins {
+    [$inst findITerm [lindex $pin 0]] connect $parent
+    lappend load_pins {*}[get_pins -of_objects [get_cells $inst_name] -filter "name == [lindex $pin 0]"]
+  }
+  lassign [$best getLocation] x y
+  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $load_pins \
+    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+    -buffer_name macro_clock_$count -net_name macro_clock_net_$count
+  foreach pin $pins {
+    [[$inst findITerm [lindex $pin 0]] getNet] setSigType CLOCK
+  }
+  utl::info FLW 942 [format "%s on a buffer beside %s, %.1f um away" $inst_name [$best getName] \
+    [expr {double($best_distance) / $dbu}]]
+  incr count
 }
 
 # Read the constraints again with the tree built and the test controls free

@@ -10,3 +10,5 @@ place-4,2026-12-24,26e3071,place,-4013.5,-169241,,,,17710,131946,ABC_AREA=1; out
 place-h1,2026-12-24,3142d3f,place (no repair),-64.9,-2991,,,,19498,,first placement with the carry-save loop; worst is the rate select's copy select from pd_copy; utilization 51.10% (miss); place-check FAIL: 4 cells above the keep-out without ground (PSM-0069)
 place-h1r,2026-12-24,3142d3f,place (setup repair),2.0,0,,,,19499,152585,same with setup repair after detailed placement; timing met at placement; SLVT 19.3% of instances; utilization 51.10% (miss); same ground fault
 place-h3r,2026-12-24,521a5e0,place (setup repair),7.2,0,,,,19525,152773,outline at growth 0.024 (die 263.466 x 188.190); utilization 52.95%; check-floorplan 0 misses; place-check PASS (ground fault gone); SLVT 19.4%; latest placed database
+route-trial,2026-12-24,a0c9091,detailed route (stopped),-274.4,-239813,-119.7,0,7630,,,place-4 database (old RTL) through the new stages; test controls unbuffered at first (-109 ns); global route 0 overflow; detailed route stopped at 30% of iteration 0 at 30 GB with 7630 violations; figures of the tree before repair
+grt-h1t,2026-12-24,d505de9,global route,,,,0,,,151877,tree of cts-h1r before timing repair; no overflow (M2 46.7% M5 5.0% M6 12.7% M7 0.03%); wirelength 1123006 um; clock trunks on M5 and M6 apart from pin access; own skew check SS 89.1 ps (miss) TT 68.3 FF 60.3

@@ -14,3 +14,4 @@ route-trial,2026-12-24,a0c9091,detailed route (stopped),-274.4,-239813,-119.7,0,
 grt-h1t,2026-12-24,d505de9,global route,,,,0,,,151877,tree of cts-h1r before timing repair; no overflow (M2 46.7% M5 5.0% M6 12.7% M7 0.03%); wirelength 1123006 um; clock trunks on M5 and M6 apart from pin access; own skew check SS 89.1 ps (miss) TT 68.3 FF 60.3
 cts-h1r,2026-12-24,a0c9091,clock tree and repair,-22.2,-45.7,-45.8,,,21678,168303,place-h1r database; macros on the register tree; 193 gate balancing buffers; setup repair 7 min then 15314 hold buffers in 54 min; SS hold -71.2 and FF hold -45.8 (bin_data into the context store on a loaded leaf); FF hold TNS -11924; area +12%
 grt-h1r,2026-12-24,9f175be,global route,-56.0,-16585,-49.3,0,,21678,168303,repaired tree of cts-h1r without repair at global route; no overflow (M2 48.0%); wirelength 1142557 um; SS hold -72.9; timing not near enough for detailed routing
+eco-trial,2026-12-24,9f175be,ECO script to detailed route,-22.2,-22.2,-45.8,,,,,flow/eco.tcl on the grt-h1r database with placement parasitics and hold repair off; 18 nets changed; ran clean up to detailed routing; routing and later steps not run

@@ -77,4 +77,4 @@ first iteration:
 With 7 GB of the machine's 48 GB left free for every other job, the run was stopped at 30% of the first
 iteration. Detailed routing of this block needs either the machine to itself or fewer threads, and about
 half an hour for the first iteration alone. Fill, the final report, the GDS and the ECO stage were therefore
-not reached, and none of their scripts has run yet.
+not reached. The ECO script was later run as far as its detailed routing (see ``eco-trial``).

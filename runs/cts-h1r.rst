@@ -139,5 +139,6 @@ variant was stopped and the padding was not kept in the flow.
 Picture
 -------
 
-``doc/images/rdoq_placed.png`` shows the placed database of ``place-h1r`` as a cell density map. It was made
-by ``make images FLOW_VARIANT=h1r``. No routed picture exists yet.
+``make images FLOW_VARIANT=h1r`` drew the placed database of ``place-h1r`` as a cell density map. The committed
+``doc/images/rdoq_placed.png`` has since been drawn again from ``place-h3r`` (see the placement record). No
+routed picture exists yet.

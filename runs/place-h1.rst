@@ -69,3 +69,5 @@ through ``make place``:
 
 ``make check-floorplan`` found no miss, with 52.95% utilization. SLVT cells are 19.4% of the instances. The
 supply feed points in ``signoff/rdoq.power.toml`` were generated again from this database.
+
+``doc/images/rdoq_placed.png`` is this database's cell density map, drawn by ``make images FLOW_VARIANT=h3r``.

@@ -617,9 +617,10 @@ The first synthesis (run ``synth-1`` in ``runs/``) counted about 119,000 cells f
 lanes. The difference from the plan lies in the rate select (about 13,700 cells a lane against 4,000) and the
 rate table (about 29,000 against 11,000). Both hold a registered rate for every candidate, context class and
 copy, so their size follows the number of template classes and contexts that the rate model needs, and the
-rate table also selects a whole copy for each lane. The planned size of the block is therefore about 120,000
-cells. Nothing is padded and no function is cut; the limit of 100,000 cells in the locked limits is a planning
-ceiling, and sign-off's size check allows 1.5 times it.
+rate table also selects a whole copy for each lane. Keeping the path metrics in carry-save form, which the
+loop needs to close at 1.176 ns, then raised the trellis further, and the synthesis of the placed netlist
+(run ``place-h3r``) counted 143,845 cells. The planned size of the block is therefore about 145,000 cells. Nothing is padded and no function is cut. The locked limits plan 100,000 cells, and sign-off's size check
+allows 1.5 times that, so the block stays within it with little room.
 
 Outline
 ~~~~~~~

@@ -19,7 +19,7 @@ review's findings and their tests are in `doc/design_review.rst`. The run record
 
 The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the
 placed design meets its clock at the slow corner. The clock tree, routing, GDS and the whole sign-off run are
-not finished. Figures come from RTL commit 860c0eb and flow commit 751c57f: the bench from `signoff run
+not finished. Figures come from RTL commit 860c0eb and flow commit 521a5e0: the bench from `signoff run
 --only lock,design,bench,coverage,mutants`, the layout from run `place-h3r` (`runs/runs.csv`).
 
 | target | required | measured | from |
@@ -29,9 +29,9 @@ not finished. Figures come from RTL commit 860c0eb and flow commit 751c57f: the 
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | bench `workload` |
 | cost latency | 12 cycles after the DC beat | 11 | bench `workload` |
 | starting utilization | 53% | 52.95% | place-h3r, `make check-floorplan` |
-| SLVT share | at most 28% of instances | 19.4% | place-h3r |
+| SLVT share | at most 28% of instances | 19.4% of all instances, taps included | place-h3r |
 | scan | 8 balanced chains, full scan, clock gating | 8 chains of 2,257 to 2,258 flops, 1 lockup latch | place-h3r |
-| skew, core domain | 80 ps or less | not measured: no clock tree yet | |
+| skew, core domain | 80 ps or less | 89.1 ps at SS (miss), 68.3 at TT, 60.3 at FF, on the trial tree of place-h1r at global route | run grt-h1t, `make check-skew` |
 | static IR drop | 2.5% per rail | not measured: no routed database yet | |
 | port budgets | coefficients 470 ps in, levels and costs 530 ps out, bins 620 ps, APB 5 ns | constrained; `signoff run --early` passes lock, sdc, constrained, exceptions | placed database |
 | size | about 50,000 instances | 143,845 cells synthesized, 152,773 placed instances with taps | see the specification's *Size* section |

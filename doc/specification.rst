@@ -619,20 +619,23 @@ rate table (about 29,000 against 11,000). Both hold a registered rate for every 
 copy, so their size follows the number of template classes and contexts that the rate model needs, and the
 rate table also selects a whole copy for each lane. Keeping the path metrics in carry-save form, which the
 loop needs to close at 1.176 ns, then raised the trellis further, and the synthesis of the placed netlist
-(run ``place-h3r``) counted 143,845 cells. The planned size of the block is therefore about 145,000 cells. Nothing is padded and no function is cut. The locked limits plan 100,000 cells, and sign-off's size check
+(run ``place-h3r``) counted 143,845 cells. The planned size of the block is therefore about 145,000 cells.
+Nothing is padded and no function is cut. The locked limits plan 100,000 cells, and sign-off's size check
 allows 1.5 times that, so the block stays within it with little room.
 
 Outline
 ~~~~~~~
 
 The outline is sized by ``flow/outline.tcl`` from the synthesized netlist: the cell area with every flop counted
-as its scan flop (16,770 um2), 11% for placement buffers, taps and the scan stitching, and the ten macros
-(6,086 um2), at 53% of the core. With a 1.35 um core margin and a width of 1.4 times the height, that gives a
-die of 258.552 x 184.680 um. The first placement (run ``place-1``) came to 52.1% utilization.
+as its scan flop (19,072 um2 for the netlist of run ``place-h3r``), 2.4% for placement buffers, taps and the
+scan stitching, as measured on the placement before it, and the ten macros (6,086 um2), at 53% of the core.
+With a 1.35 um core margin and a width of 1.4 times the height, that gives a die of 263.466 x 188.190 um. The
+placement came to 52.95% utilization.
 
-The keep-out for the SoC's process monitor is centered on the south edge, 12% of the die width (31.0 um) wide
-and 10% of its height (18.5 um) deep. It carries a hard placement blockage and routing blockages on M1 to M7,
-and no rows or rails cross it.
+The keep-out for the SoC's process monitor is centered on the south edge, 12% of the die width (31.6 um) wide
+and 10% of its height (18.8 um) deep. It carries routing blockages on M1 to M7 of exactly that size, and a
+hard placement blockage and a row cut that reach the next site and the first row whose rail clears the routing
+blockages by half a row.
 
 Placement follows the data flow. Lane 0 takes the north half and lane 1 the south half, each running from its
 coefficient pins on the west edge through the front end and trellis to its banks and output pins on the east.

@@ -676,3 +676,11 @@ power at TT            estimated at about 12 mW of logic and clock plus 27 mW of
 static IR drop         2.5% per rail, at the block's M9 pins
 throughput             995 coefficients per lane per 1,000 cycles or better over the workload
 =====================  =====================================================================================
+
+RTL freeze
+----------
+
+The RTL is frozen at commit 860c0eb, the last commit that changed ``rtl/``, with the outline of the *Outline*
+section: a die of 263.466 x 188.190 um. The clock tree, routing and sign-off runs build on that RTL. From the
+freeze on, a change to ``rtl/`` needs a reason from a report, a design review finding or a failing test, and
+its commit states that reason.

@@ -44,12 +44,52 @@ proc ::latency_spread { means } {
   return [format "group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$low]]
 }
 
+# Advance the late clock gates
+# Some gates hang deep in the tree and clock their registers 40 to 60 ps after the
+# ungated ones. The clock pin of each gate more than RDOQ_BALANCE_LATE behind the
+# ungated mean moves up one level, onto the net that feeds its buffer, which takes
+# one buffer's delay off its registers.
+set block [ord::get_db_block]
+set advanced 0
+for { set pass 1 } { $pass <= 2 } { incr pass } {
+  set means [gated_latencies clk]
+  if { ![dict exists $means ""] } {
+    break
+  }
+  set target [lindex [dict get $means ""] 0]
+  dict for {gate entry} $means {
+    lassign $entry mean count
+    if { $gate eq "" || $mean - $target <= $::env(RDOQ_BALANCE_LATE) } {
+      continue
+    }
+    set iterm [[$block findInst $gate] findITerm CLK]
+    set driver NULL
+    foreach other [[$iterm getNet] getITerms] {
+      if { [$other isOutputSignal] } {
+        set driver [$other getInst]
+      }
+    }
+    if { $driver eq "NULL" || ![string match BUF* [[$driver getMaster] getName]] } {
+      continue
+    }
+    set parent [[$driver findITerm A] getNet]
+    if { $parent eq "NULL" } {
+      continue
+    }
+    $iterm disconnect
+    $iterm connect $parent
+    incr advanced
+  }
+  estimate_parasitics -placement
+  utl::info FLW 952 [format "Advancing pass %d: %d late gates moved up one level in all, ungated mean %.1f ps" \
+    $pass $advanced $target]
+}
+
 # Delay the early clock gates
 # The tree builder balances the gated branches only coarsely, so the registers
 # behind some gates are clocked up to 70 ps ahead of the ungated ones. Buffers in
 # front of each early gate's clock pin bring its registers to the mean of the
 # ungated registers. Two passes correct for the assumed buffer delay.
-set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
 set step $::env(RDOQ_BALANCE_STEP)
 set added 0

@@ -97,18 +97,19 @@ dict for {inst_name pins} $macro_pins {
     utl::warn FLW 943 "$inst_name has no register tree near it and stays on its clock net"
     continue
   }
+  # The buffer is made in the database, so the estimator never sees a macro pin
+  # on the leaf net (insert_buffer after such a move stops with EST-0104).
   set parent [[$best findITerm A] getNet]
-  set load_pins {}
-  foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $parent
-    lappend load_pins {*}[get_pins -of_objects [get_cells $inst_name] -filter "name == [lindex $pin 0]"]
-  }
+  set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_$count]
   lassign [$best getLocation] x y
-  insert_buffer -buffer_cell [[$best getMaster] getName] -load_pins $load_pins \
-    -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
-    -buffer_name macro_clock_$count -net_name macro_clock_net_$count
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set clock_net [odb::dbNet_create $block macro_clock_net_$count]
+  $clock_net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $clock_net
   foreach pin $pins {
-    [[$inst findITerm [lindex $pin 0]] getNet] setSigType CLOCK
+    [$inst findITerm [lindex $pin 0]] connect $clock_net
   }
   utl::info FLW 942 [format "%s on a buffer beside %s, %.1f um away" $inst_name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
@@ -138,15 +139,24 @@ log_cmd repair_design -verbose
 estimate_parasitics -placement
 report_clock_stage tree
 write_db $::env(RESULTS_DIR)/4_1_cts_tree.odb
+if { [info exists ::env(RDOQ_CTS_TREE_ONLY)] && $::env(RDOQ_CTS_TREE_ONLY) } {
+  # Trials of the tree settings stop here, before timing repair
+  utl::info FLW 944 "Tree only: stopped before timing repair"
+  exit 0
+}
 
 # Repair setup, then hold at both corners
 log_cmd repair_timing -setup -setup_margin $::env(RDOQ_SETUP_MARGIN) \
   -repair_tns $::env(RDOQ_REPAIR_TNS) -skip_last_gasp -verbose
+# The platform bars every xp cell; its delay cells HB1xp67 to HB4xp67 are freed for
+# hold repair, which otherwise strings two or three BUFx2 on a scan link.
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 log_cmd repair_timing -hold -hold_margin $::env(RDOQ_HOLD_MARGIN) -verbose
 
 # Legalize the repair with the padding in force
 source [file join [file dirname [info script]] padding.tcl]
 log_cmd detailed_placement
+global_connect
 optimize_mirroring
 check_placement -verbose
 estimate_parasitics -placement

@@ -39,6 +39,7 @@ remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] padding.tcl]
 log_cmd repair_timing -setup -setup_margin $::env(RDOQ_SETUP_MARGIN) -skip_last_gasp -verbose
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 log_cmd repair_timing -hold -hold_margin $::env(RDOQ_HOLD_MARGIN) -verbose
 
 # Legalize only the new and resized cells
@@ -88,13 +89,14 @@ log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose
 
+# Hand the database to the final report of the ECO variant
+# It is written before the extraction, which drops the router's patches.
+write_db $output/6_1_fill.odb
+write_sdc -no_timestamp $output/6_1_fill.sdc
+
 # Report the result on fresh parasitics
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/7_eco_after.spef
 read_spef -corner slow $output/7_eco_after.spef
 read_spef -corner fast $output/7_eco_after.spef
 report_eco after
-
-# Hand the database to the final report of the ECO variant
-write_db $output/6_1_fill.odb
-write_sdc -no_timestamp $output/6_1_fill.sdc

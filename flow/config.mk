@@ -91,6 +91,9 @@ export RDOQ_CTS_SDC = $(RDOQ_SDC)
 export CTS_BUF_LIST ?= BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L
 export RDOQ_SETUP_MARGIN ?= 0
 export RDOQ_HOLD_MARGIN ?= 10
+# Delay cell and its assumed delay at FF for the scan inputs that hold repair leaves
+export RDOQ_MEND_CELL ?= HB4xp67_ASAP7_75t_R
+export RDOQ_MEND_STEP ?= 30
 export RDOQ_REPAIR_TNS ?= 10
 export RDOQ_BALANCE_STEP ?= 20
 export RDOQ_BALANCE_LATE ?= 25

@@ -41,6 +41,7 @@ source [file join [file dirname [info script]] padding.tcl]
 log_cmd repair_timing -setup -setup_margin $::env(RDOQ_SETUP_MARGIN) -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 log_cmd repair_timing -hold -hold_margin $::env(RDOQ_HOLD_MARGIN) -verbose
+source [file join [file dirname [info script]] hold_mend.tcl]
 
 # Legalize only the new and resized cells
 # Every other placed cell is locked through the legalization and released after it.

@@ -1,6 +1,8 @@
 # Halimede RDOQ sign-off
 include = ["signoff/rdoq.limits.toml", "signoff/rdoq.power.toml"]
 design = "design.json"
+# about 165,000 cells after the clock tree: every tool gets three times its usual time
+patience = 3
 
 [vars]
 results = "build/flow/results/asap7/rdoq/base"

@@ -59,7 +59,12 @@ check-floorplan:
 	  --odb $(RESULTS)/3_place.odb
 
 # Clock tree, routing and GDS, timed and repaired at the slow and fast corners
-LATE = $(ORFS) RDOQ_CORNERS="slow fast"
+# Detailed routing of the block under glibc's allocator held 30 GB by 30% of its
+# first pass and kept growing (runs route-trial and drt-r1); with jemalloc the same
+# pass gave memory back (27.5 GB at 20%, 11.2 GB at 30%, run route-d2). The later
+# stages therefore run with Debian's libjemalloc2 preloaded, and stop if it is missing.
+JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
+LATE = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) $(ORFS),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2)) RDOQ_CORNERS="slow fast"
 
 cts:
 	$(LATE) cts

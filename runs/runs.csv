@@ -17,3 +17,4 @@ grt-h1r,2026-12-24,9f175be,global route,-56.0,-16585,-49.3,0,,21678,168303,repai
 eco-trial,2026-12-24,9f175be,ECO script to detailed route,-22.2,-22.2,-45.8,,,,,flow/eco.tcl on the grt-h1r database with placement parasitics and hold repair off; 18 nets changed; ran clean up to detailed routing; routing and later steps not run
 cts-r1,2026-12-24,b3d0668,clock tree and repair,-4.0,-8.3,-32.0,,,,165613,place-h3r database; stock tree with late gates moved up a level and early gates delayed; HB delay cells for hold; setup repair 6 min and hold repair 48 min; SS hold -41.0; skew (own check; placement estimate) 70.3 ps SS 52.4 TT 47.4 FF
 grt-r1,2026-12-24,b3d0668,global route with repair,-21.9,-11517,10.0,0,,,,cts-r1 database; 0 overflow (M2 49.5%); wirelength 1139521 um; setup -68.9 before repair; 393 hold buffers; 35 min
+route-d3,2026-12-24,156ac13,detailed route (first pass) to GDS,-26.6,-437,-10.1,0,42769,21897,166115,one router pass only; 5073 shorts; sign-off run recorded in runs/signoff.csv; own checks: scan pass, xprop pass, slvt 18.85% pass, skew 83.3 ps SS miss, rules miss

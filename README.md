@@ -8,6 +8,8 @@ scan order. A shared context store follows the entropy coder's bins and refreshe
 table that both lanes read. The block holds eight `fakeram_256x64` survivor and index banks and two
 `fakeregfile_64x64` context macros.
 
+![Routed layout of rdoq, run route-d3](doc/images/rdoq_routed.png)
+
 ![Placed layout of rdoq: lane 0's banks along the north-east edge, lane 1's along the south-east edge, the context macros at the north edge and the keep-out on the south edge](doc/images/rdoq_placed.png)
 
 *Cell density of the placed `rdoq` (263.5 x 188.2 um), run `place-h3r`, drawn by `make images`.*
@@ -17,49 +19,55 @@ review's findings and their tests are in `doc/design_review.rst`. The run record
 
 ## Status
 
-The design is **not signed off**. The RTL, the testbench and the flow through placement are complete, and the
-placed design meets its clock at the slow corner. The clock tree, routing, GDS and the whole sign-off run are
-not finished. Figures come from RTL commit 860c0eb and flow commit 521a5e0: the bench from `signoff run
---only lock,design,bench,coverage,mutants`, the layout from run `place-h3r` (`runs/runs.csv`).
+The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
+specification's *RTL freeze* section). The first full pass reached GDS and a whole `signoff run` in both modes,
+but its detailed routing ran one pass only and left 42,769 router violations, so the layout is not clean. Figures
+come from RTL commit 860c0eb and flow commit 156ac13: the bench from `signoff run`, the layout from runs
+`place-h3r`, `cts-r1`, `grt-r1` and `route-d3` (`runs/runs.csv`), and sign-off from the whole run recorded in
+`runs/signoff.csv`.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS, 0.63 V, 100 C | 850 MHz (1.176 ns), 35 ps setup uncertainty, 5% derate | placed: WNS +7.2 ps, TNS 0 | place-h3r, placement parasitics |
-| APB clock | 100 MHz, asynchronous | constrained; no failing path at placement | place-h3r |
+| core clock at SS | 850 MHz (1.176 ns) | setup -26.6 ps, 40 endpoints (func SS) | sign-off run on route-d3 |
+| hold | 0 | -10.1 ps func FF; -297.8 ps in shift (pclk to clk synchronizer) | sign-off run on route-d3 |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | bench `workload` |
-| cost latency | 12 cycles after the DC beat | 11 | bench `workload` |
-| starting utilization | 53% | 52.95% | place-h3r, `make check-floorplan` |
-| SLVT share | at most 28% of instances | 19.4% of all instances, taps included | place-h3r |
-| scan | 8 balanced chains, full scan, clock gating | 8 chains of 2,257 to 2,258 flops, 1 lockup latch | place-h3r |
-| skew, core domain | 80 ps or less | 89.1 ps at SS (miss), 68.3 at TT, 60.3 at FF, on the trial tree of place-h1r at global route | run grt-h1t, `make check-skew` |
-| static IR drop | 2.5% per rail | not measured: no routed database yet | |
-| port budgets | coefficients 470 ps in, levels and costs 530 ps out, bins 620 ps, APB 5 ns | constrained; `signoff run --early` passes lock, sdc, constrained, exceptions | placed database |
-| size | about 50,000 instances | 143,845 cells synthesized, 152,773 placed instances with taps | see the specification's *Size* section |
-| manufacturability rules | M7 bands free, clock trunks on M5 and M6, padding | padding and band blockages held at placement; wire checks need routing | `make check-floorplan` |
+| cost latency | 12 cycles | 11 | bench `workload` |
+| starting utilization | 53% | 52.95% | place-h3r |
+| SLVT share | at most 28% | 18.85% | `make check-slvt`, route-d3 |
+| skew, core domain | 80 ps | 83.3 ps SS (miss), 60.2 TT, 50.2 FF | `make check-skew`, route-d3 |
+| static IR drop | 2.5% | 8.34% VDD, 7.78% VSS (miss) | sign-off `ir` |
+| routing | clean | 42,769 violations after one pass (miss) | route-d3 |
+| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan` |
+
 
 Closed:
 
 - Specification, interface and design review table (`doc/`), with every review finding's test.
-- Bit-exact reference model and its generated vectors; RTL of every unit at full size with `LANES` = 2.
-- Testbench: eleven runs, all passing against the model; coverage and mutants pass.
+- Bit-exact reference model and its generated vectors; RTL of every unit at full size with `LANES` = 2; RTL
+  freeze declared.
+- Testbench: eleven runs, all passing against the model; coverage and mutants pass, both in CI.
 - Constraints for the `func` and `shift` modes; sign-off configuration; CI through placement.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
   power grid to M9, padding, scan swap and stitching; timing met at placement.
+- Clock tree with the macros on the register tree, late clock gates moved up and early ones delayed; global
+  route without overflow, clock trunks on M5 and M6; timing repaired at both corners.
 
 Open:
 
-- Clock tree, routing, GDS and the whole `signoff run` in both modes; every check that needs them is listed in
-  `signoff/pending`. The stage scripts exist (`make cts route final eco signoff`). On the earlier placement
-  `place-h1r` the clock tree and global route ran: no overflow, clock trunks on M5 and M6, but setup -56 ps
-  and hold -49 ps at FF with global-route parasitics, and 89 ps of skew at SS against 80 (runs `cts-h1r`,
-  `grt-h1r`, `grt-h1t`). A detailed-routing trial on an older netlist used 30 GB at 30% of its first pass and
-  was stopped (run `route-trial`); detailed routing needs the machine to itself.
-- The project's own checks that need a routed database (skew, the rules check's wire checks).
-- RTL freeze is not declared yet.
-- The design is about 2.9 times the requirements' 50,000 instances; the specification's *Size* section gives
-  the reason.
-- The testbench runs `pclk` at 2.5 ns during bulk context loads and read-backs to stay within the run-time
-  budget; every APB protocol and reset test runs at 10 ns.
+- Detailed routing ran its first pass only (42,769 violations; each later pass takes over an hour here and
+  38 GB or more), so `routing`, `drc` and `lvs` fail. M2 carries most violations: the next pass needs M2
+  relieved (layer adjustment, padding) before routing to convergence, then the ECO stage.
+- The ECO stage (`flow/eco.tcl` with the scan hold mend) has not run on a routed database.
+- Gate-level simulation: the `apb` run fails on both the synthesized and the final netlist; the cause is not
+  found yet and stands as a listed miss.
+- Static IR drop 8.3% against 2.5%; shift-mode hold between pclk and clk; clock slew 99 ps at TT; skew 83.3 ps
+  at SS. Every miss is in `signoff/pending`.
+- The whole sign-off run was made from the build folder stage by stage, not by `make signoff` from a clean
+  checkout, and before `signoff/pending` was brought up to date from it, so its recorded verdict also counts
+  the stale rows.
+- The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
+  requirements' 50,000 instances (see the specification's *Size* section).
+
 
 ## Building and testing
 

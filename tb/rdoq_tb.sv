@@ -1466,8 +1466,10 @@ module rdoq_tb;
   task automatic test_apb();
     logic [31:0] value;
     int window [8];
+    int binned [11];
     logic [11:0] unmapped [10];
     window = '{0, 7, 63, 107, 128, 140, 157, 206};
+    binned = '{5, 20, 21, 22, 23, 24, 25, 26, 61, 100, 101};
     unmapped = '{12'h018, 12'h01C, 12'h024, 12'h028, 12'h100, 12'h3FC, 12'h740, 12'h744, 12'h800, 12'hFFC};
 
     // check reset values and the pclk registers
@@ -1537,6 +1539,10 @@ module rdoq_tb;
       write_context(window[i], state_mem[window[i]]);
       write_context(window[i] ^ 1, state_mem[window[i] ^ 1]);
     end
+
+    // load the other contexts that the steps below bin or read
+    // The macros are not reset, so a context never loaded holds whatever the macro powered up with.
+    foreach (binned[i]) write_context(binned[i], state_mem[binned[i]]);
     check_contexts("apb: contexts after loading");
 
     // list bins in runs, one cycle apart, to both contexts of a word, with bit 9 set and to contexts above 207

@@ -46,6 +46,7 @@
       "+test=credit",
       "+test=ctu",
       "+test=apb",
+      "+test=apb +verilator+rand+reset+2 +verilator+seed+7",
       "+test=reset_traffic +seed=4",
       "+test=reset_cross",
       "+test=reset_power +seed=5 +verilator+rand+reset+2 +verilator+seed+5"

@@ -59,18 +59,23 @@ check-floorplan:
 	  --odb $(RESULTS)/3_place.odb
 
 # Clock tree, routing and GDS, timed and repaired at the slow and fast corners
+LATE = $(ORFS) RDOQ_CORNERS="slow fast"
+
 # Detailed routing of the block under glibc's allocator held 30 GB by 30% of its
 # first pass and kept growing (runs route-trial and drt-r1); with jemalloc the same
-# pass gave memory back (27.5 GB at 20%, 11.2 GB at 30%, run route-d2). The later
-# stages therefore run with Debian's libjemalloc2 preloaded, and stop if it is missing.
+# pass gave memory back (27.5 GB at 20%, 11.2 GB at 30%, run route-d2). The router
+# therefore runs with Debian's libjemalloc2 preloaded, and stops if it is missing.
+# The other stages keep glibc: the clock tree stage crashed under jemalloc (signal
+# 11 in estimate_parasitics, runs cts-c2a and cts-c2b) and ran clean without it.
 JEMALLOC ?= /usr/lib/x86_64-linux-gnu/libjemalloc.so.2
-LATE = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) $(ORFS),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2)) RDOQ_CORNERS="slow fast"
+ROUTER = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) $(LATE),$(error $(JEMALLOC) is missing: apt-get install libjemalloc2))
 
 cts:
 	$(LATE) cts
 
 route:
-	$(LATE) route
+	$(LATE) $(RESULTS)/5_1_grt.odb
+	$(ROUTER) route
 
 final:
 	$(LATE) SKIP_REPORT_METRICS=0 finish
@@ -78,6 +83,10 @@ final:
 # Run or restart one step of the flow without its dependencies (STEP=do-5_1_grt)
 step:
 	$(LATE) $(STEP)
+
+# Restart detailed routing and the steps after it
+route-step:
+	$(ROUTER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair the last violations on the routed database
 # The repaired database is a variant of its own, so the routed one stays as make

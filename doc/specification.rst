@@ -649,8 +649,9 @@ Routing and power
 
 Signals use M1 to M7, and M8 and M9 carry power only. On M7, 16 of every 64 tracks, counted from the die's west
 edge, are reserved for the SoC in evenly spaced bands (25%), held by routing blockages in the flow and kept free
-in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh that also joins the macros' M4 supply pins, and
-an M8 and M9 mesh that carries the current. The block's supply pins are its M9 straps, and the SoC feeds them
+in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um, M5 straps at 1.08 um over each
+macro that join its M4 supply pins, a VDD and VSS pair of M7 straps in every second band period, and an M8 and M9
+mesh of 1.6 um straps at 5.4 um that carries the current. The block's supply pins are its M9 straps, and the SoC feeds them
 from its bump array above the block. The bumps stand on a 43.2 um grid, two M9 strap pitches, in both
 directions from the die's lower left corner, with VDD and VSS alternating along each row and column. Each bump
 lands on the M9 straps of its rail beneath it through a 16 um redistribution pad, so the static IR analysis

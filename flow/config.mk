@@ -98,8 +98,15 @@ export RDOQ_REPAIR_TNS ?= 10
 export RDOQ_BALANCE_STEP ?= 20
 export RDOQ_BALANCE_LATE ?= 25
 export RDOQ_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
+export RDOQ_MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
+# Clock pin slew target at the slow corner, in ps, and the sizes the tree may take
+export RDOQ_CLOCK_SLEW_TARGET ?= 55
+export RDOQ_CLOCK_SIZES ?= BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN ?= 10
 
 # Global route
 export PRE_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_pre.tcl
-export RDOQ_LAYER_ADJUSTMENT ?= 0.25
+export RDOQ_LAYER_ADJUSTMENT_M2 ?= 0.55
+export RDOQ_LAYER_ADJUSTMENT_M3 ?= 0.40
+export RDOQ_LAYER_ADJUSTMENT_M4 ?= 0.30
+export RDOQ_LAYER_ADJUSTMENT_UPPER ?= 0.15

@@ -99,9 +99,15 @@ dict for {inst_name pins} $macro_pins {
   }
   # The buffer is made in the database, so the estimator never sees a macro pin
   # on the leaf net (insert_buffer after such a move stops with EST-0104).
+  # A leaf of the ungated tree can stand 50 um from a macro whose neighbours are
+  # all gated. Driving the 25 fF pin over that wire left 84 to 90 ps of slew there
+  # (run route-d3), so the buffer stands in the halo beside the pin and the long
+  # wire carries only its input.
   set parent [[$best findITerm A] getNet]
-  set buffer [odb::dbInst_create $block [$best getMaster] macro_clock_$count]
-  lassign [$best getLocation] x y
+  set master [[ord::get_db] findMaster $::env(RDOQ_MACRO_CLOCK_BUFFER)]
+  set buffer [odb::dbInst_create $block $master macro_clock_$count]
+  set x [expr {$pin_x - 3 * $dbu}]
+  set y $pin_y
   $buffer setLocation $x $y
   $buffer setPlacementStatus PLACED
   set clock_net [odb::dbNet_create $block macro_clock_net_$count]
@@ -131,6 +137,41 @@ read_sdc $::env(RDOQ_CTS_SDC)
 set_false_path -setup -from [get_ports {scan_en test_mode}]
 estimate_parasitics -placement
 source [file join [file dirname [info script]] balance.tcl]
+
+# Size the clock drivers for slew
+# Small gated branches and leaves with a distant register can pass the clock pin
+# slew limit of 60 ps at the typical corner (47 pins in run route-d3). Each tree
+# buffer whose loads see more than RDOQ_CLOCK_SLEW_TARGET at the slow corner takes
+# the next larger size, for up to three rounds.
+set clock_sizes $::env(RDOQ_CLOCK_SIZES)
+for { set round 1 } { $round <= 3 } { incr round } {
+  set drivers [dict create]
+  foreach pin [all_registers -clock_pins] {
+    set slew [expr {[get_property $pin slew_max] * 1.0}]
+    if { $slew <= $::env(RDOQ_CLOCK_SLEW_TARGET) } {
+      continue
+    }
+    set net [get_nets -of_objects $pin]
+    foreach driver [get_pins -of_objects $net -filter "direction == output"] {
+      dict set drivers [get_full_name [get_cells -of_objects $driver]] 1
+    }
+  }
+  set resized 0
+  foreach name [dict keys $drivers] {
+    set inst [sta::sta_to_db_inst [get_cells $name]]
+    set index [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if { $index < 0 || $index == [llength $clock_sizes] - 1 } {
+      continue
+    }
+    $inst swapMaster [[ord::get_db] findMaster [lindex $clock_sizes [expr {$index + 1}]]]
+    incr resized
+  }
+  utl::info FLW 945 "Clock slew round $round: [dict size $drivers] drivers over the target, $resized resized"
+  if { $resized == 0 } {
+    break
+  }
+  estimate_parasitics -placement
+}
 
 # Buffer the test controls
 # Held constant until now, scan_en and test_mode still drive every scan flop and

@@ -8,8 +8,8 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 
 # Place M7 straps clear of the reserved bands
 # The bands take the first 16 of every 64 M7 tracks from the die's west edge. A
-# VDD and VSS pair sits in the free 48 tracks of every fourth period, so the M6 to
-# M8 vias land outside the bands. The stripe offset is to the centre of the first
+# VDD and VSS pair sits in the free 48 tracks of every second period, so the M6 to
+# M8 vias land outside the bands. The pairs take about 17% of the M7 tracks. The stripe offset is to the centre of the first
 # strap (VSS), with VDD one pitch of width and spacing east of it.
 set block [ord::get_db_block]
 set dbu [[ord::get_db_tech] getDbUnitsPerMicron]
@@ -18,7 +18,7 @@ set m7_track 0.064
 set band_period [expr {64 * $m7_track}]
 set m7_width 0.544
 set m7_spacing 1.056
-set m7_pitch [expr {4 * $band_period}]
+set m7_pitch [expr {2 * $band_period}]
 set m7_first [expr {$band_period + 24 * $m7_track}]
 set m7_offset [expr {$m7_first - $core_llx}]
 
@@ -30,8 +30,11 @@ add_pdn_stripe -grid core -layer M5 -width 0.12 -spacing 0.072 -pitch 5.4 -offse
 add_pdn_stripe -grid core -layer M6 -width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513
 add_pdn_stripe -grid core -layer M7 -width $m7_width -spacing $m7_spacing -pitch $m7_pitch \
   -offset $m7_offset
-add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
-add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.6 -pitch 21.6 -offset 4.0
+# Spread the bump current on a dense M8 and M9 mesh
+# With a pair every 21.6 um the spreading from the bumps took 42 mV of the 58 mV
+# worst drop (run route-d3). These layers carry no signals.
+add_pdn_stripe -grid core -layer M8 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
+add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1.35
 
 # Connect layers
 # V6 and V8 arrays need a wider cut pitch than pdngen chooses, or the deck flags
@@ -43,7 +46,11 @@ add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}
 add_pdn_connect -grid core -layers {M7 M8}
 add_pdn_connect -grid core -layers {M8 M9} -cut_pitch {0.114 0.114}
 
-# Reach the macros' M4 rails from the M5 straps
+# Reach the macros' M4 rails from M5 straps of their own
+# A macro sat under a single core M5 strap of each net and drew its current
+# through it. The offset keeps a via at each end of the macros' M4 pins.
 define_pdn_grid -name macros -voltage_domains CORE -macro \
   -cells {fakeram_256x64 fakeregfile_64x64} -halo {0.5 0.5 0.5 0.5} -orient {R0}
+add_pdn_stripe -grid macros -layer M5 -width 0.12 -spacing 0.072 -pitch 1.08 -offset 0.2
 add_pdn_connect -grid macros -layers {M4 M5}
+add_pdn_connect -grid macros -layers {M5 M6}

@@ -18,3 +18,7 @@ eco-trial,2026-12-24,9f175be,ECO script to detailed route,-22.2,-22.2,-45.8,,,,,
 cts-r1,2026-12-24,b3d0668,clock tree and repair,-4.0,-8.3,-32.0,,,,165613,place-h3r database; stock tree with late gates moved up a level and early gates delayed; HB delay cells for hold; setup repair 6 min and hold repair 48 min; SS hold -41.0; skew (own check; placement estimate) 70.3 ps SS 52.4 TT 47.4 FF
 grt-r1,2026-12-24,b3d0668,global route with repair,-21.9,-11517,10.0,0,,,,cts-r1 database; 0 overflow (M2 49.5%); wirelength 1139521 um; setup -68.9 before repair; 393 hold buffers; 35 min
 route-d3,2026-12-24,156ac13,detailed route (first pass) to GDS,-26.6,-437,-10.1,0,42769,21897,166115,one router pass only; 5073 shorts; sign-off run recorded in runs/signoff.csv; own checks: scan pass, xprop pass, slvt 18.85% pass, skew 83.3 ps SS miss, rules miss
+grt-g2,2026-12-24,9cf27be+edits,global route and 30% of the first router pass,,,,0,5450 at 30%,,,cts-r1 database; layer reserves M2 0.55 M3 0.40 M4 0.30 M5-M7 0.15; M2 57.8% of its reduced capacity; router violations at 30% 5450 against 8844 for route-d3; stopped there
+cts-c2a,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; macro buffer in the halo with the leaf's master; signal 11 in estimate_parasitics during gate balancing
+cts-c2b,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; BUFx12 macro buffer at the leaf's place; same crash
+cts-c2t,2026-12-24,9cf27be+edits,clock tree (tree only),,,,,,,,place-h3r database; glibc allocator; no crash; clock slew sizing 7 drivers resized in round 1 and 7 left over the target at the largest size or behind a gate

@@ -22,3 +22,4 @@ grt-g2,2026-12-24,9cf27be+edits,global route and 30% of the first router pass,,,
 cts-c2a,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; macro buffer in the halo with the leaf's master; signal 11 in estimate_parasitics during gate balancing
 cts-c2b,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; BUFx12 macro buffer at the leaf's place; same crash
 cts-c2t,2026-12-24,9cf27be+edits,clock tree (tree only),,,,,,,,place-h3r database; glibc allocator; no crash; clock slew sizing 7 drivers resized in round 1 and 7 left over the target at the largest size or behind a gate
+ir-g1,2026-12-24,2738103,static IR (scratch analysis),,,,,,,,route-d3 database with rebuilt grids; adopted grid 1.90% VDD 1.70% VSS worst against 8.34% and 7.78%; estimates

@@ -61,13 +61,13 @@ set_output_delay {*}$apb_outside -min 0 $apb_outputs
 # pins or on the lockup latches, so they stay timed as synchronous shift paths.
 set crossing_ends_clk [get_pins -of_objects [all_registers -clock clk -edge_triggered] -filter "name == D"]
 set crossing_ends_pclk [get_pins -of_objects [all_registers -clock pclk -edge_triggered] -filter "name == D"]
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -through $crossing_ends_clk -to [get_clocks clk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks pclk] -to $crossing_ends_clk
 # The clocks only share a phase in this mode because the tester gives them one, and the D pins are deselected.
-set_false_path -hold -from [get_clocks pclk] -through $crossing_ends_clk -to [get_clocks clk]
+set_false_path -hold -from [get_clocks pclk] -to $crossing_ends_clk
 # Same for the core-to-APB direction.
-set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -through $crossing_ends_pclk -to [get_clocks pclk]
+set_max_delay 1176 -ignore_clock_latency -from [get_clocks clk] -to $crossing_ends_pclk
 # No hold check on those D pins either.
-set_false_path -hold -from [get_clocks clk] -through $crossing_ends_pclk -to [get_clocks pclk]
+set_false_path -hold -from [get_clocks clk] -to $crossing_ends_pclk
 
 # Reset inputs
 # rst_n and presetn stay asynchronous inputs in test. Bound them to one core period, as in the functional mode.

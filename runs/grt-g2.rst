@@ -31,3 +31,21 @@ M2 demand fell by a third at the cost of 0.3% more wire, and the router's violat
 38%. The trial was stopped at 30% to free the machine for the next full run, so its final count is not known.
 The reserves are now the flow's settings. M7 still takes almost no signal wire: the global router prefers the
 lower layers wherever they have room.
+
+Router threads
+--------------
+
+The same first pass was started again with 14 threads (``g2t``), beside the clock stage of the next run. It
+reached the same counts sooner and with about the same memory, so the router's memory follows its batches of
+work rather than its thread count:
+
+========  =====================  =====================
+point     7 threads              14 threads
+========  =====================  =====================
+10%       2 min 11 s, 16.4 GB    1 min 23 s, 17.8 GB
+20%       3 min 47 s, 27.2 GB    2 min 20 s, 28.8 GB
+30%       6 min 19 s, 5,450      3 min 53 s, 5,450
+40%       not reached            6 min 14 s, 26.4 GB
+========  =====================  =====================
+
+The memory guard stopped it at 40%, when the machine had 6 GB left beside the clock stage.

@@ -26,4 +26,4 @@ ir-g1,2026-12-24,2738103,static IR (scratch analysis),,,,,,,,route-d3 database w
 place-s1,2026-12-24,2738103,place (setup repair),3.4,0,,,,,,clean run from synthesis with the new grid (M8/M9 at 5.4 um; M7 pairs every second period; macro M5 straps); utilization 52.95%; place-check PASS; check-floorplan 0 misses; early sign-off PASS on exceptions after b9bebcf
 cts-s1,2026-12-24,2738103,clock tree and repair,-0.5,-0.5,-27.1,,,,,place-s1 database; macro buffers beside their pins; 13 tree buffers sized up for slew and 8 left over 55 ps at the slow estimate; 93 balancing buffers; setup -79.5 before repair; SS hold -20.3; 56.5 min under glibc; own skew check at the placement estimate 73.6 ps SS 53.5 TT 45.5 FF
 grt-s1,2026-12-24,2738103,global route with repair,0.1,0,10.0,0,,,165625,cts-s1 database; layer reserves 0.55/0.40/0.30/0.15; no overflow (M2 57.8% M4 42.1% M5 10.3% M6 19.5%); setup -29.1 before repair; 394 hold buffers; 29.6 min at 14 threads; SLVT 18.80%
-route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1),,,,0,3551,,,grt-s1 database; 14 threads; 31718 violations after pass 0 and 3551 after pass 1 (M2 eolKeepOut 1056; 197 shorts); 61 min; peak 47.9 GB
+route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1) to GDS and sign-off,7.9,0,-0.27,0,3551,21850,,grt-s1 database; 14 threads; 31718 violations after pass 0 and 3551 after pass 1; 61 min; peak 47.9 GB; sign-off run recorded in runs/signoff.csv: SIGNOFF OPEN with 22 checks passed (gatesim and ir 1.89% among them) and routing (2659 checker markers; 186 traced shorts) drc lvs slack clocks electrical open; own checks: scan xprop slvt 18.80% pass, skew 86.4 ps SS miss, rules miss

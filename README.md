@@ -8,11 +8,13 @@ scan order. A shared context store follows the entropy coder's bins and refreshe
 table that both lanes read. The block holds eight `fakeram_256x64` survivor and index banks and two
 `fakeregfile_64x64` context macros.
 
-![Routed layout of rdoq, run route-d3](doc/images/rdoq_routed.png)
+![Routed layout of rdoq, run route-s1](doc/images/rdoq_routed.png)
+
+*Routed `rdoq` (263.5 x 188.2 um), run `route-s1`, drawn by `make images`.*
 
 ![Placed layout of rdoq: lane 0's banks along the north-east edge, lane 1's along the south-east edge, the context macros at the north edge and the keep-out on the south edge](doc/images/rdoq_placed.png)
 
-*Cell density of the placed `rdoq` (263.5 x 188.2 um), run `place-h3r`, drawn by `make images`.*
+*Cell density of the placed `rdoq`, run `place-s1`.*
 
 The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the design
 review's findings and their tests are in `doc/design_review.rst`. The run records are in `runs/`.
@@ -20,54 +22,58 @@ review's findings and their tests are in `doc/design_review.rst`. The run record
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
-specification's *RTL freeze* section). The first full pass reached GDS and a whole `signoff run` in both modes,
-but its detailed routing ran one pass only and left 42,769 router violations, so the layout is not clean. Figures
-come from RTL commit 860c0eb and flow commit 156ac13: the bench from `signoff run`, the layout from runs
-`place-h3r`, `cts-r1`, `grt-r1` and `route-d3` (`runs/runs.csv`), and sign-off from the whole run recorded in
-`runs/signoff.csv`.
+specification's *RTL freeze* section). The latest full pass (`place-s1`, `cts-s1`, `grt-s1`, `route-s1`) was built
+in a fresh build folder from synthesis to GDS at flow commit b9bebcf, stage by stage with the Makefile's targets.
+Its detailed routing ran two router passes and left 3,551 router violations, and the ECO stage was not run on
+it. The whole `signoff run` in both modes on that database is recorded in `runs/signoff.csv`; the project's own
+checks ran on the same database. Figures below come from that run unless another is named.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | setup -26.6 ps, 40 endpoints (func SS) | sign-off run on route-d3 |
-| hold | 0 | -10.1 ps func FF; -297.8 ps in shift (pclk to clk synchronizer) | sign-off run on route-d3 |
+| core clock at SS | 850 MHz (1.176 ns) | setup met in both modes at both corners | sign-off `slack`, route-s1 |
+| hold | 0 | -0.27 ps at FF on one scan input (miss); shift mode met | sign-off `slack`, route-s1 |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | bench `workload` |
 | cost latency | 12 cycles | 11 | bench `workload` |
-| starting utilization | 53% | 52.95% | place-h3r |
-| SLVT share | at most 28% | 18.85% | `make check-slvt`, route-d3 |
-| skew, core domain | 80 ps | 83.3 ps SS (miss), 60.2 TT, 50.2 FF | `make check-skew`, route-d3 |
-| static IR drop | 2.5% | 8.34% VDD, 7.78% VSS (miss) | sign-off `ir` |
-| routing | clean | 42,769 violations after one pass (miss) | route-d3 |
+| starting utilization | 53% | 52.95% | place-s1 |
+| SLVT share | at most 28% | 18.80% | `make check-slvt`, route-s1 |
+| skew, core domain | 80 ps | 86.4 ps SS (miss), 62.7 TT, 50.9 FF | `make check-skew`, route-s1 |
+| static IR drop | 2.5% | 1.89% VDD, 1.71% VSS at 80.0 mW (estimate, typical-only macro views) | sign-off `ir` |
+| clock pin slew at TT | 60 ps | 61.1 ps on 1 of 18,847 pins (miss) | sign-off `clocks` |
+| routing | clean | 3,551 router violations after two passes (miss) | route-s1 |
 | scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan` |
-
 
 Closed:
 
 - Specification, interface and design review table (`doc/`), with every review finding's test.
 - Bit-exact reference model and its generated vectors; RTL of every unit at full size with `LANES` = 2; RTL
   freeze declared.
-- Testbench: eleven runs, all passing against the model; coverage and mutants pass, both in CI.
-- Constraints for the `func` and `shift` modes; sign-off configuration; CI through placement.
+- Testbench: twelve runs, all passing against the model on RTL and on the synthesized and final netlists
+  (sign-off `gatesim`); coverage and mutants pass, both in CI. The `apb` run had read context words it never
+  loaded and passed on RTL only because the simulator zeroed the macros; it now loads them and runs a second
+  time with random initial state.
+- Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
+  functional bound, which closed the -298 ps shift hold miss.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
   power grid to M9, padding, scan swap and stitching; timing met at placement.
-- Clock tree with the macros on the register tree, late clock gates moved up and early ones delayed; global
-  route without overflow, clock trunks on M5 and M6; timing repaired at both corners.
+- Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period and M5 straps over the
+  macros: static drop 1.89% against 8.34% before (runs `ir-g1` and route-s1).
+- Clock tree with the macros on the register tree beside their pins, late clock gates moved up and early ones
+  delayed, tree buffers sized for slew; global route without overflow; setup met after routing.
 
 Open:
 
-- Detailed routing ran its first pass only (42,769 violations; each later pass takes over an hour here and
-  38 GB or more), so `routing`, `drc` and `lvs` fail. M2 carries most violations: the next pass needs M2
-  relieved (layer adjustment, padding) before routing to convergence, then the ECO stage.
-- The ECO stage (`flow/eco.tcl` with the scan hold mend) has not run on a routed database.
-- Gate-level simulation: the `apb` run fails on both the synthesized and the final netlist; the cause is not
-  found yet and stands as a listed miss.
-- Static IR drop 8.3% against 2.5%; shift-mode hold between pclk and clk; clock slew 99 ps at TT; skew 83.3 ps
-  at SS. Every miss is in `signoff/pending`.
-- The whole sign-off run was made from the build folder stage by stage, not by `make signoff` from a clean
-  checkout, and before `signoff/pending` was brought up to date from it, so its recorded verdict also counts
-  the stale rows.
+- Detailed routing: two passes leave 3,551 violations, so `routing`, `drc` and `lvs` fail. The router's memory
+  reached 47.9 GB at 14 threads on this 48 GB machine; the next run should use 12 threads and more passes.
+- The ECO stage (`flow/eco.tcl` with the scan hold mend) has not run on a routed database. Its detailed routing
+  reroutes the whole block (a trial on route-d3's database restarted the first pass from nothing).
+- Skew 86.4 ps at SS; one clock pin at 61.1 ps; 33 pins over the 0.32 ns data slew limit; hold -0.27 ps on one
+  scan input; clock trunk wires below M5 and above M6 in the rules check. Every miss is in `signoff/pending`.
+- `make signoff` as one command from a clean checkout has not been run; route-s1 was built with its stages
+  from synthesis in an empty build folder, without the ECO stage.
+- Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64, 1.5 mW
+  per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
   requirements' 50,000 instances (see the specification's *Size* section).
-
 
 ## Building and testing
 
@@ -79,6 +85,8 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
+| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
+| `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the model |

@@ -32,7 +32,7 @@ RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(FLOW_VARIANT)
 LOGS = $(BUILD_DIR)/logs/asap7/rdoq/$(FLOW_VARIANT)
 REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place place-check check-floorplan cts route final step eco images signoff clean-flow
+.PHONY: all synth floorplan place place-check check-floorplan cts route grt-post final step eco images signoff clean-flow
 
 all: place
 
@@ -79,6 +79,12 @@ route:
 
 final:
 	$(LATE) SKIP_REPORT_METRICS=0 finish
+
+# The steps after global routing on their own (mend, repair), on a global route
+# written without them; the global-route stage runs them as its last hook
+GRT_POST_STEPS ?= mend repair
+grt-post:
+	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/grt_post_run.tcl RUN_LOG_NAME_STEM=5_1_grt_post RDOQ_GRT_POST_STEPS="$(GRT_POST_STEPS)"
 
 # Run or restart one step of the flow without its dependencies (STEP=do-5_1_grt)
 step:

@@ -110,3 +110,10 @@ export RDOQ_LAYER_ADJUSTMENT_M2 ?= 0.55
 export RDOQ_LAYER_ADJUSTMENT_M3 ?= 0.40
 export RDOQ_LAYER_ADJUSTMENT_M4 ?= 0.30
 export RDOQ_LAYER_ADJUSTMENT_UPPER ?= 0.15
+
+# Mend after global routing (grt_mend.tcl): tighter targets than the stage's own
+# repair, since routed wires came out longer than the global-route estimate
+export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
+export RDOQ_MEND_SLEW_MARGIN ?= 20
+export RDOQ_MEND_HOLD_MARGIN ?= 20
+export RDOQ_CLOCK_MEND_BUFFER ?= BUFx4_ASAP7_75t_L

@@ -1,0 +1,91 @@
+# Mend data slews and scan-port hold after global routing
+#
+# Sign-off of the routed design of run route-s1 found what the stage's own repair,
+# on global-route parasitics, had passed: 33 data pins up to 0.352 ns against the
+# 0.32 ns slew limit (mostly loads of one 50-pin net), and a scan input 0.27 ps
+# short of hold at the fast corner on a path from its scan_in port. Routed wires
+# came out longer than the estimate, so this step repairs against tighter targets
+# before detailed routing:
+#   - data slew with a margin of RDOQ_MEND_SLEW_MARGIN percent below the limit;
+#   - scan inputs fed from a scan_in port with less than RDOQ_MEND_HOLD_MARGIN ps
+#     of hold get delay cells. A scan input is read only in the shift mode.
+# It runs as the global-route stage's last hook, and on its own (make grt-mend)
+# on a database that global routing wrote. Either way it routes globally again
+# at the end and writes the guides.
+
+source [file join [file dirname [info script]] padding.tcl]
+
+source [file join [file dirname [info script]] grt_report.tcl]
+
+set_propagated_clock [all_clocks]
+estimate_parasitics -global_routing
+mend_report "before mend"
+
+# Legalize the changes and route their nets globally again
+# Global-route parasitics are read again only once the changed nets are routed.
+proc ::mend_route { name } {
+  source [file join $::mend_dir padding.tcl]
+  log_cmd detailed_placement
+  log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_mend_$name.rpt
+  estimate_parasitics -global_routing
+}
+set ::mend_dir [file dirname [info script]]
+
+# Data slew with margin
+global_route -start_incremental
+log_cmd repair_design -slew_margin $::env(RDOQ_MEND_SLEW_MARGIN) -verbose
+mend_route slew
+
+# Register clock pins are left as the tree stage sized them. A trial that sized
+# up the drivers of pins over RDOQ_CLOCK_SLEW_TARGET and buffered the far pins of
+# the largest ones (7 drivers, run grt-mend 9) left 65 pins over the target with
+# the slowest at 84.2 ps, against 107 and 87.7 ps without it (run grt-mend 10).
+# It was taken out on a misreading of its setup figure (-34.0 ps), which came from
+# the rest of the step (-41.8 ps without it). Route-s1's one clock pin over the
+# sign-off limit lies 86 um from the other loads of its buffer, where a buffer at
+# their centre would not serve it.
+set mend_block [ord::get_db_block]
+set mend_dbu [$mend_block getDbUnitsPerMicron]
+estimate_parasitics -placement
+
+# Scan ports below the hold margin
+# The one hold miss of route-s1 ran from a scan_in port to the first register of
+# its chain: 10 ps on global-route parasitics, -0.27 ps on the routed design. The
+# port's links get RDOQ_MEND_HOLD_MARGIN. The other scan links keep the stage's
+# margin: at 20 ps on placement parasitics, 4,456 of them would take a delay cell
+# (run grt-mend 6).
+unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
+set lacking [dict create]
+foreach corner {slow fast} {
+  foreach path [find_timing_paths -path_delay min -scenes $corner -from [get_ports scan_in*] \
+                  -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(RDOQ_MEND_HOLD_MARGIN)] {
+    set name [get_full_name [get_property $path endpoint]]
+    set need [expr {$::env(RDOQ_MEND_HOLD_MARGIN) - [get_property $path slack]}]
+    if { ![dict exists $lacking $name] || [dict get $lacking $name] < $need } {
+      dict set lacking $name $need
+    }
+  }
+}
+set port_mend 0
+dict for {name need} $lacking {
+  set cells [expr {int(ceil($need / $::env(RDOQ_MEND_STEP)))}]
+  lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
+  for { set i 0 } { $i < $cells } { incr i } {
+    insert_buffer -buffer_cell $::env(RDOQ_MEND_CELL) -load_pins [get_pins $name] \
+      -buffer_name port_mend_$port_mend -net_name port_mend_net_$port_mend \
+      -location [list [expr {double($x) / $mend_dbu}] [expr {double($y) / $mend_dbu}]]
+    incr port_mend
+  }
+  utl::info FLW 977 [format "%s lacks %.1f ps of the scan port margin: %d delay cells" $name $need $cells]
+}
+utl::info FLW 978 "Scan port mend: [dict size $lacking] inputs, $port_mend delay cells"
+
+# Legalize and route globally again
+source [file join [file dirname [info script]] padding.tcl]
+log_cmd detailed_placement
+check_placement -verbose
+log_cmd global_route -congestion_report_file $::env(REPORTS_DIR)/congestion_mend.rpt {*}$::env(GLOBAL_ROUTE_ARGS)
+estimate_parasitics -global_routing
+mend_report "after mend"
+
+write_guides $::env(RESULTS_DIR)/route.guide

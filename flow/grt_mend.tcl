@@ -40,12 +40,11 @@ mend_route slew
 # up the drivers of pins over RDOQ_CLOCK_SLEW_TARGET and buffered the far pins of
 # the largest ones (7 drivers, run grt-mend 9) left 65 pins over the target with
 # the slowest at 84.2 ps, against 107 and 87.7 ps without it (run grt-mend 10).
-# It was taken out on a misreading of its setup figure (-34.0 ps), which came from
-# the rest of the step (-41.8 ps without it). Route-s1's one clock pin over the
+# It moved those registers' clock arrivals and took fast hold to -12.2 ps (+5.5
+# without it). Its setup figure, -34.0 ps, was first read as its own cost; the
+# rest of the step gives -41.8 ps without it. Route-s1's one clock pin over the
 # sign-off limit lies 86 um from the other loads of its buffer, where a buffer at
 # their centre would not serve it.
-set mend_block [ord::get_db_block]
-set mend_dbu [$mend_block getDbUnitsPerMicron]
 estimate_parasitics -placement
 
 # Scan ports below the hold margin
@@ -55,29 +54,10 @@ estimate_parasitics -placement
 # margin: at 20 ps on placement parasitics, 4,456 of them would take a delay cell
 # (run grt-mend 6).
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-set lacking [dict create]
-foreach corner {slow fast} {
-  foreach path [find_timing_paths -path_delay min -scenes $corner -from [get_ports scan_in*] \
-                  -group_path_count 100 -endpoint_path_count 1 -slack_max $::env(RDOQ_MEND_HOLD_MARGIN)] {
-    set name [get_full_name [get_property $path endpoint]]
-    set need [expr {$::env(RDOQ_MEND_HOLD_MARGIN) - [get_property $path slack]}]
-    if { ![dict exists $lacking $name] || [dict get $lacking $name] < $need } {
-      dict set lacking $name $need
-    }
-  }
-}
+source [file join [file dirname [info script]] delay_cells.tcl]
+set lacking [hold_lacking $::env(RDOQ_MEND_HOLD_MARGIN) -from [get_ports scan_in*] -group_path_count 100]
 set port_mend 0
-dict for {name need} $lacking {
-  set cells [expr {int(ceil($need / $::env(RDOQ_MEND_STEP)))}]
-  lassign [[[sta::sta_to_db_pin [get_pins $name]] getInst] getLocation] x y
-  for { set i 0 } { $i < $cells } { incr i } {
-    insert_buffer -buffer_cell $::env(RDOQ_MEND_CELL) -load_pins [get_pins $name] \
-      -buffer_name port_mend_$port_mend -net_name port_mend_net_$port_mend \
-      -location [list [expr {double($x) / $mend_dbu}] [expr {double($y) / $mend_dbu}]]
-    incr port_mend
-  }
-  utl::info FLW 977 [format "%s lacks %.1f ps of the scan port margin: %d delay cells" $name $need $cells]
-}
+delay_cells $lacking port_mend port_mend
 utl::info FLW 978 "Scan port mend: [dict size $lacking] inputs, $port_mend delay cells"
 
 # Legalize and route globally again

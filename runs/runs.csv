@@ -27,3 +27,6 @@ place-s1,2026-12-24,2738103,place (setup repair),3.4,0,,,,,,clean run from synth
 cts-s1,2026-12-24,2738103,clock tree and repair,-0.5,-0.5,-27.1,,,,,place-s1 database; macro buffers beside their pins; 13 tree buffers sized up for slew and 8 left over 55 ps at the slow estimate; 93 balancing buffers; setup -79.5 before repair; SS hold -20.3; 56.5 min under glibc; own skew check at the placement estimate 73.6 ps SS 53.5 TT 45.5 FF
 grt-s1,2026-12-24,2738103,global route with repair,0.1,0,10.0,0,,,165625,cts-s1 database; layer reserves 0.55/0.40/0.30/0.15; no overflow (M2 57.8% M4 42.1% M5 10.3% M6 19.5%); setup -29.1 before repair; 394 hold buffers; 29.6 min at 14 threads; SLVT 18.80%
 route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1) to GDS and sign-off,7.9,0,-0.27,0,3551,21850,,grt-s1 database; 14 threads; 31718 violations after pass 0 and 3551 after pass 1; 61 min; peak 47.9 GB; sign-off run recorded in runs/signoff.csv: SIGNOFF OPEN with 22 checks passed (gatesim and ir 1.89% among them) and routing (2659 checker markers; 186 traced shorts) drc lvs slack clocks electrical open; own checks: scan xprop slvt 18.80% pass, skew 86.4 ps SS miss, rules miss
+grt-mend9,2026-12-24,1fdfbf7+edits,steps after global route (trial),-34.0,-203.1,-12.2,0,,,,copy of grt-s1; data slew repair at 20% margin (69 buffers in 42 nets); clock drivers of pins over 55 ps sized up (4) or given a BUFx4 at their far pins (3); one scan_in port link given a delay cell; global route again; 65 clock pins over 55 ps (worst 84.2); not kept
+grt-mend10,2026-12-24,1fdfbf7+edits,steps after global route (mend),-41.8,-186.0,5.5,0,,,,copy of grt-s1; as grt-mend9 without the clock changes; 107 clock pins over 55 ps at the slow estimate (worst 87.7)
+grt-mend11,2026-12-24,535a3b5,steps after global route (repair),0.5,0,9.7,0,,,,grt-mend10 database; repair_timing in the router's incremental mode: 66 hold buffers; 180 cells resized; 107 s; this is variant s2's global route

@@ -77,7 +77,8 @@ route:
 	$(LATE) $(RESULTS)/5_1_grt.odb
 	$(ROUTER) route
 
-final:
+# Detailed routing needs the jemalloc preload, so the final stage starts from route
+final: route
 	$(LATE) SKIP_REPORT_METRICS=0 finish
 
 # The steps after global routing on their own (mend, repair), on a global route

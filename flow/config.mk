@@ -116,4 +116,7 @@ export RDOQ_LAYER_ADJUSTMENT_UPPER ?= 0.15
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export RDOQ_MEND_SLEW_MARGIN ?= 20
 export RDOQ_MEND_HOLD_MARGIN ?= 20
-export RDOQ_CLOCK_MEND_BUFFER ?= BUFx4_ASAP7_75t_L
+
+# ECO on the routed database: margins on the routed parasitics
+export RDOQ_ECO_SETUP_MARGIN ?= 0
+export RDOQ_ECO_HOLD_MARGIN ?= 2

@@ -38,10 +38,15 @@ foreach inst [$block getInsts] {
 remove_fillers
 global_route -start_incremental
 source [file join [file dirname [info script]] padding.tcl]
-log_cmd repair_timing -setup -setup_margin $::env(RDOQ_SETUP_MARGIN) -skip_last_gasp -verbose
+# The ECO repairs to RDOQ_ECO_SETUP_MARGIN and RDOQ_ECO_HOLD_MARGIN on the routed
+# parasitics, not to the earlier stages' margins, which exist to cover the
+# estimates: a change of any cell costs a whole detailed route of the block.
+log_cmd repair_timing -setup -setup_margin $::env(RDOQ_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
-log_cmd repair_timing -hold -hold_margin $::env(RDOQ_HOLD_MARGIN) -verbose
+log_cmd repair_timing -hold -hold_margin $::env(RDOQ_ECO_HOLD_MARGIN) -verbose
+set ::mend_margin $::env(RDOQ_ECO_HOLD_MARGIN)
 source [file join [file dirname [info script]] hold_mend.tcl]
+unset ::mend_margin
 
 # Legalize only the new and resized cells
 # Every other placed cell is locked through the legalization and released after it.
@@ -79,13 +84,17 @@ dict for {name net} $changed_nets {
   }
 }
 log_cmd global_route -end_incremental
-set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
-if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
-  lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+if { [dict size $changed_nets] > 0 } {
+  # The router reroutes the whole block from its guides (trial d3x), so it runs
+  # only where a net changed.
+  set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
+  if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
+    lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
+  }
+  log_cmd detailed_route {*}$route_args
+} else {
+  utl::info FLW 963 "ECO: nothing to repair, the routed wires are kept"
 }
-log_cmd detailed_route {*}$route_args
-
-# Fill and connect supplies
 log_cmd filler_placement $::env(FILL_CELLS)
 global_connect
 check_placement -verbose

@@ -32,7 +32,7 @@ RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(FLOW_VARIANT)
 LOGS = $(BUILD_DIR)/logs/asap7/rdoq/$(FLOW_VARIANT)
 REPORTS = $(BUILD_DIR)/reports/asap7/rdoq/$(FLOW_VARIANT)
 
-.PHONY: all synth floorplan place place-check check-floorplan cts route grt-post final step eco images signoff clean-flow
+.PHONY: all synth floorplan place place-check check-floorplan cts route grt-post final step eco eco-step images signoff clean-flow
 
 all: place
 
@@ -103,6 +103,10 @@ ECO_VARIANT = $(FLOW_VARIANT)-eco
 ECO_RESULTS = $(BUILD_DIR)/results/asap7/rdoq/$(ECO_VARIANT)
 
 eco: final
+	$(MAKE) --no-print-directory eco-step
+
+# The ECO stage alone, on the final database as it stands
+eco-step:
 	mkdir -p $(ECO_RESULTS)
 	cp $(RESULTS)/1_2_yosys.v $(ECO_RESULTS)/
 	$(LATE) run RUN_SCRIPT=$(CURDIR)/flow/eco.tcl RUN_LOG_NAME_STEM=7_eco RDOQ_ECO_RESULTS=$(ECO_RESULTS)

@@ -117,6 +117,10 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export RDOQ_MEND_SLEW_MARGIN ?= 20
 export RDOQ_MEND_HOLD_MARGIN ?= 20
 
-# ECO on the routed database: margins on the routed parasitics
+# ECO on the routed database: moves (all, or vt for threshold-voltage swaps
+# alone) and margins on the routed parasitics
+export RDOQ_ECO_MOVES ?= all
+export RDOQ_ECO_VT_ROUNDS ?= 4
+export RDOQ_ECO_VT_SETUP_KEEP ?= 30
 export RDOQ_ECO_SETUP_MARGIN ?= 0
 export RDOQ_ECO_HOLD_MARGIN ?= 2

@@ -19,13 +19,13 @@ proc report_eco { name } {
   }
 }
 
-# Extract the routed parasitics for both corners
+# Read the final stage's routed parasitics for both corners
 # The kit has one set of extraction rules, so both corners read the same SPEF.
-define_process_corner -ext_model_index 0 X
-extract_parasitics -ext_model_file $::env(RCX_RULES)
-write_spef $output/7_eco_before.spef
-read_spef -corner slow $output/7_eco_before.spef
-read_spef -corner fast $output/7_eco_before.spef
+# Extraction in this session would change the wires before the database is
+# written: after it, 11 router shapes of the database were missing from the GDS
+# (run eco-vt4, sign-off lvs).
+read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
+read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 report_eco before
 
 # Record the cells before the repair
@@ -230,7 +230,8 @@ check_placement -verbose
 write_db $output/6_1_fill.odb
 write_sdc -no_timestamp $output/6_1_fill.sdc
 
-# Report the result on fresh parasitics
+# Report the result on fresh parasitics, after the database is written
+define_process_corner -ext_model_index 0 X
 extract_parasitics -ext_model_file $::env(RCX_RULES)
 write_spef $output/7_eco_after.spef
 read_spef -corner slow $output/7_eco_after.spef

@@ -50,3 +50,41 @@ added to the machine outside the repository, the watch was set to count free swa
 repeated the same way. The available memory again read 0 GB at the peaks of passes 0 and 1, yet no page was
 swapped out (``pswpout`` 0 in ``/proc/vmstat`` after the run). A machine with 48 GB and no swap can lose this
 step at its peak.
+
+Sign-off of route-s2
+--------------------
+
+The database went through fill, the final report and GDS (``make step STEP="do-finish do-gds"``, 13 min) and
+then through the whole ``signoff run signoff/rdoq.toml -D results=build/flow/results/asap7/rdoq/s2 --record
+-j 10`` in both modes (45 min):
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 1044 s
+   PASS  electrical   13 of 13 items passed, 1069 s
+   OPEN  slack        36 of 39 items passed, 1080 s
+         fail setup/func/SS: -0.008174 ns (at least 0), u_lane[1].u_front_end.pd_copy$_DFF_P_/QN to u_lane[1].u_rate_select.s3_sig_rate[76]$_DFF_P_/D; 3 of 38788 endpoints miss, by 0.01379 ns in all
+         fail hold/func/FF: -0.000169 ns (at least 0), u_lane[0].u_trellis.dec_n[3]$_DFF_P_/QN to u_lane[0].u_traceback.g_bank[1].u_index_bank.u_ram/addr_in[1]; 1 of 38740 endpoints miss, by 0.000169 ns in all
+   PASS  drc          3 of 3 items passed, 1226 s
+   PASS  ir           2 of 2 items passed, 1419 s
+   OPEN  clocks       14 of 16 items passed, 1899 s
+         fail slew/func/TT: 61.868 ps (at most 60), u_rate_table.g_copy[0].g_group[2].group_rates[43]$_DFF_P_/CLK; 5 of 18847 pins over
+   PASS  routing      5 of 5 items passed, 2674 s
+   SIGNOFF OPEN rdoq (not signed off): 26 passed; open: slack, clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+=========================  ========================  ========================
+sign-off item              route-s1                  route-s2
+=========================  ========================  ========================
+routing, drc, lvs          open (2,659 markers)      pass
+setup, worst               +7.9 ps                   -8.2 ps func SS (3 endpoints)
+hold, worst                -0.27 ps func FF          -0.17 ps func FF (1 endpoint)
+clock pins over 60 ps TT   1, 61.1 ps                5, 61.9 ps
+data pins over 0.32 ns     33, worst 0.3524 ns       none
+static drop VDD / VSS      1.89% / 1.71%             1.89% / 1.71%
+power at TT (workload)     80.0 mW                   80.0 mW
+=========================  ========================  ========================
+
+The data slew repair ahead of routing buffered the net of ``u_lane[1].u_front_end.pd_copy``, which selects the
+rate copy for the whole rate select, and its three slowest endpoints came out 8.2 ps short. The hold miss is a
+macro address pin, whose Liberty hold is 50 ps at every corner. Both are within reach of threshold-voltage swaps,
+which keep every footprint and wire; see *ECO* below.

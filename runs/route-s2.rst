@@ -88,3 +88,55 @@ The data slew repair ahead of routing buffered the net of ``u_lane[1].u_front_en
 rate copy for the whole rate select, and its three slowest endpoints came out 8.2 ps short. The hold miss is a
 macro address pin, whose Liberty hold is 50 ps at every corner. Both are within reach of threshold-voltage swaps,
 which keep every footprint and wire; see *ECO* below.
+
+ECO (eco-s2)
+------------
+
+``make eco-step FLOW_VARIANT=s2 RDOQ_ECO_MOVES=vt RDOQ_ECO_SETUP_MARGIN=5`` reads route-s2's final database and
+its SPEF at both corners and swaps threshold-voltage flavours only, so no footprint, pin or wire changes and the
+router does not run; the result is flow variant ``s2-eco``, with its own final report and GDS.
+
+.. code-block:: text
+
+   [INFO FLW-0960] before: slow setup WNS -8.2 TNS -13.8, hold WNS 1.8 TNS 0.0
+   [INFO FLW-0960] before: fast setup WNS 318.8 TNS 0.0, hold WNS -0.2 TNS -0.2
+   [INFO FLW-0966] VT round 1: 20 paths below 5 ps, 25 cells swapped to SLVT, slow setup WNS 9.4
+   [INFO FLW-0966] VT round 2: 0 paths below 5 ps, 0 cells swapped to SLVT, slow setup WNS 9.4
+   [INFO FLW-0967] place14953: BUFx3_ASAP7_75t_L to BUFx3_ASAP7_75t_R for hold -0.2 ps
+   [INFO FLW-0968] VT hold round 1: 1 paths below 2 ps, 1 cells swapped, fast hold WNS 2.8
+   [INFO FLW-0961] ECO: 26 cells changed master, 0 nets to route again
+   [INFO FLW-0963] ECO: nothing to repair, the routed wires are kept
+   [INFO FLW-0960] after: slow setup WNS 9.4 TNS 0.0, hold WNS 1.8 TNS 0.0
+   [INFO FLW-0960] after: fast setup WNS 318.8 TNS 0.0, hold WNS 2.8 TNS 0.0
+
+Runs that did not stay: eco-vt2 was stopped to add the hold swaps; eco-vt1 and eco-vt3 stopped with a segmentation fault, the first in ``repair_timing
+-sequence vt_swap`` and the second while a round swapped cells on the paths it was still reading (each round
+now lists its swaps first). Eco-vt4 gave the same swaps, but it had extracted parasitics before writing the
+database, and sign-off's lvs of its GDS found 11 router shapes of the database missing (``gds/wires``); the
+stage now reads the final stage's SPEF and extracts only after writing.
+
+Sign-off of eco-s2
+~~~~~~~~~~~~~~~~~~
+
+``signoff run signoff/rdoq.toml -D results=build/flow/results/asap7/rdoq/s2-eco --record -j 11`` in both modes
+(41 min), recorded in ``runs/signoff.csv``. The pending list that the run read had the keys it has now (the
+clock slew row, and the own checks' skew and rules rows); their figures were written in from this run
+afterwards.
+
+.. code-block:: text
+
+   PASS  lvs          7 of 7 items passed, 815 s
+   PASS  electrical   13 of 13 items passed, 977 s
+   PASS  slack        39 of 39 items passed, 988 s
+   PASS  drc          3 of 3 items passed, 1109 s
+   PASS  ir           2 of 2 items passed, 1309 s
+   OPEN  clocks       14 of 16 items passed, 1723 s
+         fail slew/func/TT: 61.868 ps (at most 60), u_rate_table.g_copy[0].g_group[2].group_rates[43]$_DFF_P_/CLK; 5 of 18847 pins over
+   PASS  routing      5 of 5 items passed, 2437 s
+   SIGNOFF OPEN rdoq (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+Worst setup +9.372 ps (func SS, ``u_lane[1].u_front_end.pd_copy`` to the rate select), worst hold +1.836 ps
+(func SS) and +2.758 ps (FF). The own checks on the same database (``make own-checks FLOW_VARIANT=s2-eco``):
+scan shift simulation, four-state reset simulation and SLVT share (18.90%) pass; core skew 89.0 ps at SS
+against 80 (62.1 TT, 49.1 FF) and the rules check (``runs/rules-eco-s2.rst``: 1,056 clock trunk shapes on M1
+to M4 beyond pin access, 39 trunk nets on M7; no wire in the M7 bands; padding kept) miss.

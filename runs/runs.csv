@@ -30,3 +30,5 @@ route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1) to GDS and sign-off,
 grt-mend9,2026-12-24,1fdfbf7+edits,steps after global route (trial),-34.0,-203.1,-12.2,0,,,,copy of grt-s1; data slew repair at 20% margin (69 buffers in 42 nets); clock drivers of pins over 55 ps sized up (4) or given a BUFx4 at their far pins (3); one scan_in port link given a delay cell; global route again; 65 clock pins over 55 ps (worst 84.2); not kept
 grt-mend10,2026-12-24,1fdfbf7+edits,steps after global route (mend),-41.8,-186.0,5.5,0,,,,copy of grt-s1; as grt-mend9 without the clock changes; 107 clock pins over 55 ps at the slow estimate (worst 87.7)
 grt-mend11,2026-12-24,535a3b5,steps after global route (repair),0.5,0,9.7,0,,,,grt-mend10 database; repair_timing in the router's incremental mode: 66 hold buffers; 180 cells resized; 107 s; this is variant s2's global route
+route-s2,2026-12-25,d549fb6,detailed route to GDS and sign-off,-8.2,-13.8,-0.17,0,0,21865,165751,grt-mend11 database; 14 threads; router violations 31426/3683/2309/36/5/5/0 after passes 0 to 6; 105 min; peak 47.9 GB (first attempt stopped by the memory watch at pass 1; repeat with a 16 GB swap file that stayed unused); sign-off SIGNOFF OPEN with 26 passed: routing drc lvs electrical pass; slack (setup -8.2 ps SS on 3 endpoints; hold -0.17 ps FF on a macro address pin) and clocks (5 pins up to 61.9 ps TT) open
+eco-s2,2026-12-25,86e1a21,ECO by threshold-voltage swaps and sign-off,9.4,0,1.8,0,0,21865,165751,route-s2 database; 25 cells to SLVT for setup and one BUFx3 L to R for hold; no wire changed; sign-off recorded in runs/signoff.csv: SIGNOFF OPEN with 27 passed and clocks open (5 pins up to 61.9 ps TT); setup +9.4 ps; hold +1.8 ps SS +2.8 ps FF; IR 1.89%/1.71%; 80.0 mW; own checks: scan xprop slvt (18.90%) pass; skew 89.0 ps SS miss; rules miss (1056 trunk shapes M1-M4; 39 trunk nets on M7)

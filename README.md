@@ -8,9 +8,9 @@ scan order. A shared context store follows the entropy coder's bins and refreshe
 table that both lanes read. The block holds eight `fakeram_256x64` survivor and index banks and two
 `fakeregfile_64x64` context macros.
 
-![Routed layout of rdoq, run route-s1](doc/images/rdoq_routed.png)
+![Routed layout of rdoq, run route-s2](doc/images/rdoq_routed.png)
 
-*Routed `rdoq` (263.5 x 188.2 um), run `route-s1`, drawn by `make images`.*
+*Routed `rdoq` (263.5 x 188.2 um), run `route-s2`, whose wires the ECO run `eco-s2` keeps, drawn by `make images`.*
 
 ![Placed layout of rdoq: lane 0's banks along the north-east edge, lane 1's along the south-east edge, the context macros at the north edge and the keep-out on the south edge](doc/images/rdoq_placed.png)
 
@@ -22,25 +22,29 @@ review's findings and their tests are in `doc/design_review.rst`. The run record
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
-specification's *RTL freeze* section). The latest full pass (`place-s1`, `cts-s1`, `grt-s1`, `route-s1`) was built
-in a fresh build folder from synthesis to GDS at flow commit b9bebcf, stage by stage with the Makefile's targets.
-Its detailed routing ran two router passes and left 3,551 router violations, and the ECO stage was not run on
-it. The whole `signoff run` in both modes on that database is recorded in `runs/signoff.csv`; the project's own
-checks ran on the same database. Figures below come from that run unless another is named.
+specification's *RTL freeze* section). The latest database, run `eco-s2` (flow variant `s2-eco`), is route-s1's placement and clock tree
+(`place-s1`, `cts-s1`, built from synthesis in an empty build folder at flow commit b9bebcf), taken through the
+steps that now end global routing (run `grt-mend11`), a detailed route that converged to no violation (run
+`route-s2`, 105 min) and the ECO stage in its threshold-voltage mode, which swapped 26 cells and left every
+wire in place (commit 86e1a21). The whole `signoff run` in both modes on it ends **SIGNOFF OPEN with 27 checks passed and one open, `clocks`** and is
+recorded in `runs/signoff.csv`; the project's own checks ran on the same database. It was built stage by stage
+with the Makefile's targets, not by `make signoff` from a clean checkout. Figures below come from that run
+unless another is named.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | setup met in both modes at both corners | sign-off `slack`, route-s1 |
-| hold | 0 | -0.27 ps at FF on one scan input (miss); shift mode met | sign-off `slack`, route-s1 |
+| core clock at SS | 850 MHz (1.176 ns) | met: +9.4 ps func SS, worst of both modes and corners | sign-off `slack`, eco-s2 |
+| hold | 0 | met: +1.8 ps func SS, +2.8 ps FF; shift mode the same | sign-off `slack`, eco-s2 |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | bench `workload` |
 | cost latency | 12 cycles | 11 | bench `workload` |
 | starting utilization | 53% | 52.95% | place-s1 |
-| SLVT share | at most 28% | 18.80% | `make check-slvt`, route-s1 |
-| skew, core domain | 80 ps | 86.4 ps SS (miss), 62.7 TT, 50.9 FF | `make check-skew`, route-s1 |
-| static IR drop | 2.5% | 1.89% VDD, 1.71% VSS at 80.0 mW (estimate, typical-only macro views) | sign-off `ir` |
-| clock pin slew at TT | 60 ps | 61.1 ps on 1 of 18,847 pins (miss) | sign-off `clocks` |
-| routing | clean | 3,551 router violations after two passes (miss) | route-s1 |
-| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan` |
+| SLVT share | at most 28% | 18.90% | `make check-slvt`, eco-s2 |
+| skew, core domain | 80 ps | 89.0 ps SS (miss), 62.1 TT, 49.1 FF | `make check-skew`, eco-s2 |
+| static IR drop | 2.5% | 1.89% VDD, 1.71% VSS at 80.0 mW (estimate, typical-only macro views) | sign-off `ir`, eco-s2 |
+| clock pin slew at TT | 60 ps | 61.9 ps on 5 of 18,847 pins (miss) | sign-off `clocks`, eco-s2 |
+| data slew | 0.32 ns | no pin over; worst 0.2843 ns at SS | sign-off `electrical`, eco-s2 |
+| routing, DRC, LVS | clean | pass: no router or checker violation, the GDS traced without a short or open | sign-off `routing`, `drc`, `lvs`, eco-s2 |
+| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, eco-s2 |
 
 Closed:
 
@@ -48,28 +52,35 @@ Closed:
 - Bit-exact reference model and its generated vectors; RTL of every unit at full size with `LANES` = 2; RTL
   freeze declared.
 - Testbench: twelve runs, all passing against the model on RTL and on the synthesized and final netlists
-  (sign-off `gatesim`); coverage and mutants pass, both in CI. The `apb` run had read context words it never
-  loaded and passed on RTL only because the simulator zeroed the macros; it now loads them and runs a second
-  time with random initial state.
+  (sign-off `gatesim`); coverage and mutants pass, both in CI.
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
-  functional bound, which closed the -298 ps shift hold miss.
+  functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
   power grid to M9, padding, scan swap and stitching; timing met at placement.
 - Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period and M5 straps over the
-  macros: static drop 1.89% against 8.34% before (runs `ir-g1` and route-s1).
-- Clock tree with the macros on the register tree beside their pins, late clock gates moved up and early ones
-  delayed, tree buffers sized for slew; global route without overflow; setup met after routing.
+  macros (run `ir-g1`).
+- Clock tree with the macros on the register tree beside their pins; global route without overflow.
+- Steps after global routing (`flow/grt_post.tcl`): data slew repaired 20% below the limit and the scan ports'
+  first links given 20 ps of hold, then timing repaired again (runs `grt-mend1` to `grt-mend11`). The 33 data
+  pins over the slew limit and the scan port hold miss of route-s1 are gone.
+- Detailed routing converges: 31,426 violations after the first pass, none after the seventh (run `route-s2`).
+- ECO on the routed database by threshold-voltage swaps (`make eco-step RDOQ_ECO_MOVES=vt`): 25 cells to SLVT
+  for setup and one to a slower flavour for hold, with no change of footprint or wire (run `eco-s2`).
 
 Open:
 
-- Detailed routing: two passes leave 3,551 violations, so `routing`, `drc` and `lvs` fail. The router's memory
-  reached 47.9 GB at 14 threads on this 48 GB machine; the next run should use 12 threads and more passes.
-- The ECO stage (`flow/eco.tcl` with the scan hold mend) has not run on a routed database. Its detailed routing
-  reroutes the whole block (a trial on route-d3's database restarted the first pass from nothing).
-- Skew 86.4 ps at SS; one clock pin at 61.1 ps; 33 pins over the 0.32 ns data slew limit; hold -0.27 ps on one
-  scan input; clock trunk wires below M5 and above M6 in the rules check. Every miss is in `signoff/pending`.
-- `make signoff` as one command from a clean checkout has not been run; route-s1 was built with its stages
-  from synthesis in an empty build folder, without the ECO stage.
+- Clock pin slew: 5 of 18,847 register clock pins reach 61.9 ps at TT against 60 (sign-off `clocks`, the one
+  open sign-off item). The clock stage sizes tree buffers for 55 ps at SS on placement estimates; the routed
+  wires came out longer. A trial that sized and split leaf buffers after global routing left 65 pins over
+  the target and broke hold (run `grt-mend9`), so it was not kept.
+- Core skew 89.0 ps at SS against 80 (own check `check-skew`); the latest registers are the context store's
+  shadow entries.
+- Clock trunk layers (own check `check-rules`): 1,056 trunk shapes on M1 to M4 lie more than 1 um from a pin of
+  their net, and 39 trunk nets have wires on M7. Global routing keeps the trunks on M5 and M6; the detailed
+  router leaves them. The M7 bands and the padding pass. The measured report is `runs/rules-eco-s2.rst`.
+- `make signoff` as one command from a clean checkout has not been run. The detailed router's memory peaks at
+  about 47 GB at every thread count, which leaves almost nothing on a 48 GB machine; the route-s2 run had a
+  16 GB swap file that it never used, and a first attempt without one was stopped by a memory watch.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64, 1.5 mW
   per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
@@ -85,7 +96,8 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
-| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
+| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded and peaks at about 47 GB |
+| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone) |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

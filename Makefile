@@ -123,15 +123,23 @@ images:
 
 # Build to the repaired GDS, then run sign-off and the project's checks
 # Placement is built at the slow corner alone before the later stages take both.
-# Every check runs even after one has failed, and any failure fails the target.
+# The flow runs at a fixed thread count, since its results repeat only at one.
+# Sign-off and the own checks run side by side on the repaired database. Every
+# check runs even after one has failed, and any failure fails the target.
+SIGNOFF_FLOW_CORES ?= 14
+SIGNOFF_CORES ?= 11
+signoff: NUM_CORES = $(SIGNOFF_FLOW_CORES)
 signoff:
 	$(ORFS) place
-	$(MAKE) --no-print-directory eco
+	$(MAKE) --no-print-directory eco NUM_CORES=$(SIGNOFF_FLOW_CORES)
 	status=0; \
 	  $(MAKE) --no-print-directory place-check || status=1; \
 	  $(MAKE) --no-print-directory check-floorplan || status=1; \
-	  signoff run signoff/rdoq.toml -D results=$(ECO_RESULTS) || status=1; \
+	  signoff run signoff/rdoq.toml -D results=$(ECO_RESULTS) --record -j $(SIGNOFF_CORES) > build/signoff.log 2>&1 & \
+	  signoff_pid=$$!; \
 	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
+	  wait $$signoff_pid || status=1; \
+	  cat build/signoff.log; \
 	  exit $$status
 
 clean-flow:

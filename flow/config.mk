@@ -111,6 +111,10 @@ export RDOQ_LAYER_ADJUSTMENT_M3 ?= 0.40
 export RDOQ_LAYER_ADJUSTMENT_M4 ?= 0.30
 export RDOQ_LAYER_ADJUSTMENT_UPPER ?= 0.15
 
+# Detailed routing converged to no violation after its seventh pass (run route-s2);
+# a route that has not converged by the fourteenth stops there and is reported.
+export DETAILED_ROUTE_END_ITERATION ?= 14
+
 # Mend after global routing (grt_mend.tcl): tighter targets than the stage's own
 # repair, since routed wires came out longer than the global-route estimate
 export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
@@ -118,9 +122,11 @@ export RDOQ_MEND_SLEW_MARGIN ?= 20
 export RDOQ_MEND_HOLD_MARGIN ?= 20
 
 # ECO on the routed database: moves (all, or vt for threshold-voltage swaps
-# alone) and margins on the routed parasitics
-export RDOQ_ECO_MOVES ?= all
+# alone) and margins on the routed parasitics. The vt mode with 5 ps of setup
+# margin took run route-s2 from -8.2 to +9.4 ps of setup and -0.17 to +2.8 ps of
+# hold without touching a wire, and sign-off's slack passed (run eco-s2).
+export RDOQ_ECO_MOVES ?= vt
 export RDOQ_ECO_VT_ROUNDS ?= 4
 export RDOQ_ECO_VT_SETUP_KEEP ?= 30
-export RDOQ_ECO_SETUP_MARGIN ?= 0
+export RDOQ_ECO_SETUP_MARGIN ?= 5
 export RDOQ_ECO_HOLD_MARGIN ?= 2

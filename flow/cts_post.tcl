@@ -122,6 +122,13 @@ dict for {inst_name pins} $macro_pins {
   incr count
 }
 
+# Registers far from their leaf buffer move to a nearer leaf of their branch
+# (off at 0; a trial setting, run cts-reach1)
+if { [info exists ::env(RDOQ_CLOCK_SINK_REACH)] && $::env(RDOQ_CLOCK_SINK_REACH) > 0 } {
+  source [file join [file dirname [info script]] clock_reach.tcl]
+  clock_reach_mend $::env(RDOQ_CLOCK_SINK_REACH)
+}
+
 # Read the constraints again with the tree built and the test controls free
 # The flow holds scan_en and test_mode at 0 up to here. Freed, the shift paths get
 # hold repair together with the functional ones.
@@ -142,7 +149,8 @@ source [file join [file dirname [info script]] balance.tcl]
 # Small gated branches and leaves with a distant register can pass the clock pin
 # slew limit of 60 ps at the typical corner (47 pins in run route-d3). Each tree
 # buffer whose loads see more than RDOQ_CLOCK_SLEW_TARGET at the slow corner takes
-# the next larger size, for up to three rounds.
+# the next larger size, for up to three rounds. With the clock reach mend on, a
+# leaf buffer already at the largest size is split instead (flow/clock_reach.tcl).
 set clock_sizes $::env(RDOQ_CLOCK_SIZES)
 for { set round 1 } { $round <= 3 } { incr round } {
   set drivers [dict create]
@@ -160,6 +168,13 @@ for { set round 1 } { $round <= 3 } { incr round } {
   foreach name [dict keys $drivers] {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set index [lsearch $clock_sizes [[$inst getMaster] getName]]
+    if { $index == [llength $clock_sizes] - 1 && [info procs ::clock_leaf_split] ne "" } {
+      # At the largest size, the leaf is split when the clock reach mend is on
+      if { [clock_leaf_split [$inst getName]] ne "" } {
+        incr resized
+      }
+      continue
+    }
     if { $index < 0 || $index == [llength $clock_sizes] - 1 } {
       continue
     }

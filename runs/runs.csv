@@ -32,3 +32,6 @@ grt-mend10,2026-12-24,1fdfbf7+edits,steps after global route (mend),-41.8,-186.0
 grt-mend11,2026-12-24,535a3b5,steps after global route (repair),0.5,0,9.7,0,,,,grt-mend10 database; repair_timing in the router's incremental mode: 66 hold buffers; 180 cells resized; 107 s; this is variant s2's global route
 route-s2,2026-12-25,d549fb6,detailed route to GDS and sign-off,-8.2,-13.8,-0.17,0,0,21865,165751,grt-mend11 database; 14 threads; router violations 31426/3683/2309/36/5/5/0 after passes 0 to 6; 105 min; peak 47.9 GB (first attempt stopped by the memory watch at pass 1; repeat with a 16 GB swap file that stayed unused); sign-off SIGNOFF OPEN with 26 passed: routing drc lvs electrical pass; slack (setup -8.2 ps SS on 3 endpoints; hold -0.17 ps FF on a macro address pin) and clocks (5 pins up to 61.9 ps TT) open
 eco-s2,2026-12-25,86e1a21,ECO by threshold-voltage swaps and sign-off,9.4,0,1.8,0,0,21865,165751,route-s2 database; 25 cells to SLVT for setup and one BUFx3 L to R for hold; no wire changed; sign-off recorded in runs/signoff.csv: SIGNOFF OPEN with 27 passed and clocks open (5 pins up to 61.9 ps TT); setup +9.4 ps; hold +1.8 ps SS +2.8 ps FF; IR 1.89%/1.71%; 80.0 mW; own checks: scan xprop slvt (18.90%) pass; skew 89.0 ps SS miss; rules miss (1056 trunk shapes M1-M4; 39 trunk nets on M7)
+cts-reach1,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9455.3,-61.7,,,,,copy of place-s1; RDOQ_CLOCK_SINK_REACH=40: 55 of 157 registers beyond 40 um moved to a nearer leaf and 102 left; skew 74.7/54.7/45.4 ps SS/TT/FF on placement estimates as cts-s1; see cts-reach.rst
+cts-reach2,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach1 and the 102 on 21 new BUFx4; no register beyond 40 um; 21 clock pins over 55 ps at slow (cts-s1 72); skew 74.7/54.7/44.2 ps
+cts-reach3,2026-12-25,90aa159,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach2 and two BUFx16f leaves split; no clock pin over 55 ps at slow on placement estimates; skew 74.7/54.7/44.2 ps; not routed

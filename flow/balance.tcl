@@ -10,12 +10,7 @@ proc ::gated_latencies { clock } {
     set net [[sta::sta_to_db_pin $pin] getNet]
     set gate ""
     for { set depth 0 } { $depth < 32 && $net ne "NULL" } { incr depth } {
-      set driver NULL
-      foreach iterm [$net getITerms] {
-        if { [$iterm isOutputSignal] } {
-          set driver [$iterm getInst]
-        }
-      }
+      set driver [::clock_net_driver $net]
       if { $driver eq "NULL" } {
         break
       }

@@ -1,3 +1,5 @@
+# Clock tree edits after the tree is built
+
 # Registers far from their leaf buffer
 # The tree builder can leave a register tens of microns from the buffer that
 # drives it: on route-s2, 166 register clock pins stood over 40 um from their
@@ -49,6 +51,28 @@ proc ::clock_net_driver { net } {
     }
   }
   return NULL
+}
+
+# Make a clock buffer PREFIX_INDEX at X Y with its output net PREFIX_net_INDEX,
+# driven from PARENT, and hang the pins LOADS on it. The buffer is made in the
+# database, so the estimator never sees a pin moved between nets (insert_buffer
+# after such a move stops with EST-0104).
+proc ::clock_buffer_add { prefix index master_name x y parent loads } {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster $master_name] ${prefix}_$index]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [odb::dbNet_create $block ${prefix}_net_$index]
+  $net setSigType CLOCK
+  [$buffer findITerm A] connect $parent
+  [$buffer findITerm Y] connect $net
+  foreach iterm $loads {
+    if { [$iterm getNet] ne "NULL" } {
+      $iterm disconnect
+    }
+    $iterm connect $net
+  }
+  return $buffer
 }
 
 # Move far registers; return the number moved and the number left
@@ -111,7 +135,6 @@ proc ::clock_reach_mend { reach_um } {
   }
   # Buffers for the rest, one for each group of registers of a leaf that lie
   # within the reach of the group's first
-  set master [[ord::get_db] findMaster $::env(RDOQ_CLOCK_REACH_BUFFER)]
   set buffers 0
   set buffered 0
   dict for {driver_name insts} $left {
@@ -139,18 +162,11 @@ proc ::clock_reach_mend { reach_um } {
       }
       set x [expr {$sum_x / [llength $group]}]
       set y [expr {$sum_y / [llength $group]}]
-      set buffer [odb::dbInst_create $block $master clock_reach_$buffers]
-      $buffer setLocation $x $y
-      $buffer setPlacementStatus PLACED
-      set net [odb::dbNet_create $block clock_reach_net_$buffers]
-      $net setSigType CLOCK
-      [$buffer findITerm A] connect $parent
-      [$buffer findITerm Y] connect $net
+      set loads {}
       foreach inst $group {
-        set clock_pin [$inst findITerm CLK]
-        $clock_pin disconnect
-        $clock_pin connect $net
+        lappend loads [$inst findITerm CLK]
       }
+      clock_buffer_add clock_reach $buffers $::env(RDOQ_CLOCK_REACH_BUFFER) $x $y $parent $loads
       utl::info FLW 947 [format "clock_reach_%d beside %d registers of %s, driven from %s" \
         $buffers [llength $group] $driver_name [$parent getName]]
       incr buffers
@@ -194,19 +210,12 @@ proc ::clock_leaf_split { driver_name } {
   while { [$block findInst clock_split_$index] ne "NULL" } {
     incr index
   }
-  set master [[ord::get_db] findMaster $::env(RDOQ_CLOCK_REACH_BUFFER)]
-  set buffer [odb::dbInst_create $block $master clock_split_$index]
-  $buffer setLocation [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}]
-  $buffer setPlacementStatus PLACED
-  set new_net [odb::dbNet_create $block clock_split_net_$index]
-  $new_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $new_net
+  set loads {}
   foreach sink $moving {
-    set iterm [lindex $sink 1]
-    $iterm disconnect
-    $iterm connect $new_net
+    lappend loads [lindex $sink 1]
   }
+  clock_buffer_add clock_split $index $::env(RDOQ_CLOCK_REACH_BUFFER) \
+    [expr {$sum_x / [llength $moving]}] [expr {$sum_y / [llength $moving]}] $parent $loads
   utl::info FLW 946 "$driver_name split: [llength $moving] of its [llength $sinks] registers on clock_split_$index"
   return clock_split_$index
 }

@@ -60,6 +60,8 @@ proc ::clock_leaf_nets { root } {
   return $leaves
 }
 
+source [file join [file dirname [info script]] clock_reach.tcl]
+
 # Hang the macros' clock pins on the register tree
 # Each macro gets a buffer of its own beside the leaf buffer that stands nearest
 # to it, driven from that leaf buffer's input. The macro is then clocked with the
@@ -97,26 +99,16 @@ dict for {inst_name pins} $macro_pins {
     utl::warn FLW 943 "$inst_name has no register tree near it and stays on its clock net"
     continue
   }
-  # The buffer is made in the database, so the estimator never sees a macro pin
-  # on the leaf net (insert_buffer after such a move stops with EST-0104).
   # A leaf of the ungated tree can stand 50 um from a macro whose neighbours are
   # all gated. Driving the 25 fF pin over that wire left 84 to 90 ps of slew there
   # (run route-d3), so the buffer stands in the halo beside the pin and the long
   # wire carries only its input.
-  set parent [[$best findITerm A] getNet]
-  set master [[ord::get_db] findMaster $::env(RDOQ_MACRO_CLOCK_BUFFER)]
-  set buffer [odb::dbInst_create $block $master macro_clock_$count]
-  set x [expr {$pin_x - 3 * $dbu}]
-  set y $pin_y
-  $buffer setLocation $x $y
-  $buffer setPlacementStatus PLACED
-  set clock_net [odb::dbNet_create $block macro_clock_net_$count]
-  $clock_net setSigType CLOCK
-  [$buffer findITerm A] connect $parent
-  [$buffer findITerm Y] connect $clock_net
+  set loads {}
   foreach pin $pins {
-    [$inst findITerm [lindex $pin 0]] connect $clock_net
+    lappend loads [$inst findITerm [lindex $pin 0]]
   }
+  clock_buffer_add macro_clock $count $::env(RDOQ_MACRO_CLOCK_BUFFER) [expr {$pin_x - 3 * $dbu}] $pin_y \
+    [[$best findITerm A] getNet] $loads
   utl::info FLW 942 [format "%s on a buffer beside %s, %.1f um away" $inst_name [$best getName] \
     [expr {double($best_distance) / $dbu}]]
   incr count
@@ -124,8 +116,7 @@ dict for {inst_name pins} $macro_pins {
 
 # Registers far from their leaf buffer move to a nearer leaf of their branch
 # (off at 0; a trial setting, run cts-reach1)
-if { [info exists ::env(RDOQ_CLOCK_SINK_REACH)] && $::env(RDOQ_CLOCK_SINK_REACH) > 0 } {
-  source [file join [file dirname [info script]] clock_reach.tcl]
+if { $::env(RDOQ_CLOCK_SINK_REACH) > 0 } {
   clock_reach_mend $::env(RDOQ_CLOCK_SINK_REACH)
 }
 
@@ -168,7 +159,7 @@ for { set round 1 } { $round <= 3 } { incr round } {
   foreach name [dict keys $drivers] {
     set inst [sta::sta_to_db_inst [get_cells $name]]
     set index [lsearch $clock_sizes [[$inst getMaster] getName]]
-    if { $index == [llength $clock_sizes] - 1 && [info procs ::clock_leaf_split] ne "" } {
+    if { $index == [llength $clock_sizes] - 1 && $::env(RDOQ_CLOCK_SINK_REACH) > 0 } {
       # At the largest size, the leaf is split when the clock reach mend is on
       if { [clock_leaf_split [$inst getName]] ne "" } {
         incr resized

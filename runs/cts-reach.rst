@@ -57,3 +57,7 @@ placement; setup and hold are the stage's report before repair.
 Not judged yet: these trials stop before timing repair, global and detailed routing, so neither the
 routed clock slew at TT that sign-off measures nor the skew after repair is known. The mend stays off by
 default until a full run shows it; the run recorded in ``runs/signoff.csv`` was built without it.
+
+After the clock buffers were made by one procedure (``clock_buffer_add``, commit 3ba9105), the tree stage was
+run again in the same way with the mend off (variant ``k4``) and on (``k5``): their tree databases had the same
+MD5 sums as cts-s1's and cts-reach3's (``b783c6f4…`` and ``3f28697d…``).

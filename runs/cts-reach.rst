@@ -61,3 +61,18 @@ default until a full run shows it; the run recorded in ``runs/signoff.csv`` was 
 After the clock buffers were made by one procedure (``clock_buffer_add``, commit 3ba9105), the tree stage was
 run again in the same way with the mend off (variant ``k4``) and on (``k5``): their tree databases had the same
 MD5 sums as cts-s1's and cts-reach3's (``b783c6f4…`` and ``3f28697d…``).
+
+Run cts-reach6 (variant ``k6``, commit 3ba9105) took the whole clock tree stage with the mend on
+(``make step FLOW_VARIANT=k6 STEP=do-4_1_cts RDOQ_CLOCK_SINK_REACH=40 NUM_CORES=4``, 61 min), timing repair
+included, beside cts-s1:
+
+.. code-block:: text
+
+   run           over 40 um   hold buffers   slow setup WNS / TNS   slow hold WNS   fast hold WNS / TNS
+   cts-s1        158          46             -0.5 / -0.5 ps         -20.3 ps        -27.1 / -1006.0 ps
+   cts-reach6    0            43             -9.2 / -20.7 ps        -20.1 ps        -27.1 / -942.0 ps
+
+The worst setup path of cts-reach6 runs through lane 0's trellis (``g_state[3].path_sum[39]`` to
+``g_state[1].path_rate_odd[0]``); neither register is one that the mend moved, and the repair after global
+routing closes misses of this size (grt-mend11 went from -41.8 to +0.5 ps). The fast hold miss of both runs
+is the scan port link that the steps after global routing mend.

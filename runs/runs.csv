@@ -35,3 +35,4 @@ eco-s2,2026-12-25,86e1a21,ECO by threshold-voltage swaps and sign-off,9.4,0,1.8,
 cts-reach1,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9455.3,-61.7,,,,,copy of place-s1; RDOQ_CLOCK_SINK_REACH=40: 55 of 157 registers beyond 40 um moved to a nearer leaf and 102 left; skew 74.7/54.7/45.4 ps SS/TT/FF on placement estimates as cts-s1; see cts-reach.rst
 cts-reach2,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach1 and the 102 on 21 new BUFx4; no register beyond 40 um; 21 clock pins over 55 ps at slow (cts-s1 72); skew 74.7/54.7/44.2 ps
 cts-reach3,2026-12-25,90aa159,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach2 and two BUFx16f leaves split; no clock pin over 55 ps at slow on placement estimates; skew 74.7/54.7/44.2 ps; not routed
+cts-reach6,2026-12-25,3ba9105,clock tree (trial),-9.2,-20.7,-27.1,,,,,copy of place-s1; whole clock stage with RDOQ_CLOCK_SINK_REACH=40; 43 hold buffers (cts-s1 46); no register beyond 40 um of its driver (cts-s1 158); 61 min on 4 threads; see cts-reach.rst

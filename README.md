@@ -98,6 +98,7 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded and peaks at about 47 GB |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone) |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks; about five and a half hours, and detailed routing needs about 48 GB with swap behind it |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

@@ -76,3 +76,19 @@ The worst setup path of cts-reach6 runs through lane 0's trellis (``g_state[3].p
 ``g_state[1].path_rate_odd[0]``); neither register is one that the mend moved, and the repair after global
 routing closes misses of this size (grt-mend11 went from -41.8 to +0.5 ps). The fast hold miss of both runs
 is the scan port link that the steps after global routing mend.
+
+Run grt-reach6 took cts-reach6's database through the global-route stage with its steps after global routing
+(``make step FLOW_VARIANT=k6 STEP=do-5_1_grt NUM_CORES=4``, 58 min beside another run), to read the clock pin
+slew on global-route parasitics at the slow corner, the stage's own measure (FLW-0971):
+
+.. code-block:: text
+
+   run                            clock pins over 55 ps (worst)   slow setup WNS   hold WNS slow / fast
+   grt-s1, before the mend        75 (87.8 ps)                    -1.5 ps          +10.9 / +10.0 ps
+   signoff-c1, after the repair   94 (87.7 ps)                    +0.5 ps          +10.0 / +10.0 ps
+   grt-reach6, before the mend    5 (57.9 ps)                     -8.6 ps          +10.2 / +10.0 ps
+   grt-reach6, after the repair   4 (56.6 ps)                     +0.7 ps          +10.6 / +10.0 ps
+
+With the mend, the worst clock pin on global-route parasitics came down by 31 ps, and the repair after global
+routing closed setup as before. Detailed routing and sign-off of this database have not been run, so the
+routed slew at TT, the skew and the clock trunk layers with the mend are not known yet.

@@ -36,3 +36,4 @@ cts-reach1,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9455.3,
 cts-reach2,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach1 and the 102 on 21 new BUFx4; no register beyond 40 um; 21 clock pins over 55 ps at slow (cts-s1 72); skew 74.7/54.7/44.2 ps
 cts-reach3,2026-12-25,90aa159,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach2 and two BUFx16f leaves split; no clock pin over 55 ps at slow on placement estimates; skew 74.7/54.7/44.2 ps; not routed
 cts-reach6,2026-12-25,3ba9105,clock tree (trial),-9.2,-20.7,-27.1,,,,,copy of place-s1; whole clock stage with RDOQ_CLOCK_SINK_REACH=40; 43 hold buffers (cts-s1 46); no register beyond 40 um of its driver (cts-s1 158); 61 min on 4 threads; see cts-reach.rst
+grt-reach6,2026-12-25,3ba9105,global route (trial),0.7,0,10.0,0,,,,cts-reach6 database; global route with the steps after it; 4 threads; 58 min; clock pins over 55 ps at slow on global-route parasitics 4 (worst 56.6 ps) against 94 (87.7 ps) in signoff-c1; not detail-routed

@@ -37,7 +37,14 @@ The sign-off command inside ``make signoff`` ran in the clean checkout's folder,
 not present, so its ``lock`` check was not applicable (N/A). It was run again on the same database, unchanged,
 from a checkout of the same commit in a folder where the lock is present:
 ``signoff run signoff/rdoq.toml -D results=<clean checkout>/build/flow/results/asap7/rdoq/base-eco --record -j 14``.
-``runs/signoff.csv`` is that repeat's record. The first run's verdict:
+``runs/signoff.csv`` is that repeat's record (41 min on 14 threads). Its verdict:
+
+.. code-block:: text
+
+   SIGNOFF OPEN rdoq (not signed off): 27 passed; open: clocks; not applicable: frozen, antenna, rebuilt,
+   levels, faults, record
+
+with ``lock`` passing and every other item as in the first run. The first run's verdict:
 
 .. code-block:: text
 

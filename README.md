@@ -27,8 +27,8 @@ in a clean checkout: synthesis, placement, clock tree, global and detailed route
 passes), the ECO stage, GDS, then sign-off and the own checks, in 4 h 43 min on 14 threads
 (`runs/signoff-c1.rst`). Its verdict is **SIGNOFF OPEN with 26 checks passed and one open, `clocks`**. In the
 clean checkout's folder the locked limits were not present, so its `lock` check was not applicable; the same
-database was signed off again, unchanged, from a checkout of the same commit with the lock present, and
-`runs/signoff.csv` is that repeat's record. Figures below come from run signoff-c1 unless another is named.
+database was signed off again, unchanged, from a checkout of the same commit with the lock present: SIGNOFF
+OPEN with 27 passed (`lock` among them) and `clocks` open, recorded in `runs/signoff.csv`. Figures below come from run signoff-c1 unless another is named.
 Later commits add the clock reach mend (off by default) and records; they do not change what `make signoff`
 builds.
 

@@ -102,8 +102,10 @@ export RDOQ_MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 # Clock pin slew target at the slow corner, in ps, and the sizes the tree may take
 export RDOQ_CLOCK_SLEW_TARGET ?= 55
 # Registers farther than this from their leaf buffer, in um, move to a nearer leaf
-# of their branch (flow/clock_reach.tcl); 0 leaves the tree as built
-export RDOQ_CLOCK_SINK_REACH ?= 0
+# of their branch or get a buffer of their own (flow/clock_reach.tcl); 0 leaves the
+# tree as built. 40 um took every clock pin under 57 ps at the slow corner on global
+# route parasitics (run grt-reach6), against 87.7 ps with the tree as built.
+export RDOQ_CLOCK_SINK_REACH ?= 40
 export RDOQ_CLOCK_REACH_BUFFER ?= BUFx4_ASAP7_75t_L
 export RDOQ_CLOCK_SIZES ?= BUFx2_ASAP7_75t_L BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L BUFx16f_ASAP7_75t_L
 export HOLD_SLACK_MARGIN ?= 10

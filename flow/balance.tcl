@@ -39,6 +39,80 @@ proc ::latency_spread { means } {
   return [format "group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$low]]
 }
 
+# Take out the first buffer behind the late clock gates
+# The tree builder gives each gated net a tree of its own. Behind the context
+# store's shadow-entry gates, which clock 7 registers each, it put a buffer that
+# feeds two more, and those registers were the latest of the block, 63 ps behind
+# the ungated mean on the routed database of run signoff-c1. Where a gate more
+# than RDOQ_BALANCE_LATE behind the ungated mean drives one buffer alone, and
+# that buffer drives at most RDOQ_BALANCE_COLLAPSE_FANOUT buffers, the gate drives
+# those buffers itself, which takes one buffer's delay off its registers.
+# 0 leaves the gated trees as built.
+proc ::gate_buffer_collapse { max_fanout } {
+  set block [ord::get_db_block]
+  set means [gated_latencies clk]
+  if { ![dict exists $means ""] } {
+    return 0
+  }
+  set target [lindex [dict get $means ""] 0]
+  set removed 0
+  dict for {gate entry} $means {
+    lassign $entry mean count
+    if { $gate eq "" || $mean - $target <= $::env(RDOQ_BALANCE_LATE) } {
+      continue
+    }
+    set gclk [[$block findInst $gate] findITerm GCLK]
+    set net [$gclk getNet]
+    if { $net eq "NULL" } {
+      continue
+    }
+    set loads {}
+    foreach iterm [$net getITerms] {
+      if { [$iterm isInputSignal] } {
+        lappend loads $iterm
+      }
+    }
+    if { [llength $loads] != 1 } {
+      continue
+    }
+    set buffer [[lindex $loads 0] getInst]
+    if { ![string match BUF* [[$buffer getMaster] getName]] } {
+      continue
+    }
+    set out_net [[$buffer findITerm Y] getNet]
+    if { $out_net eq "NULL" } {
+      continue
+    }
+    set next {}
+    set tree_only 1
+    foreach iterm [$out_net getITerms] {
+      if { ![$iterm isInputSignal] } {
+        continue
+      }
+      lappend next $iterm
+      if { ![string match BUF* [[[$iterm getInst] getMaster] getName]] } {
+        set tree_only 0
+      }
+    }
+    if { !$tree_only || [llength $next] == 0 || [llength $next] > $max_fanout } {
+      continue
+    }
+    foreach iterm $next {
+      $iterm disconnect
+      $iterm connect $net
+    }
+    odb::dbInst_destroy $buffer
+    odb::dbNet_destroy $out_net
+    incr removed
+  }
+  estimate_parasitics -placement
+  return $removed
+}
+if { $::env(RDOQ_BALANCE_COLLAPSE_FANOUT) > 0 } {
+  set collapsed [gate_buffer_collapse $::env(RDOQ_BALANCE_COLLAPSE_FANOUT)]
+  utl::info FLW 953 "Collapsing: $collapsed late gates drive their tree's second level, [latency_spread [gated_latencies clk]]"
+}
+
 # Advance the late clock gates
 # Some gates hang deep in the tree and clock their registers 40 to 60 ps after the
 # ungated ones. The clock pin of each gate more than RDOQ_BALANCE_LATE behind the

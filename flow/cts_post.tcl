@@ -142,10 +142,36 @@ source [file join [file dirname [info script]] balance.tcl]
 # buffer whose loads see more than RDOQ_CLOCK_SLEW_TARGET at the slow corner takes
 # the next larger size, for up to three rounds. With the clock reach mend on, a
 # leaf buffer already at the largest size is split instead (flow/clock_reach.tcl).
+# With RDOQ_CLOCK_SLEW_TREE at 1, the input pins of the tree's own buffers and
+# clock gates count too: a BUFx8 that the gate advancing had given 23 loads
+# reached 99 ps there on global-route parasitics (run grt-reach6), and the
+# registers behind it were the block's latest.
+proc ::clock_tree_input_pins { } {
+  set pins {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    set master_name [[$inst getMaster] getName]
+    if { ![regexp {^(BUF|HB|INV|CKINV|ICG)} $master_name] } {
+      continue
+    }
+    set input [$inst findITerm [expr {[string match ICG* $master_name] ? "CLK" : "A"}]]
+    if { $input eq "NULL" || [$input getNet] eq "NULL" || [[$input getNet] getSigType] ne "CLOCK" } {
+      continue
+    }
+    if { [::clock_net_driver [$input getNet]] eq "NULL" } {
+      continue
+    }
+    lappend pins [get_pins [$inst getName]/[[$input getMTerm] getName]]
+  }
+  return $pins
+}
 set clock_sizes $::env(RDOQ_CLOCK_SIZES)
 for { set round 1 } { $round <= 3 } { incr round } {
   set drivers [dict create]
-  foreach pin [all_registers -clock_pins] {
+  set pins [all_registers -clock_pins]
+  if { $::env(RDOQ_CLOCK_SLEW_TREE) } {
+    set pins [concat $pins [clock_tree_input_pins]]
+  }
+  foreach pin $pins {
     set slew [expr {[get_property $pin slew_max] * 1.0}]
     if { $slew <= $::env(RDOQ_CLOCK_SLEW_TARGET) } {
       continue

@@ -38,3 +38,5 @@ cts-reach3,2026-12-25,90aa159,clock tree (tree only; trial),-79.5,-9461.8,-49.7,
 cts-reach6,2026-12-25,3ba9105,clock tree (trial),-9.2,-20.7,-27.1,,,,,copy of place-s1; whole clock stage with RDOQ_CLOCK_SINK_REACH=40; 43 hold buffers (cts-s1 46); no register beyond 40 um of its driver (cts-s1 158); 61 min on 4 threads; see cts-reach.rst
 grt-reach6,2026-12-25,3ba9105,global route (trial),0.7,0,10.0,0,,,,cts-reach6 database; global route with the steps after it; 4 threads; 58 min; clock pins over 55 ps at slow on global-route parasitics 4 (worst 56.6 ps) against 94 (87.7 ps) in signoff-c1; not detail-routed
 signoff-c1,2026-12-25,83cba6d,make signoff from a clean checkout,13.9,0,1.8,0,0,21864,165742,one command from synthesis to GDS and sign-off on 14 threads; 4 h 43 min; placement and clock tree bit for bit place-s1 and cts-s1; router violations 31378/3606/2269/53/3/3/0 after passes 0 to 6 in 98 min (peak 47.7 GB); ECO one hold swap; sign-off SIGNOFF OPEN with 26 passed and clocks open (5 pins up to 64.8 ps TT); lock N/A in the clean folder so sign-off was repeated on the same database with the lock: 27 passed, clocks open (runs/signoff.csv); own checks: scan xprop slvt (18.91%) pass; skew 89.7 ps SS miss; rules miss (973 trunk shapes M1-M4; 40 trunk nets on M7); see signoff-c1.rst
+cts-collapse1,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9463.8,-49.7,,,,,copy of place-s1; reach mend on and RDOQ_BALANCE_COLLAPSE_FANOUT=4; 7 late gates collapsed; gate means 483.2 to 517.8 ps (cts-reach6 484.0 to 544.3); skew at the tree SS 57.0 core / 45.2 registers (cts-reach6 74.7); see cts-balance.rst
+cts-collapse2,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9407.2,-49.7,,,,,as cts-collapse1 and RDOQ_CLOCK_SLEW_TREE=1; 20 tree drivers sized up; skew at the tree SS 47.7 core / 45.5 registers; tree input pins over 55 ps at slow 24 (cts-reach6 143); see cts-balance.rst

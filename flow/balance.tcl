@@ -39,6 +39,23 @@ proc ::latency_spread { means } {
   return [format "group means %.1f to %.1f ps" [tcl::mathfunc::min {*}$low] [tcl::mathfunc::max {*}$low]]
 }
 
+# The mean latency of the ungated registers, and the clock gates whose registers'
+# mean lies more than RDOQ_BALANCE_LATE behind it; nothing without ungated registers
+proc ::late_gates { } {
+  set means [gated_latencies clk]
+  if { ![dict exists $means ""] } {
+    return {}
+  }
+  set target [lindex [dict get $means ""] 0]
+  set late {}
+  dict for {gate entry} $means {
+    if { $gate ne "" && [lindex $entry 0] - $target > $::env(RDOQ_BALANCE_LATE) } {
+      lappend late $gate
+    }
+  }
+  return [list $target $late]
+}
+
 # Take out the first buffer behind the late clock gates
 # The tree builder gives each gated net a tree of its own. Behind the context
 # store's shadow-entry gates, which clock 7 registers each, it put a buffer that
@@ -50,17 +67,8 @@ proc ::latency_spread { means } {
 # 0 leaves the gated trees as built.
 proc ::gate_buffer_collapse { max_fanout } {
   set block [ord::get_db_block]
-  set means [gated_latencies clk]
-  if { ![dict exists $means ""] } {
-    return 0
-  }
-  set target [lindex [dict get $means ""] 0]
   set removed 0
-  dict for {gate entry} $means {
-    lassign $entry mean count
-    if { $gate eq "" || $mean - $target <= $::env(RDOQ_BALANCE_LATE) } {
-      continue
-    }
+  foreach gate [lindex [late_gates] 1] {
     set gclk [[$block findInst $gate] findITerm GCLK]
     set net [$gclk getNet]
     if { $net eq "NULL" } {
@@ -121,16 +129,11 @@ if { $::env(RDOQ_BALANCE_COLLAPSE_FANOUT) > 0 } {
 set block [ord::get_db_block]
 set advanced 0
 for { set pass 1 } { $pass <= 2 } { incr pass } {
-  set means [gated_latencies clk]
-  if { ![dict exists $means ""] } {
+  lassign [late_gates] target gates
+  if { $target eq "" } {
     break
   }
-  set target [lindex [dict get $means ""] 0]
-  dict for {gate entry} $means {
-    lassign $entry mean count
-    if { $gate eq "" || $mean - $target <= $::env(RDOQ_BALANCE_LATE) } {
-      continue
-    }
+  foreach gate $gates {
     set iterm [[$block findInst $gate] findITerm CLK]
     set driver NULL
     foreach other [[$iterm getNet] getITerms] {

@@ -25,8 +25,29 @@ guide of its own layer.
   The router's access from an M1 pin up to M5 often runs along M4 for a few microns before it climbs.
 - Among ``detailed_route``'s options (its help in this OpenROAD) only one bottom and one top routing layer
   exist, for all nets; no per-net layer limit was found, so better guides alone would not keep the trunks
-  off M1 to M4. Not tried yet: routing the trunk nets in a detailed-route run of their own and
-  holding their wires while the other nets are routed.
+  off M1 to M4.
+
+Trunk nets routed alone (trial trunk-alone)
+-------------------------------------------
+
+To see whether the other nets push the trunks off their layers, a scratch copy of grt-reach6's
+``5_1_grt.odb`` kept only the trunk nets and the supplies (163,459 nets removed, their pins left as
+obstacles), and the detailed router ran its first pass on it (6 threads, 23 min, 17 GB, 998 violations).
+``scripts/trunk_guides.py`` on the result (685 nets count as trunks there, since the removed leaf nets no
+longer end the walk):
+
+.. code-block:: text
+
+   guides on M1 to M4 longer than 3.0 um: 12 on 8 nets (M4 12)
+   trunk shapes on M1 to M4 beyond pin access: 411 (M2 24, M3 42, M4 345)
+     of which inside a guide of their layer: 74 (M4 74)
+   trunk nets with wires on M7: 33, of which with an M7 guide: 0
+
+The router leaves the trunk layers with no other net in its way, so a separate routing run alone would not
+help. With the routing layers set to M5 and M6 for that run (``set_routing_layers -signal M5-M6``), it
+found no path down to the M1 pins (DRT-0255) and was stopped. A way that remains: obstructions on M2 to M4
+everywhere but around the trunk nets' pins while the trunk nets are routed alone, then their wires held
+as fixed while the other nets are routed. Not tried.
 
 The distance and length figures come from a scratch script run on signoff-c1's ``5_2_route.odb`` with the
 rules check's own functions; they are not part of ``scripts/trunk_guides.py``.

@@ -69,3 +69,31 @@ the tree's buffers and gates over 55 ps at the slow corner on placement estimate
   from the ``clk`` port through the constraints' BUFx2 driving cell (157 and 165 ps), and three hang on a
   BUFx16f that the tree builder inserted for wire length and that drives five leaf buffers 85 to 106 ps.
 - Setup before repair stayed at -79.5 ps (a data path); fast hold before repair stayed at -49.7 ps.
+
+Whole clock stage and global route (cts-collapse2f, grt-collapse2)
+------------------------------------------------------------------
+
+Variant ``m2`` then took the whole clock tree stage with both mends (4 threads, 70 min,
+``make step FLOW_VARIANT=m2 STEP="do-4_1_cts do-4_cts do-5_1_grt" RDOQ_BALANCE_COLLAPSE_FANOUT=4
+RDOQ_CLOCK_SLEW_TREE=1 NUM_CORES=4``). Its global route was stopped once by a memory watch while run
+signoff-c2 routed beside it, and was run again from ``4_cts.odb``. Compared with the same stages of run
+signoff-c2, which built the same placement with the clock reach mend alone (its clock tree database is
+bit for bit cts-reach6's):
+
+.. code-block:: text
+
+                                           signoff-c2 (reach)   m2 (reach, collapse 4, tree slew)
+   after the clock stage's repair
+     setup / hold at SS                    -9.2 / -20.1 ps      -12.0 / -20.1 ps
+     hold at FF                            -27.1 ps             -27.1 ps
+   global route, after its steps
+     setup at SS                           +0.7 ps              -0.0 ps
+     hold at SS / FF                       +10.6 / +10.0 ps     +11.1 / +10.0 ps
+     clock pins over 55 ps at slow         4 (56.6 ps)          4 (56.6 ps)
+     register skew at SS, derates off      81.2 ps (grt-reach6)  61.8 ps
+     tree input pins over 55 ps at slow    209 (grt-reach6)      123
+
+The skew on global-route parasitics is OpenSTA's over the registers' clock pins at the slow corner with the
+derates off, read by a script outside the repository; the own skew check reads the routed wires and is not
+comparable to it: on signoff-c1's routed database it read 89.7 ps, where this measure read 81.2 ps on
+grt-reach6, whose tree differs from signoff-c1's only by the clock reach mend. The mends are not detail-routed yet and stay off by default.

@@ -40,3 +40,8 @@ grt-reach6,2026-12-25,3ba9105,global route (trial),0.7,0,10.0,0,,,,cts-reach6 da
 signoff-c1,2026-12-25,83cba6d,make signoff from a clean checkout,13.9,0,1.8,0,0,21864,165742,one command from synthesis to GDS and sign-off on 14 threads; 4 h 43 min; placement and clock tree bit for bit place-s1 and cts-s1; router violations 31378/3606/2269/53/3/3/0 after passes 0 to 6 in 98 min (peak 47.7 GB); ECO one hold swap; sign-off SIGNOFF OPEN with 26 passed and clocks open (5 pins up to 64.8 ps TT); lock N/A in the clean folder so sign-off was repeated on the same database with the lock: 27 passed, clocks open (runs/signoff.csv); own checks: scan xprop slvt (18.91%) pass; skew 89.7 ps SS miss; rules miss (973 trunk shapes M1-M4; 40 trunk nets on M7); see signoff-c1.rst
 cts-collapse1,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9463.8,-49.7,,,,,copy of place-s1; reach mend on and RDOQ_BALANCE_COLLAPSE_FANOUT=4; 7 late gates collapsed; gate means 483.2 to 517.8 ps (cts-reach6 484.0 to 544.3); skew at the tree SS 57.0 core / 45.2 registers (cts-reach6 74.7); see cts-balance.rst
 cts-collapse2,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9407.2,-49.7,,,,,as cts-collapse1 and RDOQ_CLOCK_SLEW_TREE=1; 20 tree drivers sized up; skew at the tree SS 47.7 core / 45.5 registers; tree input pins over 55 ps at slow 24 (cts-reach6 143); see cts-balance.rst
+cts-collapse2f,2026-12-25,264c091,clock tree (trial),-12.0,-44.9,-27.1,,,,,copy of place-s1; whole clock stage with the reach mend RDOQ_BALANCE_COLLAPSE_FANOUT=4 and RDOQ_CLOCK_SLEW_TREE=1 (variant m2); 41 hold buffers; 70 min on 4 threads; see cts-balance.rst
+grt-collapse2,2026-12-25,264c091,global route (trial),0.0,0,10.0,0,,,,cts-collapse2f database; global route with its steps; stopped once by the memory watch beside signoff-c2's router and run again; clock pins over 55 ps at slow 4 (56.6 ps); register skew at SS on global-route parasitics 61.8 ps (grt-reach6 81.2); tree input pins over 55 ps 123 (209); not detail-routed
+trunk-alone,2026-12-25,264c091,detailed route (trial),,,,,998,,,scratch copy of grt-reach6 with only the clock trunk nets; first router pass in 23 min on 6 threads (17 GB); 411 trunk shapes on M1-M4 beyond pin access and 33 nets on M7: the router leaves the trunk layers with no other net; with routing layers M5-M6 it found no path to the pins (DRT-0255); see trunk-guides.rst
+trunk-obstructed,2026-12-25,5a51de2,detailed route (trial),,,,,,,,as trunk-alone with M2-M4 obstructed but 0.6 um around the trunk pins; stopped by the memory watch at 60% of the first pass (772 violations) beside signoff-c2; no result
+signoff-c2,2026-12-25,4bff429,make signoff from a clean checkout,9.1,0,-12.7,0,0,21866,165747,clock reach mend on; one command on 14 threads with trials beside it; 5 h 36 min; placement bit for bit place-s1 and clock tree bit for bit cts-reach6; router violations 30573/3541/2305/35/2/2/0 in 119 min (peak 46.4 GB); ECO 33 SLVT swaps and 3 hold swaps; SIGNOFF FAIL with 25 passed: clock pin slew passes (47.2 ps TT; signoff-c1 64.8), hold misses (-12.7 ps SS on scan_in[5] with no port buffer; -3.7 ps FF), 136 data pins over the slew limit (0.4353 ns); clocks failed only on the stale pending row; own checks: skew 87.8 ps SS miss, rules miss (1018 shapes, 33 M7 nets); scan xprop slvt pass; see signoff-c2.rst

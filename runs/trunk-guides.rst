@@ -47,7 +47,10 @@ The router leaves the trunk layers with no other net in its way, so a separate r
 help. With the routing layers set to M5 and M6 for that run (``set_routing_layers -signal M5-M6``), it
 found no path down to the M1 pins (DRT-0255) and was stopped. A way that remains: obstructions on M2 to M4
 everywhere but around the trunk nets' pins while the trunk nets are routed alone, then their wires held
-as fixed while the other nets are routed. Not tried.
+as fixed while the other nets are routed. A first trial (trunk-obstructed: 6,343 obstructions on each of
+M2 to M4 leaving 0.6 um around each of the 5,089 trunk pins, routing layers M2 to M6, 3 threads) reached
+60% of the router's first pass with 772 violations, then its memory rose to 31 GB while the sign-off of run signoff-c2
+ran beside it, and the memory watch stopped it; it gave no result.
 
 The distance and length figures come from a scratch script run on signoff-c1's ``5_2_route.odb`` with the
 rules check's own functions; they are not part of ``scripts/trunk_guides.py``.

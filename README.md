@@ -22,30 +22,32 @@ review's findings and their tests are in `doc/design_review.rst`. The run record
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
-specification's *RTL freeze* section). Run `signoff-c1` built commit 83cba6d with one command, `make signoff`,
-in a clean checkout: synthesis, placement, clock tree, global and detailed route (no violation after seven
-passes), the ECO stage, GDS, then sign-off and the own checks, in 4 h 43 min on 14 threads
-(`runs/signoff-c1.rst`). Its verdict is **SIGNOFF OPEN with 26 checks passed and one open, `clocks`**. In the
-clean checkout's folder the locked limits were not present, so its `lock` check was not applicable; the same
-database was signed off again, unchanged, from a checkout of the same commit with the lock present: SIGNOFF
-OPEN with 27 passed (`lock` among them) and `clocks` open, recorded in `runs/signoff.csv`. Figures below come from run signoff-c1 unless another is named.
-Later commits add the clock reach mend (off by default) and records; they do not change what `make signoff`
-builds.
+specification's *RTL freeze* section).
+
+The latest build is run `signoff-c2`: commit 4bff429, which turned the clock reach mend on, built with one
+command, `make signoff`, in a clean checkout beside the locked limits: synthesis, placement, clock tree, global
+and detailed route (no violation after seven passes), the ECO stage, GDS, then sign-off and the own checks
+(`runs/signoff-c2.rst`). Its verdict is **SIGNOFF FAIL**: the clock pin slew that run `signoff-c1` left open
+now passes, but hold misses by 12.7 ps on one scan input and data slew by up to 0.115 ns on 136 pins, two
+misses that signoff-c1 (commit 83cba6d, the mend off) did not have. Both are now in `signoff/pending`, with
+their causes, which lie in the flow's steps and not in the mend. `runs/signoff.csv` is signoff-c2's record.
+Later commits add two clock tree mends that are off by default, a diagnostic script and records; they do
+not change what `make signoff` builds. Figures below come from signoff-c2 unless another run is named.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: +13.9 ps func SS, worst of both modes and corners | sign-off `slack`, signoff-c1 |
-| hold | 0 | met: +1.8 ps SS, +3.5 ps FF | sign-off `slack`, signoff-c1 |
+| core clock at SS | 850 MHz (1.176 ns) | met: +9.1 ps after the ECO (signoff-c1: +13.9 ps) | sign-off `slack`, signoff-c2 |
+| hold | 0 | miss: -12.7 ps SS, -3.7 ps TT on `scan_in[5]`; -3.7 ps FF on `coef_data[33]` (signoff-c1: +1.8 ps SS, +3.5 ps FF) | sign-off `slack`, signoff-c2 |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
-| starting utilization | 53% | 52.95% | place-s1 (signoff-c1's placement is the same bit for bit) |
-| SLVT share | at most 28% | 18.91% | `make check-slvt`, signoff-c1 |
-| skew, core domain | 80 ps | 89.7 ps SS (miss), 63.8 TT, 50.4 FF | `make check-skew`, signoff-c1 |
-| static IR drop | 2.5% | 1.89% and 1.71% at 80.0 mW (estimate, typical-only macro views) | sign-off `ir`, signoff-c1 |
-| clock pin slew at TT | 60 ps | 64.8 ps on 5 of 18,847 pins (miss) | sign-off `clocks`, signoff-c1 |
-| data slew | 0.32 ns | no pin over; worst 0.3147 ns | sign-off `electrical`, signoff-c1 |
-| routing, DRC, LVS | clean | pass: no router or checker violation, the GDS traced without a short or open | sign-off `routing`, `drc`, `lvs`, signoff-c1 |
-| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, signoff-c1 |
+| starting utilization | 53% | 52.95% | place-s1 (the placement of both make signoff runs is the same bit for bit) |
+| SLVT share | at most 28% | 18.93% | `make check-slvt`, signoff-c2 |
+| skew, core domain | 80 ps | 87.8 ps SS (miss), 63.2 TT, 51.5 FF | `make check-skew`, signoff-c2 |
+| static IR drop | 2.5% | 1.89% and 1.71% at 80.0 mW (estimate, typical-only macro views) | sign-off `ir`, signoff-c2 |
+| clock pin slew at TT | 60 ps | met: worst 47.2 ps, none of 18,847 pins over (signoff-c1: 64.8 ps on 5 pins) | sign-off `clocks`, signoff-c2 |
+| data slew | 0.32 ns | miss: 136 pins over at SS, worst 0.4353 ns (signoff-c1: none over, worst 0.3147 ns) | sign-off `electrical`, signoff-c2 |
+| routing, DRC, LVS | clean | pass: no router or checker violation, the GDS traced without a short or open | sign-off `routing`, `drc`, `lvs`, signoff-c2 |
+| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, signoff-c2 |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
 
 Closed:
@@ -61,33 +63,44 @@ Closed:
   power grid to M9, padding, scan swap and stitching; timing met at placement.
 - Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period and M5 straps over the
   macros (run `ir-g1`).
-- Clock tree with the macros on the register tree beside their pins; global route without overflow.
-- Steps after global routing (`flow/grt_post.tcl`): data slew repaired 20% below the limit, the scan ports'
-  first links given 20 ps of hold, then timing repaired again (runs `grt-mend1` to `grt-mend11`).
-- Detailed routing converges: 31,378 violations after the first pass, none after the seventh (signoff-c1).
+- Clock tree with the macros on the register tree beside their pins, and the clock reach mend
+  (`flow/clock_reach.tcl`): no register farther than 40 um from its leaf buffer. The routed clock pin slew
+  passes sign-off (signoff-c2; runs `cts-reach1` to `cts-reach6`, `grt-reach6`).
+- Global route without overflow; steps after it repair data slew with a margin and timing again
+  (`flow/grt_post.tcl`).
+- Detailed routing converges: 30,573 violations after the first pass, none after the seventh (signoff-c2).
 - ECO on the routed database by threshold-voltage swaps, with no change of footprint or wire (`make eco-step`,
-  vt mode by default; runs `eco-s2`, signoff-c1).
-- `make signoff` from a clean checkout to GDS, sign-off and own checks (run signoff-c1); placement and clock
-  tree repeat the stage-by-stage runs bit for bit.
+  vt mode by default).
+- `make signoff` from a clean checkout to GDS, sign-off and own checks (runs signoff-c1 and signoff-c2);
+  placement and clock tree repeat the stage-by-stage runs bit for bit.
 
 Open:
 
-- Clock pin slew: 5 of 18,847 register clock pins reach 64.8 ps at TT against 60 (sign-off `clocks`, the one
-  open sign-off item). Cause: the tree builder leaves registers up to 96 um from their leaf buffer (158 beyond
-  40 um), and the worst pins are among them. The clock reach mend (`RDOQ_CLOCK_SINK_REACH=40`,
-  `flow/clock_reach.tcl`) left none beyond 40 um, and on global-route parasitics it took the worst clock pin at
-  the slow corner from 87.7 to 56.6 ps and the pins over 55 ps from 94 to 4, with setup +0.7 ps after the
-  repair (runs `cts-reach1` to `cts-reach6`, `grt-reach6`). It has not been detail-routed or signed off, so
-  it is off by default.
-- Core skew 89.7 ps at SS against 80 (own check `check-skew`). At the clock tree stage it is 74.7 ps on
-  placement estimates; on the routed wires lane 0's traceback `index_buffer` registers arrive earliest and
-  the context store's shadow entries latest.
-- Clock trunk layers (own check `check-rules`): 973 trunk shapes on M1 to M4 lie more than 1 um from a pin of
-  their net, and 40 trunk nets have wires on M7. Global routing keeps the trunks on M5 and M6; the detailed
-  router leaves them. The M7 bands and the padding pass. The measured report is `runs/rules-signoff-c1.rst`.
-- The detailed router's memory peaks at about 47.7 GB at 14 threads, which leaves almost nothing on a 48 GB
-  machine; signoff-c1 ran with a 16 GB swap file and the kernel swapped out about 350 MB. A machine without
-  swap may lose this step.
+- Hold (sign-off `slack`): `scan_in[5]` drives the first scan input of its chain with no buffer and misses
+  by 12.7 ps at SS. The scan_in ports are stitched after the placer buffers the ports, so a scan_in port has
+  a buffer only where a later repair puts one (in signoff-c1 all eight had one); the steps after global
+  routing give the scan ports' links 20 ps of hold but judge it on placement estimates. `coef_data[33]` to
+  `u_lane[1].u_front_end.skid_tail[1]` misses by 3.7 ps at FF. The ECO stage's threshold-voltage mode had
+  nothing left to swap.
+- Data slew and port buffers (sign-off `electrical`): 136 pins over 0.32 ns, worst 0.4353 ns, mostly the
+  113 loads of one BUFx10 net. The net was already over the limit on global-route parasitics after the
+  stage's last timing repair, which resized 203 cells and removed a buffer; the slew repair runs before that
+  repair only. `port_buffers` fails on `scan_in[5]` (above).
+- Core skew 87.8 ps at SS against 80 (own check `check-skew`). The latest registers are the context store's
+  shadow entries: behind their clock gates the tree builder put a buffer that feeds two more, and the gate
+  advancing had loaded one trunk buffer with 23 pins at 88 to 100 ps of slew (`runs/cts-balance.rst`). Two
+  mends, both off by default, take the register skew to 47.7 ps at the tree stage and to 61.8 ps on
+  global-route parasitics (against 81.2 ps; runs `cts-collapse1`, `cts-collapse2`, `grt-collapse2`):
+  `RDOQ_BALANCE_COLLAPSE_FANOUT=4` (a late gate drives its tree's second level) and `RDOQ_CLOCK_SLEW_TREE=1`
+  (slew sizing at the tree's own pins). They have not been detail-routed.
+- Clock trunk layers (own check `check-rules`): 1,018 trunk shapes on M1 to M4 lie more than 1 um from a pin
+  of their net, and 33 trunk nets have wires on M7 (`runs/rules-signoff-c2.rst`). Global routing keeps the
+  trunks on M5 and M6 but for 72 M4 spans on 32 nets; the detailed router leaves the guides, and did so
+  too with every other net removed (`runs/trunk-guides.rst`, `scripts/trunk_guides.py`). The M7 bands and
+  the padding pass.
+- The detailed router's memory peaks at about 46 to 48 GB at 14 threads, which leaves almost nothing on a
+  48 GB machine; both make signoff runs had a 16 GB swap file behind them. A machine without swap may lose
+  this step.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64, 1.5 mW
   per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
@@ -105,7 +118,7 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded and peaks at about 47 GB |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone) |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks; 4 h 43 min in run signoff-c1, and detailed routing needs about 48 GB with swap behind it |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks; 4 h 43 min in run signoff-c1, about 5 h 35 min in signoff-c2 with trials beside it, and detailed routing needs about 48 GB with swap behind it |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |
@@ -124,7 +137,7 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | `tests/cases/` | vectors generated by the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
 | `flow/` | synthesis, floorplan, power grid, scan, placement and later stages, over OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks |
+| `scripts/` | the project's own checks, and `trunk_guides.py`, a diagnostic of the clock trunks against the global-route guides |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
 | `doc/` | specification, interface and design review |

@@ -84,3 +84,8 @@ min = 995
 [[goal]]
 figure = "bench_cost_latency_cycles"
 max = 12
+
+# outline fixed at RTL freeze: 263.466 x 188.190 um, 1.4:1, sized for 53% starting utilization
+[[goal]]
+figure = "die_area_um2"
+max = 49582

@@ -54,9 +54,10 @@ export MAX_ROUTING_LAYER = M7
 # Placement
 export LAYER_PARASITICS_FILE = $(FLOW_DIR)/wire_rc.tcl
 export PLACE_DENSITY ?= 0.62
-export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
+export RDOQ_PLACE_MAX_FANOUT ?= 40
+export PRE_GLOBAL_PLACE_TCL = $(FLOW_DIR)/place_pre.tcl
 export POST_GLOBAL_PLACE_TCL = $(FLOW_DIR)/scan_stitch.tcl
-export PRE_RESIZE_TCL = $(FLOW_DIR)/padding.tcl
+export PRE_RESIZE_TCL = $(FLOW_DIR)/place_pre.tcl
 export PRE_DETAIL_PLACE_TCL = $(FLOW_DIR)/padding.tcl
 
 # Setup repair after detailed placement
@@ -100,12 +101,12 @@ export RDOQ_BALANCE_LATE ?= 25
 export RDOQ_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 # A late clock gate that drives one buffer, which drives at most this many buffers,
 # drives those itself (flow/balance.tcl); 0 leaves the gated trees as built
-export RDOQ_BALANCE_COLLAPSE_FANOUT ?= 0
+export RDOQ_BALANCE_COLLAPSE_FANOUT ?= 4
 export RDOQ_MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 # Clock pin slew target at the slow corner, in ps, and the sizes the tree may take
 export RDOQ_CLOCK_SLEW_TARGET ?= 55
 # 1: the tree's own buffer and clock gate inputs are sized for that target too
-export RDOQ_CLOCK_SLEW_TREE ?= 0
+export RDOQ_CLOCK_SLEW_TREE ?= 1
 # Registers farther than this from their leaf buffer, in um, move to a nearer leaf
 # of their branch or get a buffer of their own (flow/clock_reach.tcl); 0 leaves the
 # tree as built. 40 um took every clock pin under 57 ps at the slow corner on global

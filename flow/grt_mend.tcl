@@ -45,14 +45,15 @@ mend_route slew
 # rest of the step gives -41.8 ps without it. Route-s1's one clock pin over the
 # sign-off limit lies 86 um from the other loads of its buffer, where a buffer at
 # their centre would not serve it.
-estimate_parasitics -placement
 
 # Scan ports below the hold margin
 # The one hold miss of route-s1 ran from a scan_in port to the first register of
 # its chain: 10 ps on global-route parasitics, -0.27 ps on the routed design. The
 # port's links get RDOQ_MEND_HOLD_MARGIN. The other scan links keep the stage's
 # margin: at 20 ps on placement parasitics, 4,456 of them would take a delay cell
-# (run grt-mend 6).
+# (run grt-mend 6). The links are judged on the global routes: on placement
+# estimates the scan_in[5] link of run signoff-c2 passed and then missed hold by
+# 12.7 ps routed.
 unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
 source [file join [file dirname [info script]] delay_cells.tcl]
 set lacking [hold_lacking $::env(RDOQ_MEND_HOLD_MARGIN) -from [get_ports scan_in*] -group_path_count 100]

@@ -18,4 +18,16 @@ check_placement -verbose
 log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_mend_repair.rpt
 estimate_parasitics -global_routing
 mend_report "after repair"
+
+# Repair data slew again
+# The timing repair resizes and removes buffers: in run signoff-c2 it left 55
+# pins over the slew limit, which it does not judge, and they were 136 routed.
+global_route -start_incremental
+log_cmd repair_design -slew_margin $::env(RDOQ_MEND_SLEW_MARGIN) -verbose
+source [file join [file dirname [info script]] padding.tcl]
+log_cmd detailed_placement
+check_placement -verbose
+log_cmd global_route -end_incremental -congestion_report_file $::env(REPORTS_DIR)/congestion_mend_slew.rpt
+estimate_parasitics -global_routing
+mend_report "after slew repair"
 write_guides $::env(RESULTS_DIR)/route.guide

@@ -17,6 +17,8 @@ proc ::mend_report { name } {
       set worst $slew
     }
   }
+  utl::info FLW 972 [format "%s: %d slew, %d capacitance and %d fanout violations" $name \
+    [sta::max_slew_violation_count] [sta::max_capacitance_violation_count] [sta::max_fanout_violation_count]]
   utl::info FLW 971 [format "%s: clock pin slew worst %.1f ps at the slow corner, %d pins over %s ps" \
     $name $worst $over $::env(RDOQ_CLOCK_SLEW_TARGET)]
 }

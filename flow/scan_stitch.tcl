@@ -188,13 +188,31 @@ for { set chain 0 } { $chain < $chain_count } { incr chain } {
   incr start $length
 }
 
+# Buffer a scan input at its port
+# The placer buffered the other inputs before the chains existed, when the scan_in
+# ports had no load, so these get their port buffer here.
+proc scan_in_buffer { port chain } {
+  set block [ord::get_db_block]
+  set core [$block getCoreArea]
+  set pin [$port getBBox]
+  set x [expr {min(max(([$pin xMin] + [$pin xMax]) / 2, [$core xMin]), [$core xMax])}]
+  set y [expr {min(max(([$pin yMin] + [$pin yMax]) / 2, [$core yMin]), [$core yMax])}]
+  set buffer [odb::dbInst_create $block [[ord::get_db] findMaster BUFx2_ASAP7_75t_L] scan_in_buffer_$chain]
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  set net [new_net scan_in_buffer_${chain}_out]
+  [$buffer findITerm A] connect [$port getNet]
+  [$buffer findITerm Y] connect $net
+  return $net
+}
+
 # Stitch
 set report [open $::env(REPORTS_DIR)/scan_chains.txt w]
 set lockups 0
 for { set chain 0 } { $chain < $chain_count } { incr chain } {
   set members [lindex $chains $chain]
   set scan_in [$block findBTerm "scan_in\[$chain\]"]
-  set previous_net [$scan_in getNet]
+  set previous_net [scan_in_buffer $scan_in $chain]
   set previous_clock ""
   set previous_inst NULL
   puts $report "chain $chain [llength $members] scan_in\[$chain\]"

@@ -1,8 +1,8 @@
 # Continuous integration
 
 CI_OUT = build/signoff-ci
-CI_SIGNOFF_CORES ?= 6
-CI_FLOW_CORES ?= 8
+CI_SIGNOFF_CORES ?= 4
+CI_FLOW_CORES ?= 10
 CI_STEPS = ci-function ci-model ci-place ci-early ci-floorplan
 
 .PHONY: ci ci-step $(CI_STEPS)
@@ -18,8 +18,10 @@ ci:
 	  echo "ci: waiting for ci-place"; \
 	  wait; \
 	  cat $(CI_OUT)/ci-place.log
-	@$(MAKE) --no-print-directory ci-step STEP=ci-early
-	@$(MAKE) --no-print-directory ci-step STEP=ci-floorplan
+	@$(MAKE) --no-print-directory ci-step STEP=ci-floorplan > $(CI_OUT)/ci-floorplan.log 2>&1 & \
+	  $(MAKE) --no-print-directory ci-step STEP=ci-early; \
+	  wait; \
+	  cat $(CI_OUT)/ci-floorplan.log
 	@passed=0; failed=0; \
 	  for step in $(CI_STEPS); do \
 	    if grep -qx pass $(CI_OUT)/$$step.status 2>/dev/null; then passed=$$((passed + 1)); \
@@ -45,9 +47,12 @@ ci-function:
 ci-model:
 	$(PYTHON) model/test_model.py
 
-# Flow through global placement, with its constraint and supply checks
+# Flow through placement, with its constraint and supply checks
+# The setup repair after detailed placement is left to make signoff: CI judges
+# constraints, legality and supplies, not slack, and the repair took a fifth of
+# the run.
 ci-place:
-	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES)
+	$(MAKE) --no-print-directory place NUM_CORES=$(CI_FLOW_CORES) RDOQ_PLACE_REPAIR=0
 
 # Constraints and taps on the placed database
 ci-early:

@@ -121,7 +121,8 @@ images:
 	  QT_QPA_PLATFORM=offscreen RDOQ_IMAGE_DB=$(RESULTS)/6_final.odb RDOQ_IMAGE_PNG=$(CURDIR)/doc/images/rdoq_routed.png \
 	    $(OPENROAD) -no_splash -exit $(CURDIR)/flow/image.tcl; fi
 
-# Build to the repaired GDS, then run sign-off and the project's checks
+# Build to the repaired GDS, then run sign-off and the project's checks, and
+# write the hand-off views
 # Placement is built at the slow corner alone before the later stages take both.
 # The flow runs at a fixed thread count, since its results repeat only at one.
 # Sign-off and the own checks run side by side on the repaired database. Every
@@ -139,6 +140,7 @@ signoff:
 	  signoff_pid=$$!; \
 	  $(MAKE) --no-print-directory own-checks FLOW_VARIANT=$(ECO_VARIANT) || status=1; \
 	  wait $$signoff_pid || status=1; \
+	  $(MAKE) --no-print-directory views check-views || status=1; \
 	  cat build/signoff.log; \
 	  exit $$status
 
@@ -147,3 +149,4 @@ clean-flow:
 
 -include ci.mk
 include checks.mk
+include views.mk

@@ -100,8 +100,14 @@ export RDOQ_BALANCE_STEP ?= 20
 export RDOQ_BALANCE_LATE ?= 25
 export RDOQ_BALANCE_BUFFER ?= BUFx2_ASAP7_75t_L
 # A late clock gate that drives one buffer, which drives at most this many buffers,
-# drives those itself (flow/balance.tcl); 0 leaves the gated trees as built
-export RDOQ_BALANCE_COLLAPSE_FANOUT ?= 4
+# drives those itself (flow/balance.tcl); 0 leaves the gated trees as built. Off:
+# on the placement of run n1 it gave 89 ICGx1 gates up to four buffers each, and
+# after global routing one of them drove 35.5 fF at 554 ps of slew.
+export RDOQ_BALANCE_COLLAPSE_FANOUT ?= 0
+# Passes that take the tree builder's one-load delay buffers out ahead of late
+# gates, and passes that move late gates up a level (flow/balance.tcl)
+export RDOQ_BALANCE_TRIM_PASSES ?= 0
+export RDOQ_BALANCE_ADVANCE_PASSES ?= 2
 export RDOQ_MACRO_CLOCK_BUFFER ?= BUFx12_ASAP7_75t_L
 # Clock pin slew target at the slow corner, in ps, and the sizes the tree may take
 export RDOQ_CLOCK_SLEW_TARGET ?= 55
@@ -133,12 +139,20 @@ export POST_GLOBAL_ROUTE_TCL = $(FLOW_DIR)/grt_post.tcl
 export RDOQ_MEND_SLEW_MARGIN ?= 20
 export RDOQ_MEND_HOLD_MARGIN ?= 20
 
-# ECO on the routed database: moves (all, or vt for threshold-voltage swaps
-# alone) and margins on the routed parasitics. The vt mode with 5 ps of setup
-# margin took run route-s2 from -8.2 to +9.4 ps of setup and -0.17 to +2.8 ps of
-# hold without touching a wire, and sign-off's slack passed (run eco-s2).
+# ECO on the routed database: moves (all, vt for threshold-voltage swaps alone,
+# or "vt insert" for the swaps and then delay cells) and margins on the routed
+# parasitics. The vt mode with 5 ps of setup margin took run route-s2 from -8.2
+# to +9.4 ps of setup and -0.17 to +2.8 ps of hold without touching a wire, and
+# sign-off's slack passed (run eco-s2).
 export RDOQ_ECO_MOVES ?= vt
 export RDOQ_ECO_VT_ROUNDS ?= 4
 export RDOQ_ECO_VT_SETUP_KEEP ?= 30
 export RDOQ_ECO_SETUP_MARGIN ?= 5
 export RDOQ_ECO_HOLD_MARGIN ?= 2
+# Delay cells, by rising delay, for hold still below the insertion margin after
+# the swaps, and the most in front of one pin. The insertion margin stands above
+# the swap margin because the typical corner, which sign-off also judges, is not
+# timed here, and rerouting a cell's input net moves its other loads' timing.
+export RDOQ_ECO_INSERT_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
+export RDOQ_ECO_INSERT_MARGIN ?= 5
+export RDOQ_ECO_INSERT_CHAIN ?= 3

@@ -1,6 +1,155 @@
 # Timing ECO on the routed database
 
 source $::env(SCRIPTS_DIR)/util.tcl
+set eco_script [file normalize [info script]]
+
+# Route session
+# The insertion step runs this script again in a second OpenROAD session, on a
+# DEF of the patched block. There every net but the changed ones is made special,
+# with its wires copied to special wires, so the detailed router keeps them as
+# they are and routes the changed nets alone: 22 nets took 2.5 minutes and
+# 7.5 GB (run eco-ins1). Restarted on the routed database itself, the router
+# rerouted the whole block from its guides (trial d3x).
+if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
+  set route_dir $::env(RDOQ_ECO_ROUTE_DIR)
+  set start [clock seconds]
+  read_lef $::env(TECH_LEF)
+  read_lef $::env(SC_LEF)
+  foreach lef $::env(ADDITIONAL_LEFS) {
+    read_lef $lef
+  }
+  read_def $route_dir/held.def
+  set block [ord::get_db_block]
+  set tech [[ord::get_db] getTech]
+  set changed [dict create]
+  set stream [open $route_dir/nets.txt]
+  foreach name [read $stream] {
+    dict set changed $name 1
+  }
+  close $stream
+
+  # Hold the other nets
+  set held 0
+  set boxes 0
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
+      continue
+    }
+    set wire [$net getWire]
+    if { $wire ne "NULL" } {
+      set swire [odb::dbSWire_create $net ROUTED]
+      $walker begin $wire
+      while { [$walker getNextPath $path] } {
+        while { [$walker getNextShape $shape] } {
+          set box [$shape cget -shape]
+          if { [$box isVia] } {
+            lassign [$box getViaXY] x y
+            set via [$box getTechVia]
+            if { $via eq "NULL" } {
+              set via [$box getVia]
+            }
+            odb::dbSBox_create $swire $via $x $y NONE
+          } else {
+            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+          }
+          incr boxes
+        }
+      }
+      odb::dbWire_destroy $wire
+    }
+    $net setSpecial
+    incr held
+  }
+
+  # Hold their patches too
+  # The path walk leaves out the router's patch rectangles, so they come from the DEF.
+  set patch {(?:NEW|ROUTED|FIXED) (\S+)(?: TAPER| TAPERRULE \S+)? \( (-?\d+) (-?\d+) \) RECT \( (-?\d+) (-?\d+)}
+  append patch { (-?\d+) (-?\d+) \)\s*;?$}
+  set stream [open $route_dir/held.def]
+  set section ""
+  set patches 0
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(END )?NETS\M} $line match end] } {
+      set section [expr {$end eq "" ? "nets" : ""}]
+      continue
+    }
+    if { $section ne "nets" } {
+      continue
+    }
+    regexp {^\s*- (\S+)} $line match name
+    if { [string first RECT $line] < 0 || [dict exists $changed $name] } {
+      continue
+    }
+    if { ![regexp $patch [string trim $line] match layer x y x1 y1 x2 y2] } {
+      utl::error FLW 983 "Route session: patch of $name not read: $line"
+    }
+    odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] [$tech findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    incr patches
+  }
+  close $stream
+  utl::info FLW 980 [format "Route session: %d nets held as %d special shapes and %d patches, %d nets to route" \
+    $held $boxes $patches [dict size $changed]]
+
+  # Route the changed nets
+  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  log_cmd global_route -allow_congestion
+  log_cmd detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
+    -verbose 1
+  set violations [drt::detailed_route_num_drvs]
+
+  # Hand the changed nets' DEF entries back
+  # The wire decoder gives no patch rectangles in Tcl, so the wires go as DEF text.
+  write_def $route_dir/routed.def
+  set stream [open $route_dir/routed.def]
+  set entries [open $route_dir/wires.txt w]
+  set section ""
+  set entry ""
+  set found 0
+  while { [gets $stream line] >= 0 } {
+    if { [regexp {^(END )?NETS\M} $line match end] } {
+      set section [expr {$end eq "" ? "nets" : ""}]
+      continue
+    }
+    if { $section ne "nets" } {
+      continue
+    }
+    if { [regexp {^\s*- (\S+)} $line match name] } {
+      set entry [expr {[dict exists $changed $name] ? $name : ""}]
+      set text ""
+    }
+    if { $entry ne "" } {
+      append text " " [string trim $line]
+      if { [string match {*;} $text] } {
+        puts $entries [list $entry $text]
+        incr found
+        set entry ""
+      }
+    }
+  }
+  close $stream
+  close $entries
+  if { $found != [dict size $changed] } {
+    utl::error FLW 981 "Route session: $found of [dict size $changed] changed nets found in the routed DEF"
+  }
+  set peak unknown
+  catch {
+    set status [open /proc/self/status]
+    regexp {VmHWM:\s+(\d+)} [read $status] match peak
+    close $status
+    set peak [expr {$peak / 1024}]
+  }
+  utl::info FLW 984 \
+    "Route session: [expr {[clock seconds] - $start}] s, peak memory $peak MB, $violations violations"
+  if { $violations != 0 } {
+    utl::error FLW 996 "Route session: the changed nets' routing has $violations violations"
+  }
+  exit
+}
+
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
@@ -28,19 +177,39 @@ read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 report_eco before
 
-# Record the cells before the repair
+# Record the cells and wires before the repair
 set masters_before [dict create]
 foreach inst [$block getInsts] {
   dict set masters_before [$inst getName] [[$inst getMaster] getName]
+}
+proc wire_signature { net } {
+  set wire [$net getWire]
+  if { $wire eq "NULL" } {
+    return none
+  }
+  set data {}
+  for { set index 0 } { $index < [$wire length] } { incr index } {
+    lappend data [$wire getOpcode $index] [$wire getData $index]
+  }
+  return [zlib crc32 $data]
+}
+set wires_before [dict create]
+foreach net [$block getNets] {
+  dict set wires_before [$net getName] [wire_signature $net]
 }
 
 # Repair
 # RDOQ_ECO_MOVES = all repairs setup and hold with every move, legalizes the
 # changes and routes their nets again. RDOQ_ECO_MOVES = vt repairs setup by
-# swaps to SLVT and hold by swaps to slower flavours alone: the flavours of a cell share their footprint and
-# pins, so the routed wires stay as they are and the router does not run.
+# swaps to SLVT and hold by swaps to slower flavours alone: the flavours of a cell
+# share their footprint and pins, so the routed wires stay as they are and the
+# router does not run. RDOQ_ECO_MOVES = "vt insert" adds delay cells after the
+# swaps where hold is still short, and routes only their nets.
 set eco_moves $::env(RDOQ_ECO_MOVES)
-if { $eco_moves eq "vt" } {
+if { $eco_moves ni {all vt {vt insert}} } {
+  utl::error FLW 964 "RDOQ_ECO_MOVES is $eco_moves: all, vt or \"vt insert\""
+}
+if { [lindex $eco_moves 0] eq "vt" } {
   # repair_timing -sequence vt_swap stopped with a segmentation fault on this
   # database (run eco-vt1). Each round lists the swaps first and makes them after,
   # since a swap leaves the listed paths stale (a round that swapped while it
@@ -79,25 +248,30 @@ if { $eco_moves eq "vt" } {
       break
     }
   }
-  # Hold below RDOQ_ECO_HOLD_MARGIN at the fast corner: the cell nearest the
-  # endpoint whose output keeps RDOQ_ECO_VT_SETUP_KEEP ps of setup takes its next
-  # slower flavour (SL to L, L to R).
+  # Hold below RDOQ_ECO_HOLD_MARGIN at either corner: the cell nearest the
+  # endpoint whose output keeps RDOQ_ECO_VT_SETUP_KEEP ps of setup at the slow
+  # corner takes its next slower flavour (SL to L, L to R). Input paths miss
+  # hold at the slow corner, where the clock arrives late, and register paths
+  # at the fast one.
   for { set round 1 } { $round <= $::env(RDOQ_ECO_VT_ROUNDS) } { incr round } {
     set swaps [dict create]
-    set paths [find_timing_paths -path_delay min -scenes fast -group_path_count 200 \
-                 -endpoint_path_count 1 -slack_max $::env(RDOQ_ECO_HOLD_MARGIN)]
     set outputs {}
-    foreach path $paths {
-      foreach point [lreverse [get_property $path points]] {
-        set pin [get_property $point pin]
-        if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
-          lappend outputs [list [get_full_name $pin] [get_property $path slack]]
+    set count 0
+    foreach corner {slow fast} {
+      set paths [find_timing_paths -path_delay min -scenes $corner -group_path_count 200 \
+                   -endpoint_path_count 1 -slack_max $::env(RDOQ_ECO_HOLD_MARGIN)]
+      foreach path $paths {
+        foreach point [lreverse [get_property $path points]] {
+          set pin [get_property $point pin]
+          if { ![get_property $pin is_port] && [get_property $pin direction] eq "output" } {
+            lappend outputs [list [get_full_name $pin] [get_property $path slack] $corner]
+          }
         }
+        lappend outputs {}
       }
-      lappend outputs {}
+      incr count [llength $paths]
+      unset paths
     }
-    set count [llength $paths]
-    unset paths
     # The outputs of each path, endpoint first, end with an empty entry
     set done 0
     foreach entry $outputs {
@@ -108,10 +282,14 @@ if { $eco_moves eq "vt" } {
       if { $done } {
         continue
       }
-      lassign $entry name slack
+      lassign $entry name slack corner
       set cell [get_full_name [get_cells -of_objects [get_pins $name]]]
       set master [get_property [get_lib_cells -of_objects [get_cells $cell]] name]
       if { [string match ICG* $master] || [string match *DFF* $master] || [string match SDF* $master] } {
+        continue
+      }
+      if { [dict exists $swaps $cell] } {
+        set done 1
         continue
       }
       if { [regsub {_ASAP7_75t_SL$} $master {_ASAP7_75t_L} target] == 0 &&
@@ -127,30 +305,127 @@ if { $eco_moves eq "vt" } {
         continue
       }
       dict set swaps $cell $target
-      utl::info FLW 967 [format "%s: %s to %s for hold %.1f ps" $cell $master $target $slack]
+      utl::info FLW 967 [format "%s: %s to %s for hold %.1f ps at the %s corner" $cell $master $target $slack $corner]
       set done 1
     }
     dict for {cell target} $swaps {
       replace_cell [get_cells $cell] [lindex [get_lib_cells */$target] 0]
     }
-    utl::info FLW 968 [format "VT hold round %d: %d paths below %s ps, %d cells swapped, fast hold WNS %.1f" \
-      $round $count $::env(RDOQ_ECO_HOLD_MARGIN) [dict size $swaps] [worst_slack -corner fast -min]]
+    utl::info FLW 968 [format "VT hold round %d: %d paths below %s ps, %d cells swapped, hold WNS %.1f/%.1f ps" \
+      $round $count $::env(RDOQ_ECO_HOLD_MARGIN) [dict size $swaps] \
+      [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
     if { [dict size $swaps] == 0 } {
       break
     }
   }
-} elseif { $eco_moves eq "all" } {
+} else {
   remove_fillers
   global_route -start_incremental
-  source [file join [file dirname [info script]] padding.tcl]
+  source [file join [file dirname $eco_script] padding.tcl]
   log_cmd repair_timing -setup -setup_margin $::env(RDOQ_ECO_SETUP_MARGIN) -skip_last_gasp -verbose
   unset_dont_use [get_lib_cells {*/HB1xp67_* */HB2xp67_* */HB3xp67_* */HB4xp67_*}]
   log_cmd repair_timing -hold -hold_margin $::env(RDOQ_ECO_HOLD_MARGIN) -verbose
   set ::mend_margin $::env(RDOQ_ECO_HOLD_MARGIN)
-  source [file join [file dirname [info script]] hold_mend.tcl]
+  source [file join [file dirname $eco_script] hold_mend.tcl]
   unset ::mend_margin
-} else {
-  utl::error FLW 964 "RDOQ_ECO_MOVES is $eco_moves: all or vt"
+}
+
+# Worst slack at a pin over the corners given, or none without a path
+proc pin_slack { pin delay corners } {
+  set slack none
+  foreach corner $corners {
+    foreach path [find_timing_paths -path_delay $delay -scenes $corner -to $pin \
+                    -group_path_count 1 -endpoint_path_count 1] {
+      set path_slack [get_property $path slack]
+      if { $slack eq "none" || $path_slack < $slack } {
+        set slack $path_slack
+      }
+    }
+  }
+  return $slack
+}
+
+# Insert delay cells where hold is still short
+# Each endpoint below RDOQ_ECO_INSERT_MARGIN at either corner gets the first of
+# RDOQ_ECO_INSERT_CELLS in front of its pin. The cell steps up the list while hold
+# stays short and setup at the slow corner keeps RDOQ_ECO_VT_SETUP_KEEP ps, and
+# the largest one gets another in front of it, up to RDOQ_ECO_INSERT_CHAIN cells.
+# The changed nets lose their routed parasitics until the final extraction, which
+# made the routed hold 1 to 12 ps better than the timing that chose the cells
+# (run eco-ins1).
+set inserted {}
+if { [lindex $eco_moves 1] eq "insert" } {
+  set margin $::env(RDOQ_ECO_INSERT_MARGIN)
+  set keep $::env(RDOQ_ECO_VT_SETUP_KEEP)
+  set cells $::env(RDOQ_ECO_INSERT_CELLS)
+  unset_dont_use [get_lib_cells [lmap cell $cells {string cat */ $cell}]]
+  remove_fillers
+  set short [dict create]
+  foreach corner {slow fast} {
+    foreach path [find_timing_paths -path_delay min -scenes $corner -group_path_count 1000 \
+                    -endpoint_path_count 1 -slack_max $margin] {
+      dict set short [get_full_name [get_property $path endpoint]] 1
+    }
+  }
+  set dbu [$block getDbUnitsPerMicron]
+  dict for {name unused} $short {
+    set pin [get_pins -quiet $name]
+    if { [llength $pin] == 0 } {
+      utl::warn FLW 985 "$name is a port: no delay cell is inserted there"
+      continue
+    }
+    set hold_before [pin_slack $pin min {slow fast}]
+    set setup [pin_slack $pin max slow]
+    if { $setup ne "none" && $setup < $keep } {
+      utl::warn FLW 993 [format "%s: hold %.1f ps, but setup %.1f ps leaves no room for a delay cell" \
+        $name $hold_before $setup]
+      continue
+    }
+    set box [[sta::sta_to_db_pin $pin] getBBox]
+    set location [list [expr {([$box xMin] + [$box xMax]) / 2.0 / $dbu}] \
+                    [expr {([$box yMin] + [$box yMax]) / 2.0 / $dbu}]]
+    set chain {}
+    set hold $hold_before
+    set limited 0
+    while { $hold < $margin && [llength $chain] < $::env(RDOQ_ECO_INSERT_CHAIN) && !$limited } {
+      # insert_buffer appends a number to both names
+      set buffer [insert_buffer -buffer_cell [lindex $cells 0] -load_pins $pin -buffer_name eco_hold_ \
+                    -net_name eco_hold_net_ -location $location]
+      if { $buffer eq "" || $buffer eq "NULL" } {
+        utl::error FLW 991 "ECO: insert_buffer made no cell in front of $name"
+      }
+      set next_setup [pin_slack $pin max slow]
+      if { $next_setup ne "none" && $next_setup < $keep } {
+        # Given no match, remove_buffers strips every buffer of the block
+        remove_buffers $buffer
+        break
+      }
+      set hold [pin_slack $pin min {slow fast}]
+      set setup $next_setup
+      set step 0
+      while { $hold < $margin && $step + 1 < [llength $cells] } {
+        replace_cell $buffer [lindex [get_lib_cells */[lindex $cells [expr {$step + 1}]]] 0]
+        set next_setup [pin_slack $pin max slow]
+        if { $next_setup ne "none" && $next_setup < $keep } {
+          replace_cell $buffer [lindex [get_lib_cells */[lindex $cells $step]] 0]
+          set limited 1
+          break
+        }
+        incr step
+        set hold [pin_slack $pin min {slow fast}]
+        set setup $next_setup
+      }
+      lappend chain [lindex $cells $step]
+    }
+    if { [llength $chain] > 0 } {
+      lappend inserted [list $name $hold_before $hold]
+    }
+    utl::info FLW 986 [format "%s: hold %.1f to %.1f ps, setup %s ps, cells %s" $name $hold_before $hold \
+      [expr {$setup eq "none" ? "unconstrained" : [format %.1f $setup]}] $chain]
+  }
+  utl::info FLW 987 [format "Insertion: %d endpoints below %s ps, %d delay cells, hold WNS slow %.1f fast %.1f" \
+    [dict size $short] $margin [llength [get_cells -quiet eco_hold_*]] \
+    [worst_slack -corner slow -min] [worst_slack -corner fast -min]]
 }
 
 # A swap between flavours of one cell (_R, _L, _SL) keeps its footprint
@@ -185,7 +460,10 @@ foreach inst [$block getInsts] {
     lappend locked $inst
   }
 }
-if { $eco_moves eq "all" } {
+if { $eco_moves ne "vt" } {
+  if { $eco_moves ne "all" } {
+    source [file join [file dirname $eco_script] padding.tcl]
+  }
   log_cmd detailed_placement
 }
 foreach inst $locked {
@@ -197,33 +475,143 @@ if { $eco_moves eq "vt" && [dict size $changed_nets] > 0 } {
   utl::error FLW 965 "ECO: a swap changed a footprint in the vt mode"
 }
 
-# Route the changed nets again
-# Their old wires would hold the cells' former pin places, so they are removed first.
+# Remove the changed nets' wires
+# They would hold the cells' former pin places.
 dict for {name net} $changed_nets {
   set wire [$net getWire]
   if { $wire ne "NULL" } {
     odb::dbWire_destroy $wire
   }
 }
-if { $eco_moves eq "all" } {
+
+if { [dict size $changed_nets] == 0 } {
+  if { $eco_moves ne "vt" } {
+    log_cmd filler_placement $::env(FILL_CELLS)
+  }
+  utl::info FLW 963 "ECO: nothing to route, the routed wires are kept"
+} elseif { $eco_moves eq "all" } {
   log_cmd global_route -end_incremental
-}
-if { [dict size $changed_nets] > 0 } {
-  # The router reroutes the whole block from its guides (trial d3x), so it runs
-  # only where a net changed.
+  # The router reroutes the whole block from its guides (trial d3x)
   set route_args [list -output_drc $::env(REPORTS_DIR)/7_eco_drc.rpt -verbose 1]
   if { [env_var_exists_and_non_empty DETAILED_ROUTE_END_ITERATION] } {
     lappend route_args -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION)
   }
   log_cmd detailed_route {*}$route_args
-} else {
-  utl::info FLW 963 "ECO: nothing to repair, the routed wires are kept"
-}
-if { $eco_moves eq "all" } {
   log_cmd filler_placement $::env(FILL_CELLS)
+} else {
+  # Route the changed nets in a session of their own
+  log_cmd filler_placement $::env(FILL_CELLS)
+  set route_dir $::env(OBJECTS_DIR)/eco_route
+  file mkdir $route_dir
+  file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
+  write_def $route_dir/held.def
+  set stream [open $route_dir/nets.txt w]
+  foreach name [dict keys $changed_nets] {
+    puts $stream [list $name]
+  }
+  close $stream
+  set route_log $::env(LOG_DIR)/7_eco_route.log
+  utl::info FLW 988 "ECO: route session on [dict size $changed_nets] nets, log $route_log"
+  set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
+  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+  unset ::env(RDOQ_ECO_ROUTE_DIR)
+  set stream [open $route_log]
+  foreach line [split [read $stream] \n] {
+    if { [regexp {FLW-098[04]|DRT-0267} $line] } {
+      puts $line
+    }
+  }
+  close $stream
+
+  # Copy the routed wires in
+  set tech [[ord::get_db] getTech]
+  set encoder [odb::dbWireEncoder]
+  set stream [open $route_dir/wires.txt]
+  set copied 0
+  while { [gets $stream line] >= 0 } {
+    lassign $line name text
+    set net [$block findNet $name]
+    if { ![regexp {\+ ((ROUTED|FIXED) .*)$} $text match wiring] } {
+      utl::error FLW 994 "ECO: the route session left $name without wires"
+    }
+    set tokens [regexp -all -inline {\S+} $wiring]
+    set wire [odb::dbWire_create $net]
+    $encoder begin $wire
+    set index 0
+    set x 0
+    set y 0
+    while { $index < [llength $tokens] } {
+      set token [lindex $tokens $index]
+      incr index
+      switch -- $token {
+        ROUTED - FIXED - NEW {
+          if { $token ne "NEW" } {
+            set type $token
+          }
+          $encoder newPath [$tech findLayer [lindex $tokens $index]] $type
+          incr index
+        }
+        ( {
+          set point {}
+          while { [set value [lindex $tokens $index]] ne ")" } {
+            lappend point $value
+            incr index
+          }
+          incr index
+          if { [lindex $point 0] ne "*" } {
+            set x [lindex $point 0]
+          }
+          if { [lindex $point 1] ne "*" } {
+            set y [lindex $point 1]
+          }
+          $encoder addPoint $x $y {*}[lrange $point 2 end]
+        }
+        RECT {
+          $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
+          incr index 6
+        }
+        ";" {
+          break
+        }
+        default {
+          set via [$tech findVia $token]
+          if { $via ne "NULL" } {
+            $encoder addTechVia $via
+          } elseif { [set via [$block findVia $token]] ne "NULL" } {
+            $encoder addVia $via
+          } else {
+            utl::error FLW 989 "ECO: $name has wire token $token, which the copy does not read"
+          }
+        }
+      }
+    }
+    $encoder end
+    incr copied
+  }
+  close $stream
+  if { $copied != [dict size $changed_nets] } {
+    utl::error FLW 992 "ECO: $copied of [dict size $changed_nets] changed nets came back routed"
+  }
 }
 global_connect
 check_placement -verbose
+
+# Count the nets with new wires
+set rewired 0
+set others {}
+foreach net [$block getNets] {
+  set name [$net getName]
+  if { ![dict exists $wires_before $name] || [dict get $wires_before $name] ne [wire_signature $net] } {
+    incr rewired
+    if { ![dict exists $changed_nets $name] } {
+      lappend others $name
+    }
+  }
+}
+utl::info FLW 969 "ECO: $rewired nets have new wires, [llength $others] of them not changed by the ECO"
+if { [llength $others] > 0 } {
+  utl::error FLW 995 "ECO: the wires of [lindex $others 0] and others changed"
+}
 
 # Hand the database to the final report of the ECO variant
 # It is written before the extraction, which drops the router's patches.
@@ -237,3 +625,8 @@ write_spef $output/7_eco_after.spef
 read_spef -corner slow $output/7_eco_after.spef
 read_spef -corner fast $output/7_eco_after.spef
 report_eco after
+foreach entry $inserted {
+  lassign $entry name hold_before hold_planned
+  utl::info FLW 990 [format "%s: hold %.1f ps before, %.1f planned, %.1f slow and %.1f fast routed" \
+    $name $hold_before $hold_planned [pin_slack [get_pins $name] min slow] [pin_slack [get_pins $name] min fast]]
+}

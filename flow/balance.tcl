@@ -116,6 +116,109 @@ proc ::gate_buffer_collapse { max_fanout } {
   estimate_parasitics -placement
   return $removed
 }
+# Clock gates and ungated registers below a clock net, through buffers
+proc ::tree_below { net } {
+  set gates {}
+  set registers 0
+  foreach iterm [$net getITerms] {
+    if { ![$iterm isInputSignal] } {
+      continue
+    }
+    set inst [$iterm getInst]
+    set master [[$inst getMaster] getName]
+    if { [string match ICG* $master] } {
+      lappend gates [$inst getName]
+    } elseif { [string match BUF* $master] } {
+      set out [[$inst findITerm Y] getNet]
+      if { $out ne "NULL" } {
+        lassign [tree_below $out] below_gates below_registers
+        lappend gates {*}$below_gates
+        incr registers $below_registers
+      }
+    } else {
+      incr registers
+    }
+  }
+  return [list $gates $registers]
+}
+
+# Take out the tree builder's delay buffers ahead of late clock gates
+# The tree builder balances each gated tree against the register tree with
+# chains of delay buffers (delaybuf_*), sized by its own delay estimate. On the
+# placement of run n1 it overshot: gated groups came 40 to 80 ps behind the
+# ungated mean, behind up to five delay buffers of one load each. A delay buffer
+# of one load whose subtree holds only clock gates, every one of them more than
+# RDOQ_BALANCE_LATE behind, is removed; its load moves to its input net. One
+# buffer per chain goes in each pass, since the latencies are measured again.
+proc ::trim_delay_buffers { passes } {
+  set block [ord::get_db_block]
+  set removed 0
+  for { set pass 1 } { $pass <= $passes } { incr pass } {
+    set means [gated_latencies clk]
+    if { ![dict exists $means ""] } {
+      break
+    }
+    set target [lindex [dict get $means ""] 0]
+    set candidates {}
+    set trimmed {}
+    foreach inst [$block getInsts] {
+      if { ![string match delaybuf_* [$inst getName]] } {
+        continue
+      }
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      if { $input eq "NULL" || $output eq "NULL" || [llength [$output getITerms]] != 2 } {
+        continue
+      }
+      lassign [tree_below $output] gates registers
+      if { $registers > 0 || [llength $gates] == 0 } {
+        continue
+      }
+      set all_late 1
+      foreach gate $gates {
+        if { ![dict exists $means $gate] || [lindex [dict get $means $gate] 0] - $target <= $::env(RDOQ_BALANCE_LATE) } {
+          set all_late 0
+          break
+        }
+      }
+      if { !$all_late } {
+        continue
+      }
+      lappend candidates [$inst getName]
+    }
+    foreach name $candidates {
+      set driver [::clock_net_driver [[[$block findInst $name] findITerm A] getNet]]
+      if { $driver eq "NULL" || [lsearch -exact $candidates [$driver getName]] < 0 } {
+        lappend trimmed $name
+      }
+    }
+    foreach name $trimmed {
+      set inst [$block findInst $name]
+      set input [[$inst findITerm A] getNet]
+      set output [[$inst findITerm Y] getNet]
+      foreach iterm [$output getITerms] {
+        if { [$iterm isInputSignal] } {
+          $iterm disconnect
+          $iterm connect $input
+        }
+      }
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $output
+    }
+    incr removed [llength $trimmed]
+    estimate_parasitics -placement
+    utl::info FLW 954 [format "Delay buffer pass %d: %d removed, ungated mean %.1f ps, %s" \
+      $pass [llength $trimmed] $target [latency_spread [gated_latencies clk]]]
+    if { [llength $trimmed] == 0 } {
+      break
+    }
+  }
+  return $removed
+}
+if { $::env(RDOQ_BALANCE_TRIM_PASSES) > 0 } {
+  trim_delay_buffers $::env(RDOQ_BALANCE_TRIM_PASSES)
+}
+
 if { $::env(RDOQ_BALANCE_COLLAPSE_FANOUT) > 0 } {
   set collapsed [gate_buffer_collapse $::env(RDOQ_BALANCE_COLLAPSE_FANOUT)]
   utl::info FLW 953 "Collapsing: $collapsed late gates drive their tree's second level, [latency_spread [gated_latencies clk]]"
@@ -125,10 +228,10 @@ if { $::env(RDOQ_BALANCE_COLLAPSE_FANOUT) > 0 } {
 # Some gates hang deep in the tree and clock their registers 40 to 60 ps after the
 # ungated ones. The clock pin of each gate more than RDOQ_BALANCE_LATE behind the
 # ungated mean moves up one level, onto the net that feeds its buffer, which takes
-# one buffer's delay off its registers.
+# one buffer's delay off its registers. Each pass moves a gate by one level.
 set block [ord::get_db_block]
 set advanced 0
-for { set pass 1 } { $pass <= 2 } { incr pass } {
+for { set pass 1 } { $pass <= $::env(RDOQ_BALANCE_ADVANCE_PASSES) } { incr pass } {
   lassign [late_gates] target gates
   if { $target eq "" } {
     break

@@ -17,7 +17,7 @@ grt-h1r,2026-12-24,9f175be,global route,-56.0,-16585,-49.3,0,,21678,168303,repai
 eco-trial,2026-12-24,9f175be,ECO script to detailed route,-22.2,-22.2,-45.8,,,,,flow/eco.tcl on the grt-h1r database with placement parasitics and hold repair off; 18 nets changed; ran clean up to detailed routing; routing and later steps not run
 cts-r1,2026-12-24,b3d0668,clock tree and repair,-4.0,-8.3,-32.0,,,,165613,place-h3r database; stock tree with late gates moved up a level and early gates delayed; HB delay cells for hold; setup repair 6 min and hold repair 48 min; SS hold -41.0; skew (own check; placement estimate) 70.3 ps SS 52.4 TT 47.4 FF
 grt-r1,2026-12-24,b3d0668,global route with repair,-21.9,-11517,10.0,0,,,,cts-r1 database; 0 overflow (M2 49.5%); wirelength 1139521 um; setup -68.9 before repair; 393 hold buffers; 35 min
-route-d3,2026-12-24,156ac13,detailed route (first pass) to GDS,-26.6,-437,-10.1,0,42769,21897,166115,one router pass only; 5073 shorts; sign-off run recorded in runs/signoff.csv; own checks: scan pass, xprop pass, slvt 18.85% pass, skew 83.3 ps SS miss, rules miss
+route-d3,2026-12-24,156ac13,detailed route (first pass) to GDS,-26.6,-437,-10.1,0,42769,21897,166115,"one router pass only; 5073 shorts; sign-off run recorded in runs/signoff.csv; own checks: scan pass, xprop pass, slvt 18.85% pass, skew 83.3 ps SS miss, rules miss"
 grt-g2,2026-12-24,9cf27be+edits,global route and 30% of the first router pass,,,,0,5450 at 30%,,,cts-r1 database; layer reserves M2 0.55 M3 0.40 M4 0.30 M5-M7 0.15; M2 57.8% of its reduced capacity; router violations at 30% 5450 against 8844 for route-d3; stopped there
 cts-c2a,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; macro buffer in the halo with the leaf's master; signal 11 in estimate_parasitics during gate balancing
 cts-c2b,2026-12-24,9cf27be+edits,clock tree (tree only; crashed),,,,,,,,place-h3r database; jemalloc preloaded; BUFx12 macro buffer at the leaf's place; same crash
@@ -26,7 +26,7 @@ ir-g1,2026-12-24,2738103,static IR (scratch analysis),,,,,,,,route-d3 database w
 place-s1,2026-12-24,2738103,place (setup repair),3.4,0,,,,,,clean run from synthesis with the new grid (M8/M9 at 5.4 um; M7 pairs every second period; macro M5 straps); utilization 52.95%; place-check PASS; check-floorplan 0 misses; early sign-off PASS on exceptions after b9bebcf
 cts-s1,2026-12-24,2738103,clock tree and repair,-0.5,-0.5,-27.1,,,,,place-s1 database; macro buffers beside their pins; 13 tree buffers sized up for slew and 8 left over 55 ps at the slow estimate; 93 balancing buffers; setup -79.5 before repair; SS hold -20.3; 56.5 min under glibc; own skew check at the placement estimate 73.6 ps SS 53.5 TT 45.5 FF
 grt-s1,2026-12-24,2738103,global route with repair,0.1,0,10.0,0,,,165625,cts-s1 database; layer reserves 0.55/0.40/0.30/0.15; no overflow (M2 57.8% M4 42.1% M5 10.3% M6 19.5%); setup -29.1 before repair; 394 hold buffers; 29.6 min at 14 threads; SLVT 18.80%
-route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1) to GDS and sign-off,7.9,0,-0.27,0,3551,21850,,grt-s1 database; 14 threads; 31718 violations after pass 0 and 3551 after pass 1; 61 min; peak 47.9 GB; sign-off run recorded in runs/signoff.csv: SIGNOFF OPEN with 22 checks passed (gatesim and ir 1.89% among them) and routing (2659 checker markers; 186 traced shorts) drc lvs slack clocks electrical open; own checks: scan xprop slvt 18.80% pass, skew 86.4 ps SS miss, rules miss
+route-s1,2026-12-24,b9bebcf,detailed route (passes 0 and 1) to GDS and sign-off,7.9,0,-0.27,0,3551,21850,,"grt-s1 database; 14 threads; 31718 violations after pass 0 and 3551 after pass 1; 61 min; peak 47.9 GB; sign-off run recorded in runs/signoff.csv: SIGNOFF OPEN with 22 checks passed (gatesim and ir 1.89% among them) and routing (2659 checker markers; 186 traced shorts) drc lvs slack clocks electrical open; own checks: scan xprop slvt 18.80% pass, skew 86.4 ps SS miss, rules miss"
 grt-mend9,2026-12-24,1fdfbf7+edits,steps after global route (trial),-34.0,-203.1,-12.2,0,,,,copy of grt-s1; data slew repair at 20% margin (69 buffers in 42 nets); clock drivers of pins over 55 ps sized up (4) or given a BUFx4 at their far pins (3); one scan_in port link given a delay cell; global route again; 65 clock pins over 55 ps (worst 84.2); not kept
 grt-mend10,2026-12-24,1fdfbf7+edits,steps after global route (mend),-41.8,-186.0,5.5,0,,,,copy of grt-s1; as grt-mend9 without the clock changes; 107 clock pins over 55 ps at the slow estimate (worst 87.7)
 grt-mend11,2026-12-24,535a3b5,steps after global route (repair),0.5,0,9.7,0,,,,grt-mend10 database; repair_timing in the router's incremental mode: 66 hold buffers; 180 cells resized; 107 s; this is variant s2's global route
@@ -37,11 +37,25 @@ cts-reach2,2026-12-25,83cba6d+edits,clock tree (tree only; trial),-79.5,-9461.8,
 cts-reach3,2026-12-25,90aa159,clock tree (tree only; trial),-79.5,-9461.8,-49.7,,,,,as cts-reach2 and two BUFx16f leaves split; no clock pin over 55 ps at slow on placement estimates; skew 74.7/54.7/44.2 ps; not routed
 cts-reach6,2026-12-25,3ba9105,clock tree (trial),-9.2,-20.7,-27.1,,,,,copy of place-s1; whole clock stage with RDOQ_CLOCK_SINK_REACH=40; 43 hold buffers (cts-s1 46); no register beyond 40 um of its driver (cts-s1 158); 61 min on 4 threads; see cts-reach.rst
 grt-reach6,2026-12-25,3ba9105,global route (trial),0.7,0,10.0,0,,,,cts-reach6 database; global route with the steps after it; 4 threads; 58 min; clock pins over 55 ps at slow on global-route parasitics 4 (worst 56.6 ps) against 94 (87.7 ps) in signoff-c1; not detail-routed
-signoff-c1,2026-12-25,83cba6d,make signoff from a clean checkout,13.9,0,1.8,0,0,21864,165742,one command from synthesis to GDS and sign-off on 14 threads; 4 h 43 min; placement and clock tree bit for bit place-s1 and cts-s1; router violations 31378/3606/2269/53/3/3/0 after passes 0 to 6 in 98 min (peak 47.7 GB); ECO one hold swap; sign-off SIGNOFF OPEN with 26 passed and clocks open (5 pins up to 64.8 ps TT); lock N/A in the clean folder so sign-off was repeated on the same database with the lock: 27 passed, clocks open (runs/signoff.csv); own checks: scan xprop slvt (18.91%) pass; skew 89.7 ps SS miss; rules miss (973 trunk shapes M1-M4; 40 trunk nets on M7); see signoff-c1.rst
+signoff-c1,2026-12-25,83cba6d,make signoff from a clean checkout,13.9,0,1.8,0,0,21864,165742,"one command from synthesis to GDS and sign-off on 14 threads; 4 h 43 min; placement and clock tree bit for bit place-s1 and cts-s1; router violations 31378/3606/2269/53/3/3/0 after passes 0 to 6 in 98 min (peak 47.7 GB); ECO one hold swap; sign-off SIGNOFF OPEN with 26 passed and clocks open (5 pins up to 64.8 ps TT); lock N/A in the clean folder so sign-off was repeated on the same database with the lock: 27 passed, clocks open (runs/signoff.csv); own checks: scan xprop slvt (18.91%) pass; skew 89.7 ps SS miss; rules miss (973 trunk shapes M1-M4; 40 trunk nets on M7); see signoff-c1.rst"
 cts-collapse1,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9463.8,-49.7,,,,,copy of place-s1; reach mend on and RDOQ_BALANCE_COLLAPSE_FANOUT=4; 7 late gates collapsed; gate means 483.2 to 517.8 ps (cts-reach6 484.0 to 544.3); skew at the tree SS 57.0 core / 45.2 registers (cts-reach6 74.7); see cts-balance.rst
 cts-collapse2,2026-12-25,4bff429+edits,clock tree (tree only; trial),-79.5,-9407.2,-49.7,,,,,as cts-collapse1 and RDOQ_CLOCK_SLEW_TREE=1; 20 tree drivers sized up; skew at the tree SS 47.7 core / 45.5 registers; tree input pins over 55 ps at slow 24 (cts-reach6 143); see cts-balance.rst
 cts-collapse2f,2026-12-25,264c091,clock tree (trial),-12.0,-44.9,-27.1,,,,,copy of place-s1; whole clock stage with the reach mend RDOQ_BALANCE_COLLAPSE_FANOUT=4 and RDOQ_CLOCK_SLEW_TREE=1 (variant m2); 41 hold buffers; 70 min on 4 threads; see cts-balance.rst
 grt-collapse2,2026-12-25,264c091,global route (trial),0.0,0,10.0,0,,,,cts-collapse2f database; global route with its steps; stopped once by the memory watch beside signoff-c2's router and run again; clock pins over 55 ps at slow 4 (56.6 ps); register skew at SS on global-route parasitics 61.8 ps (grt-reach6 81.2); tree input pins over 55 ps 123 (209); not detail-routed
 trunk-alone,2026-12-25,264c091,detailed route (trial),,,,,998,,,scratch copy of grt-reach6 with only the clock trunk nets; first router pass in 23 min on 6 threads (17 GB); 411 trunk shapes on M1-M4 beyond pin access and 33 nets on M7: the router leaves the trunk layers with no other net; with routing layers M5-M6 it found no path to the pins (DRT-0255); see trunk-guides.rst
 trunk-obstructed,2026-12-25,5a51de2,detailed route (trial),,,,,,,,as trunk-alone with M2-M4 obstructed but 0.6 um around the trunk pins; stopped by the memory watch at 60% of the first pass (772 violations) beside signoff-c2; no result
-signoff-c2,2026-12-25,4bff429,make signoff from a clean checkout,9.1,0,-12.7,0,0,21866,165747,clock reach mend on; one command on 14 threads with trials beside it; 5 h 36 min; placement bit for bit place-s1 and clock tree bit for bit cts-reach6; router violations 30573/3541/2305/35/2/2/0 in 119 min (peak 46.4 GB); ECO 33 SLVT swaps and 3 hold swaps; SIGNOFF FAIL with 25 passed: clock pin slew passes (47.2 ps TT; signoff-c1 64.8), hold misses (-12.7 ps SS on scan_in[5] with no port buffer; -3.7 ps FF), 136 data pins over the slew limit (0.4353 ns); clocks failed only on the stale pending row; own checks: skew 87.8 ps SS miss, rules miss (1018 shapes, 33 M7 nets); scan xprop slvt pass; see signoff-c2.rst
+signoff-c2,2026-12-25,4bff429,make signoff from a clean checkout,9.1,0,-12.7,0,0,21866,165747,"clock reach mend on; one command on 14 threads with trials beside it; 5 h 36 min; placement bit for bit place-s1 and clock tree bit for bit cts-reach6; router violations 30573/3541/2305/35/2/2/0 in 119 min (peak 46.4 GB); ECO 33 SLVT swaps and 3 hold swaps; SIGNOFF FAIL with 25 passed: clock pin slew passes (47.2 ps TT; signoff-c1 64.8), hold misses (-12.7 ps SS on scan_in[5] with no port buffer; -3.7 ps FF), 136 data pins over the slew limit (0.4353 ns); clocks failed only on the stale pending row; own checks: skew 87.8 ps SS miss, rules miss (1018 shapes, 33 M7 nets); scan xprop slvt pass; see signoff-c2.rst"
+drt-mem-base,2026-12-25,570562b,detailed route (trial),,,,,,,,scratch copy of m2 5_1_grt.odb; flow route step on 8 threads with jemalloc and heap sampling; stopped at 50% of pass 0; group peaks 34.5 and 38.2 GB (VmHWM); 86% of live heap at the peak from worker set-up (rule checker 65% and maze grid 13%); see drt-memory.rst
+drt-mem-upper,2026-12-25,570562b,detailed route (trial),,,,,,,,as drt-mem-base without the grid on M5 to M9 and the V5 to V8 arrays (1.06 M router shapes); stopped after the first group; group peak 32.0 GB (base 34.5); see drt-memory.rst
+ir-v1pitch,2026-12-25,570562b,grid analysis (trial),,,,,,,,scratch static drop of m2's grt database rebuilt with V1 cut pitch 0.54 um (4.25 M to 0.28 M cuts); slow corner with default activity and M8/M9 given M7's sheet resistance; worst VDD 79.8 mV against 66.4 mV as built (0.108 um 77.9 mV; 0.216 um 79.1 mV); median change +0.14 mV; not sign-off figures; see drt-memory.rst
+drt-mem-v1pitch,2026-12-25,570562b,detailed route (trial),,,,,,,,as drt-mem-base on a copy whose grid was rebuilt with add_pdn_connect M1 M2 -cut_pitch 0.54 (V1 cuts 4.25 M to 0.28 M; no other grid shape changed); stopped after the first group; group peak 23.7 GB (base 34.5); whole route at 14 threads estimated at about 36 GB (not run); change not in pdn.tcl pending sign-off ir; see drt-memory.rst
+trunk-route-a,2026-12-25,c6492aa+edits,detailed route (trial),,,,,68,,,scratch copy of grt-collapse2 (variant m2) with only the 1282 clock trunk nets and the cells near their pins; M2-M4 obstructed but 0.6 um around each trunk pin; routing layers M2-M6; two router passes in 53 min on 6 threads (25.2 GB); violations 1504/68; trunk shapes on M1-M4 beyond pin access 610 (signoff-c2 1018) and 0 nets on M7 (33): windows of neighbouring trunk pins merge into corridors; see trunk-route.rst
+trunk-hold-w1,2026-12-25,c6492aa+edits,detailed route (trial),,,,,,,,the trunk wires of trunk-route-a held as special nets in a session from DEF on a 25 x 25 um window; the router stopped with DRT-0218 and DRT-0222 since route.guide no longer fits the cut-down nets; splice and import of the spliced DEF kept all 1282 trunk nets' wiring identical; see trunk-route.rst
+trunk-hold-w2,2026-12-25,c6492aa+edits,detailed route (trial),,,,,0,,,as trunk-hold-w1 with a global route of the window's own; the flow's detailed route around the held trunk wires: violations 966/80/47/0 in 2 min 24 s on 6 threads (3.9 GB); 2871 window nets routed; after the splice all 1282 trunk nets' wiring identical to trunk-route-a; see trunk-route.rst
+place-n1,2026-12-25,1209d7e,place (setup repair),0.2,0,,,,,,synthesis and floorplan bit for bit place-s1's; scan_in ports buffered after stitching; placer trees limited to fanout 40 (360 fanout violations; 2984 buffers in 633 nets); utilization 52.92%; place-check PASS; check-floorplan 0 misses; early sign-off 5 passed; see closure-n1.rst
+cts-n1,2026-12-25,1209d7e,clock tree and repair,-10.5,-43.7,-18.7,,,,,place-n1 database; gate collapse 4 and tree slew sizing on; tree builder inserted 76 delay buffers; 89 gates collapsed; latest gated group 626.1 ps against ungated 513.6; 1489 hold buffers; 53 min; own skew check on placement estimates 108.6 ps SS 76.2 TT 58.2 FF; see closure-n1.rst
+cts-n1t,2026-12-25,1209d7e+edits,clock tree (tree only; trial),,,,,,,,place-n1 database; delay-buffer trim 6 passes (3 removed) gate collapse 4 advancing 4 passes; latest gated group 601.1 ps against ungated 513.6; see closure-n1.rst
+cts-n1u,2026-12-25,1209d7e+edits,clock tree (tree only; trial),,,,,,,,as cts-n1t with the collapse off; latest gated group 603.0 ps; see closure-n1.rst
+cts-n1x,2026-12-25,1209d7e+edits,clock tree (tree only; trial),,,,,,,,as cts-n1 with collapse trim and tree slew sizing off and 2 advancing passes (the settings of cts-reach6); latest gated group 607.7 ps; see closure-n1.rst
+grt-n1,2026-12-25,1209d7e,global route (trial),-48.4,-160.7,8.9,0,,,,cts-n1 database; 68 min; after the mend's reroute a collapsed ICGx1 drove 35.5 fF at 554 ps (setup -107.2 hold -152.1 before repair); scan port mend 1 delay cell on global-route parasitics; after repair 6 slew violations all on the two collapsed group-25 gates and their loads; no data pin over the limit; not detail-routed; see closure-n1.rst
+ci-t,2026-12-25,c6492aa,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1617 s with other runs loading the machine (load 13 to 16 on 15 cores); placement without its setup repair on 10 cores; function checks 6 min on 4 cores; placement 24.6 min; early 2 min

@@ -39,7 +39,11 @@ add_pdn_stripe -grid core -layer M9 -width 1.6 -spacing 1.1 -pitch 5.4 -offset 1
 # Connect layers
 # V6 and V8 arrays need a wider cut pitch than pdngen chooses, or the deck flags
 # cut spacing.
-add_pdn_connect -grid core -layers {M1 M2}
+# One V1 cut every 0.54 um along the rails
+# At the minimum cut pitch the M1 to M2 rail vias came to 4.25 million cuts, half of
+# the detailed router's fixed shapes, which every routing region copies: they
+# held 21 of the 33 GB that the router's first regions kept (run drt-mem-base).
+add_pdn_connect -grid core -layers {M1 M2} -cut_pitch {0.54 0.54}
 add_pdn_connect -grid core -layers {M2 M5}
 add_pdn_connect -grid core -layers {M5 M6}
 add_pdn_connect -grid core -layers {M6 M7} -cut_pitch {0.08 0.08}

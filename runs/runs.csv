@@ -59,3 +59,8 @@ cts-n1u,2026-12-25,1209d7e+edits,clock tree (tree only; trial),,,,,,,,as cts-n1t
 cts-n1x,2026-12-25,1209d7e+edits,clock tree (tree only; trial),,,,,,,,as cts-n1 with collapse trim and tree slew sizing off and 2 advancing passes (the settings of cts-reach6); latest gated group 607.7 ps; see closure-n1.rst
 grt-n1,2026-12-25,1209d7e,global route (trial),-48.4,-160.7,8.9,0,,,,cts-n1 database; 68 min; after the mend's reroute a collapsed ICGx1 drove 35.5 fF at 554 ps (setup -107.2 hold -152.1 before repair); scan port mend 1 delay cell on global-route parasitics; after repair 6 slew violations all on the two collapsed group-25 gates and their loads; no data pin over the limit; not detail-routed; see closure-n1.rst
 ci-t,2026-12-25,c6492aa,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1617 s with other runs loading the machine (load 13 to 16 on 15 cores); placement without its setup repair on 10 cores; function checks 6 min on 4 cores; placement 24.6 min; early 2 min
+eco-ins1,2026-12-25,4d19930+edits,ECO with delay cells (trial),9.4,0,5.4,0,0,,,scratch copy of route-s2's routed database; vt swaps then 11 HB1 delay cells at 6 ps of margin; 22 nets routed again in a session of their own with the other nets held as special wiring (82 s of routing; 7.5 GB); other 164751 nets unchanged; hold +10.4 SS +5.4 FF after fresh extraction; the router's patch rectangles were not yet held; not signed off
+cts-n2,2026-12-25,4d19930+edits,clock tree and repair,-6.9,-72.3,-33.5,,,,,placement redone by make with both corners loaded since pdn.tcl had changed (not what make signoff builds); gate collapse off and tree slew sizing on; 82 delay buffers from the tree builder; gated group means 500.0 to 540.5 ps after balancing; own skew check on placement estimates 69.2 ps SS 50.1 TT 45.1 FF; 56 min
+grt-n2,2026-12-25,4d19930+edits,global route (trial),-0.4,-0.4,10.0,0,,,,cts-n2 database; 37 min; scan port mend 1 delay cell on global-route parasitics; no slew capacitance or fanout violation after its steps; clock pins over 55 ps at slow 12 (worst 65.8 ps); register and macro clock skew on global-route parasitics 71.9 ps SS (grt-reach6 81.2); not detail-routed
+route-m2v,2026-12-25,9cc026f,detailed route to GDS,7.9,0,-3.2,0,0,,,grt-collapse2's global route (placement of place-s1) with the grid rebuilt at the 0.54 um V1 pitch; 14 threads; violations 31525/3572/2181/24/14/4/0 in 89 min; peak 35.8 GB (process 36.7 GB) with swap never touched; see route-m2v.rst
+signoff-m2v,2026-12-25,9cc026f,ECO with delay cells and sign-off,7.9,0,1.5,0,2,21870,,route-m2v database; vt swaps (3) and 11 delay cells; 22 nets routed again in 141 s at 9.0 GB; sign-off SIGNOFF FAIL with 25 passed: routing and drc fail on 2 corner-to-corner spacing violations on nets the ECO routed again; slack and electrical failed only on stale pending rows; hold +5.1 SS +6.2 TT +1.5 FF; IR 1.90%/1.78%; 79.99 mW; own checks: skew 63.5 ps SS pass; scan xprop slvt (19.10%) pass; rules miss (1068 shapes; 34 M7 nets); see route-m2v.rst

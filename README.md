@@ -8,47 +8,48 @@ scan order. A shared context store follows the entropy coder's bins and refreshe
 table that both lanes read. The block holds eight `fakeram_256x64` survivor and index banks and two
 `fakeregfile_64x64` context macros.
 
-![Routed layout of rdoq, run signoff-c1](doc/images/rdoq_routed.png)
+![Routed layout of rdoq with the M5 to M9 supply straps hidden](doc/images/rdoq_routed.png)
 
-*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-c1` (`make signoff` from a clean checkout), drawn by `flow/image.tcl` as `make images` does.*
+*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `m2v`, drawn by `flow/image.tcl` with the M5 to M9
+layers hidden: the survivor and index banks along the east edge, the context macros at the north edge, the
+process-monitor keep-out on the south edge, and the signal routing on M2 to M4 over the cells.*
 
-![Placed layout of rdoq: lane 0's banks along the north-east edge, lane 1's along the south-east edge, the context macros at the north edge and the keep-out on the south edge](doc/images/rdoq_placed.png)
-
-*Cell density of the placed `rdoq`, run `place-s1`.*
-
-The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, and the design
-review's findings and their tests are in `doc/design_review.rst`. The run records are in `runs/`.
+The specification is `doc/specification.rst`, the ports and registers are in `doc/interface.rst`, the design
+review's findings and their tests are in `doc/design_review.rst`, and the integration notes for the SoC are in
+`doc/integration.rst`. The run records are in `runs/`.
 
 ## Status
 
 The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
 specification's *RTL freeze* section).
 
-The latest build is run `signoff-c2`: commit 4bff429, which turned the clock reach mend on, built with one
-command, `make signoff`, in a clean checkout beside the locked limits: synthesis, placement, clock tree, global
-and detailed route (no violation after seven passes), the ECO stage, GDS, then sign-off and the own checks
-(`runs/signoff-c2.rst`). Its verdict is **SIGNOFF FAIL**: the clock pin slew that run `signoff-c1` left open
-now passes, but hold misses by 12.7 ps on one scan input and data slew by up to 0.115 ns on 136 pins, two
-misses that signoff-c1 (commit 83cba6d, the mend off) did not have. Both are now in `signoff/pending`, with
-their causes, which lie in the flow's steps and not in the mend. `runs/signoff.csv` is signoff-c2's record.
-Later commits add two clock tree mends that are off by default, a diagnostic script and records; they do
-not change what `make signoff` builds. Figures below come from signoff-c2 unless another run is named.
+The last `make signoff` from a clean checkout is run `signoff-c2` (commit 4bff429, SIGNOFF FAIL on hold and
+data slew; `runs/signoff-c2.rst`, `runs/signoff.csv`). The flow has changed since, and no `make signoff` of
+the current commit has run. The latest routed build is run `m2v`, built stage by stage (`runs/route-m2v.rst`):
+the placement and clock tree of earlier commits (place-s1, grt-collapse2), the power grid rebuilt with the
+thinner V1 rows of commit 9cc026f, and detailed routing and the ECO stage of that commit with delay cells
+(`RDOQ_ECO_MOVES="vt insert"`, which is not the default yet). Its sign-off, run on the repaired database with
+the locked limits beside it but not recorded in `runs/signoff.csv`, gave **SIGNOFF FAIL** with 25 checks passed. `routing` and `drc` failed on two corner-to-corner spacing violations, both on nets that the ECO routed again, and `slack` and `electrical` failed only on their pending rows, which had nothing left under them and are removed. The table gives
+m2v's figures unless another run is named.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: +9.1 ps after the ECO (signoff-c1: +13.9 ps) | sign-off `slack`, signoff-c2 |
-| hold | 0 | miss: -12.7 ps SS, -3.7 ps TT on `scan_in[5]`; -3.7 ps FF on `coef_data[33]` (signoff-c1: +1.8 ps SS, +3.5 ps FF) | sign-off `slack`, signoff-c2 |
+| core clock at SS | 850 MHz (1.176 ns) | met: +7.9 ps in the flow's timing before and after the ECO; sign-off setup met in both modes | sign-off `slack`, m2v |
+| hold at SS, TT and FF | 0 | met: +5.1 ps SS, +6.2 ps TT, +1.5 ps FF in both modes (signoff-c2: -12.7 ps SS) | sign-off `slack`, m2v |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
-| starting utilization | 53% | 52.95% | place-s1 (the placement of both make signoff runs is the same bit for bit) |
-| SLVT share | at most 28% | 18.93% | `make check-slvt`, signoff-c2 |
-| skew, core domain | 80 ps | 87.8 ps SS (miss), 63.2 TT, 51.5 FF | `make check-skew`, signoff-c2 |
-| static IR drop | 2.5% | 1.89% and 1.71% at 80.0 mW (estimate, typical-only macro views) | sign-off `ir`, signoff-c2 |
-| clock pin slew at TT | 60 ps | met: worst 47.2 ps, none of 18,847 pins over (signoff-c1: 64.8 ps on 5 pins) | sign-off `clocks`, signoff-c2 |
-| data slew | 0.32 ns | miss: 136 pins over at SS, worst 0.4353 ns (signoff-c1: none over, worst 0.3147 ns) | sign-off `electrical`, signoff-c2 |
-| routing, DRC, LVS | clean | pass: no router or checker violation, the GDS traced without a short or open | sign-off `routing`, `drc`, `lvs`, signoff-c2 |
-| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, signoff-c2 |
+| die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | outline |
+| starting utilization | 53% | 52.95% (place-s1); 52.92% with the scan_in buffers and the fanout limit (place-n1) | `make check-floorplan` |
+| SLVT share | at most 28% | 19.10% | `make check-slvt`, m2v |
+| skew, core domain | 80 ps | met: 63.5 ps SS, 41.0 TT, 38.2 FF (signoff-c2: 87.8 ps SS) | `make check-skew`, m2v |
+| static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir`, m2v |
+| clock pin slew at TT | 60 ps | met | sign-off `clocks`, m2v |
+| data slew, capacitance | 0.32 ns | met: no pin over (signoff-c2: 136 pins, 0.4353 ns) | sign-off `electrical`, m2v |
+| routing, DRC, LVS | clean | miss: 2 corner-to-corner spacing violations (M2, M3) on nets that the ECO routed again; LVS passes | sign-off `routing`, `drc`, `lvs`, m2v |
+| clock trunks on M5 and M6 | rules check | miss: 1,068 shapes on M1 to M4 beyond pin access, 34 nets on M7 | `make check-rules`, m2v |
+| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, m2v |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
+| detailed router memory | under 40 GB, no swap | 35.8 GB at 14 threads, swap never touched (route-s2: 47.9 GB) | route-m2v |
 
 Closed:
 
@@ -60,65 +61,55 @@ Closed:
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
   functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
-  power grid to M9, padding, scan swap and stitching; timing met at placement.
-- Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period and M5 straps over the
-  macros (run `ir-g1`).
-- Clock tree with the macros on the register tree beside their pins, and the clock reach mend
-  (`flow/clock_reach.tcl`): no register farther than 40 um from its leaf buffer. The routed clock pin slew
-  passes sign-off (signoff-c2; runs `cts-reach1` to `cts-reach6`, `grt-reach6`).
-- Global route without overflow; steps after it repair data slew with a margin and timing again
-  (`flow/grt_post.tcl`).
-- Detailed routing converges: 30,573 violations after the first pass, none after the seventh (signoff-c2).
-- ECO on the routed database by threshold-voltage swaps, with no change of footprint or wire (`make eco-step`,
-  vt mode by default).
-- `make signoff` from a clean checkout to GDS, sign-off and own checks (runs signoff-c1 and signoff-c2);
-  placement and clock tree repeat the stage-by-stage runs bit for bit.
+  power grid to M9, padding, scan swap and stitching with a buffer at every scan_in port; timing met at
+  placement. The placer's buffer trees are limited to a fanout of 40, after the rate region decode of
+  `pd_d` (1,252 loads) had a last buffer of 112 loads over the slew limit (`runs/closure-n1.rst`).
+- Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period, M5 straps over the
+  macros (run `ir-g1`) and the M1 to M2 rail vias at a 0.54 um pitch.
+- Detailed routing in 35.8 GB: the rail vias at the minimum pitch were 4.25 million cuts, which every routing
+  region of a group copied (`runs/drt-memory.rst`).
+- Steps after global routing: data slew repaired with a margin before and after the last timing repair, and
+  the scan_in links' hold judged on the global routes.
+- ECO stage: threshold-voltage swaps with hold judged at both corners, and delay cells whose nets alone are
+  routed again (`"vt insert"`; in m2v 11 cells and 22 nets in 2.5 minutes, no other net's wires changed).
+- Hand-off views (`make views`) with their two own checks, and the integration notes.
 
 Open:
 
-- Hold (sign-off `slack`): `scan_in[5]` drives the first scan input of its chain with no buffer and misses
-  by 12.7 ps at SS. The scan_in ports are stitched after the placer buffers the ports, so a scan_in port has
-  a buffer only where a later repair puts one (in signoff-c1 all eight had one); the steps after global
-  routing give the scan ports' links 20 ps of hold but judge it on placement estimates. `coef_data[33]` to
-  `u_lane[1].u_front_end.skid_tail[1]` misses by 3.7 ps at FF. The ECO stage's threshold-voltage mode had
-  nothing left to swap.
-- Data slew and port buffers (sign-off `electrical`): 136 pins over 0.32 ns, worst 0.4353 ns, mostly the
-  113 loads of one BUFx10 net. The net was already over the limit on global-route parasitics after the
-  stage's last timing repair, which resized 203 cells and removed a buffer; the slew repair runs before that
-  repair only. `port_buffers` fails on `scan_in[5]` (above).
-- Core skew 87.8 ps at SS against 80 (own check `check-skew`). The latest registers are the context store's
-  shadow entries: behind their clock gates the tree builder put a buffer that feeds two more, and the gate
-  advancing had loaded one trunk buffer with 23 pins at 88 to 100 ps of slew (`runs/cts-balance.rst`). Two
-  mends, both off by default, take the register skew to 47.7 ps at the tree stage and to 61.8 ps on
-  global-route parasitics (against 81.2 ps; runs `cts-collapse1`, `cts-collapse2`, `grt-collapse2`):
-  `RDOQ_BALANCE_COLLAPSE_FANOUT=4` (a late gate drives its tree's second level) and `RDOQ_CLOCK_SLEW_TREE=1`
-  (slew sizing at the tree's own pins). They have not been detail-routed.
-- Clock trunk layers (own check `check-rules`): 1,018 trunk shapes on M1 to M4 lie more than 1 um from a pin
-  of their net, and 33 trunk nets have wires on M7 (`runs/rules-signoff-c2.rst`). Global routing keeps the
-  trunks on M5 and M6 but for 72 M4 spans on 32 nets; the detailed router leaves the guides, and did so
-  too with every other net removed (`runs/trunk-guides.rst`, `scripts/trunk_guides.py`). The M7 bands and
-  the padding pass.
-- The detailed router's memory peaks at about 46 to 48 GB at 14 threads, which leaves almost nothing on a
-  48 GB machine; both make signoff runs had a 16 GB swap file behind them. A machine without swap may lose
-  this step.
-- Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64, 1.5 mW
-  per 64x64), so the macros' share of the drop is counted about twice.
+- DRC: m2v's sign-off found two corner-to-corner spacing markers (M2.S.6 and M3.S.6) in the windows that
+  the deck drew, one beside a delay cell of the ECO. The ECO's route session routes its nets against the held
+  wiring and reported no violation. Until this is mended the ECO stays in its swap-only mode by default.
+- Clock trunk layers (own check `check-rules`): the detailed router leaves the M5/M6 guides. Routing the
+  trunks alone with M2 to M4 open only around their pins (trial A, `runs/trunk-route.rst`, scripts in
+  `flow/trunk/` that the flow does not call) took the M7 nets to 0 and the low-layer shapes to 610.
+- Skew with the current defaults: the gate collapse of the clock stage is off since run n1, where it
+  loaded an ICGx1 to 554 ps of slew. With it off, run n2 measured 69.2 ps at the tree stage and 71.9 ps on
+  global-route parasitics; not routed.
+- No `make signoff` of the current commit; it is the next run, and it ends in `make views`.
+- Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
+  1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
   requirements' 50,000 instances (see the specification's *Size* section).
 
 ## Building and testing
 
-The project needs the machine's EDA tools on `PATH`: `signoff` (the project's sign-off command; only its
-`SIGNOFF PASS` counts as signed off), OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with
-`read_slang`, Verilator, Icarus Verilog, KLayout and Python 3.
+The project needs these tools and packages:
+
+- `signoff`, the project's sign-off command, on `PATH` (only its `SIGNOFF PASS` counts as signed off);
+- OpenROAD with OpenROAD-flow-scripts in `$FLOW_HOME`, Yosys with `read_slang`, KLayout (and its Python module
+  in `$PYTHON_EXE`), Verilator, Icarus Verilog and Python 3 with NumPy;
+- Debian's `libjemalloc2`, which the detailed router is run with (under glibc's allocator it held 30 GB by 30%
+  of its first pass and kept growing), and `make`.
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed` |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed` |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
-| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded and peaks at about 47 GB |
-| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone) |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks; 4 h 43 min in run signoff-c1, about 5 h 35 min in signoff-c2 with trials beside it, and detailed routing needs about 48 GB with swap behind it |
+| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
+| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone, `"vt insert"` to add delay cells after them) |
+| `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
+| `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 43 min in run signoff-c1 and 5 h 36 min in signoff-c2 |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |
@@ -136,8 +127,8 @@ The project needs the machine's EDA tools on `PATH`: `signoff` (the project's si
 | `model/` | the bit-exact Python reference model, the fractional-bit table generator and the vector generator |
 | `tests/cases/` | vectors generated by the model |
 | `constraints/` | `func.sdc` and `shift.sdc` |
-| `flow/` | synthesis, floorplan, power grid, scan, placement and later stages, over OpenROAD-flow-scripts |
-| `scripts/` | the project's own checks, and `trunk_guides.py`, a diagnostic of the clock trunks against the global-route guides |
+| `flow/` | synthesis, floorplan, power grid, scan, placement and later stages, over OpenROAD-flow-scripts; `flow/views/` writes the hand-off views; `flow/trunk/` holds the clock trunk routing trial, which the flow does not call yet |
+| `scripts/` | the project's own checks (among them `check_lef.py` and `check_liberty.py` for the views), and `trunk_guides.py`, a diagnostic of the clock trunks against the global-route guides |
 | `signoff/` | the sign-off configuration, its locked limits and the pending list |
 | `runs/` | the table of runs and a record of each run that decided something |
-| `doc/` | specification, interface and design review |
+| `doc/` | specification, interface, design review and integration notes |

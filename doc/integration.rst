@@ -97,7 +97,8 @@ FF      pass, 96 of 96 figures       3.97 ps           ``coef_ready[0]`` clock-t
 ======  ===========================  ================  ========================================
 
 These figures come from the routed and repaired database of run eco-s2, and the final database will replace
-them. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction in the
+them. ``make views`` and ``make check-views`` also ran on the repaired database of run m2v: the views took
+9 minutes, the abstract check passed, and the model check passed 96 of 96 figures at each corner. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction in the
 second band, a missing ``scan_in[3]`` pin and ``coef_data[7]`` moved to M5 each fail the abstract check. The SS
 model with 40 ps added to every setup figure of a rising input fails the timing model check with 18 of 96
 figures out (run eco-s2).

@@ -143,8 +143,12 @@ export RDOQ_MEND_HOLD_MARGIN ?= 20
 # or "vt insert" for the swaps and then delay cells) and margins on the routed
 # parasitics. The vt mode with 5 ps of setup margin took run route-s2 from -8.2
 # to +9.4 ps of setup and -0.17 to +2.8 ps of hold without touching a wire, and
-# sign-off's slack passed (run eco-s2).
-export RDOQ_ECO_MOVES ?= vt
+# sign-off's slack passed (run eco-s2). On run m2v the swaps left two hold misses
+# on paths with nothing to swap, and the delay cells mended them (hold +5.1, +6.2
+# and +1.5 ps at SS, TT and FF), so the default adds them. Their route session
+# leaves corner-to-corner spacing against the held wires unjudged: run m2v kept
+# two such markers on the nets it routed again (see signoff/pending).
+export RDOQ_ECO_MOVES ?= vt insert
 export RDOQ_ECO_VT_ROUNDS ?= 4
 export RDOQ_ECO_VT_SETUP_KEEP ?= 30
 export RDOQ_ECO_SETUP_MARGIN ?= 5

@@ -28,7 +28,7 @@ data slew; `runs/signoff-c2.rst`, `runs/signoff.csv`). The flow has changed sinc
 the current commit has run. The latest routed build is run `m2v`, built stage by stage (`runs/route-m2v.rst`):
 the placement and clock tree of earlier commits (place-s1, grt-collapse2), the power grid rebuilt with the
 thinner V1 rows of commit 9cc026f, and detailed routing and the ECO stage of that commit with delay cells
-(`RDOQ_ECO_MOVES="vt insert"`, which is not the default yet). Its sign-off, run on the repaired database with
+(`RDOQ_ECO_MOVES="vt insert"`, the default since the commit after 40f5023). Its sign-off, run on the repaired database with
 the locked limits beside it but not recorded in `runs/signoff.csv`, gave **SIGNOFF FAIL** with 25 checks passed. `routing` and `drc` failed on two corner-to-corner spacing violations, both on nets that the ECO routed again, and `slack` and `electrical` failed only on their pending rows, which had nothing left under them and are removed. The table gives
 m2v's figures unless another run is named.
 

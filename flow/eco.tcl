@@ -95,7 +95,18 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
     $held $boxes $patches [dict size $changed]]
 
   # Route the changed nets
+  # They get RDOQ_ECO_ROUTE_SPACING times the minimum spacing on every routing
+  # layer. The router does not judge corner-to-corner spacing against the held
+  # special wires, and run m2v kept two such markers (M2.S.6, M3.S.6) on nets that
+  # this session had routed at the default spacing.
   set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  if { $::env(RDOQ_ECO_ROUTE_SPACING) > 1 } {
+    create_ndr -name eco_spacing \
+      -spacing "$::env(MIN_ROUTING_LAYER):$::env(MAX_ROUTING_LAYER) *$::env(RDOQ_ECO_ROUTE_SPACING)"
+    dict for {name value} $changed {
+      assign_ndr -ndr eco_spacing -net $name
+    }
+  }
   log_cmd global_route -allow_congestion
   log_cmd detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1
@@ -513,7 +524,17 @@ if { [dict size $changed_nets] == 0 } {
   set route_log $::env(LOG_DIR)/7_eco_route.log
   utl::info FLW 988 "ECO: route session on [dict size $changed_nets] nets, log $route_log"
   set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
-  exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+  set ::env(RDOQ_ECO_ROUTE_SPACING) 2
+  if { [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}] } {
+    # Route again at the default spacing
+    # Only where the wider spacing leaves violations, and the corner-to-corner
+    # spacing against the held wires then goes unjudged again.
+    file rename -force $route_log $route_log.wide
+    utl::warn FLW 997 "ECO: the route session at twice the spacing failed (log $route_log.wide),\
+      routing at the default spacing"
+    set ::env(RDOQ_ECO_ROUTE_SPACING) 1
+    exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+  }
   unset ::env(RDOQ_ECO_ROUTE_DIR)
   set stream [open $route_log]
   foreach line [split [read $stream] \n] {

@@ -129,8 +129,9 @@ export RDOQ_LAYER_ADJUSTMENT_M3 ?= 0.40
 export RDOQ_LAYER_ADJUSTMENT_M4 ?= 0.30
 export RDOQ_LAYER_ADJUSTMENT_UPPER ?= 0.15
 
-# Detailed routing converged to no violation after its seventh pass (run route-s2);
-# a route that has not converged by the fourteenth stops there and is reported.
+# Detailed routing converged to no violation after its seventh pass (run route-s2).
+# The router runs passes 0 to DETAILED_ROUTE_END_ITERATION, so a route that has
+# not converged stops after its fifteenth pass and is reported.
 export DETAILED_ROUTE_END_ITERATION ?= 14
 
 # Mend after global routing (grt_mend.tcl): tighter targets than the stage's own

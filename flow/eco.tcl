@@ -545,6 +545,8 @@ if { [dict size $changed_nets] == 0 } {
   close $stream
 
   # Copy the routed wires in
+  # The session's spacing rule stays behind. Its widths are the default ones, so
+  # its segments and the TAPER segments at the pins copy as default wiring.
   set tech [[ord::get_db] getTech]
   set encoder [odb::dbWireEncoder]
   set stream [open $route_dir/wires.txt]
@@ -586,6 +588,11 @@ if { [dict size $changed_nets] == 0 } {
             set y [lindex $point 1]
           }
           $encoder addPoint $x $y {*}[lrange $point 2 end]
+        }
+        TAPER {
+        }
+        TAPERRULE {
+          incr index
         }
         RECT {
           $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]

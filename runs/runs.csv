@@ -65,3 +65,5 @@ grt-n2,2026-12-25,4d19930+edits,global route (trial),-0.4,-0.4,10.0,0,,,,cts-n2 
 route-m2v,2026-12-25,9cc026f,detailed route to GDS,7.9,0,-3.2,0,0,,,grt-collapse2's global route (placement of place-s1) with the grid rebuilt at the 0.54 um V1 pitch; 14 threads; violations 31525/3572/2181/24/14/4/0 in 89 min; peak 35.8 GB (process 36.7 GB) with swap never touched; see route-m2v.rst
 signoff-m2v,2026-12-25,9cc026f,ECO with delay cells and sign-off,7.9,0,1.5,0,2,21870,,route-m2v database; vt swaps (3) and 11 delay cells; 22 nets routed again in 141 s at 9.0 GB; sign-off SIGNOFF FAIL with 25 passed: routing and drc fail on 2 corner-to-corner spacing violations on nets the ECO routed again; slack and electrical failed only on stale pending rows; hold +5.1 SS +6.2 TT +1.5 FF; IR 1.90%/1.78%; 79.99 mW; own checks: skew 63.5 ps SS pass; scan xprop slvt (19.10%) pass; rules miss (1068 shapes; 34 M7 nets); see route-m2v.rst
 ci-u,2026-12-25,2617e59,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1241 s with nothing else running; function checks 4.9 min on 4 cores; placement (synthesis to detailed placement without the setup repair) 18.4 min on 10 cores; early 2.3 min beside the floorplan check
+eco-fixed,2026-12-25,6305300+edits,ECO route session (trial),,,,,,,,"run m2v's route session input with every held net kept as regular FIXED wiring in place of special wiring; 8 threads; pin access over every instance 6 min; first router pass at 10% after 6 min at 21.4 GB; stopped, no result; see eco-spacing.rst"
+m2w,2026-12-25,b502353,ECO with delay cells and partial sign-off,7.9,0,1.5,0,1,,,"copy of route-m2v's routed database; ECO stage with the rerouted nets at twice the minimum spacing: 3 swaps, 11 delay cells, 22 nets in 327 s at 7.4 GB; sign-off --only drc,routing,slack,electrical: slack and electrical pass, 1 corner-to-corner marker left (M2.S.6 at 147.12 75.23 at a pin access patch; m2v had 2); see eco-spacing.rst"

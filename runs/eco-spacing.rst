@@ -1,11 +1,11 @@
-Corner-to-corner spacing of the ECO's rerouted nets (runs eco-fixed and m2w)
-==========================================================================
+Corner-to-corner spacing of the ECO's rerouted nets (runs eco-fixed, m2w and eco-nbr)
+===================================================================================
 
 Run m2v's sign-off found two corner-to-corner spacing violations (M2.S.6 and M3.S.6, 20 nm), both on nets
 that the ECO stage had routed again in its route session (``runs/route-m2v.rst``). In that session every
 other net is held as special wiring, and the router ended with no violation, so it does not judge
 corner-to-corner spacing between its new shapes and the held special shapes. Both trials below start from
-the route session's input of run m2v (``held.def`` and the 22 changed nets), and m2w repeats the whole ECO
+the route session's input of run m2v (``held.def`` and the 22 changed nets). Run m2w repeats the whole ECO
 stage on a copy of m2v's routed database (variant ``m2w``).
 
 Held nets as regular wiring (run eco-fixed)
@@ -82,11 +82,23 @@ M2 wire of ``_010355_``. In m2v's whole route the same net left ``_169456_`` thr
 146.853 um, and was clean. The wider spacing therefore mends the markers along the routed paths but not
 those at pin access points that the session chooses anew.
 
+Neighbours as regular fixed wiring (run eco-nbr)
+------------------------------------------------
+
+A third trial kept the 1,254 held nets with a wire point within 1 um of a cell on a changed net as regular
+nets with FIXED wiring, and held the rest as special wiring, with twice the spacing as in m2w. If the router
+judged corner spacing against regular fixed wiring, it would have moved the patch. It did not: the session
+ended clean (violations 186, 18, 12, 6, 6, 0), but ``s3_cbf_rate[3]`` left ``_169456_`` through the same
+access point with the same kind of patch (x from 147.118 um). Pin access ran over every instance again, and
+the session took 1,660 s with a peak of 22.9 GB, against 327 s and 7.4 GB for m2w. In the whole route of
+m2v the router's table lists a ``Corner Spacing`` row, so it judges the rule between nets that it routes,
+but none of the three sessions lists one.
+
 What was not run
 ----------------
 
 - A route session that judges corner spacing at the pins, for example with the neighbouring nets within a
-  few micrometres routed again as regular nets, or with the original access point kept for the unchanged
-  pins of a changed net.
+  few micrometres ripped up and routed again as regular nets, or with the original access point kept for the
+  unchanged pins of a changed net.
 - A whole-database incremental route. Trial d3x showed that the router then routes the whole block again from
   its guides, about 90 minutes on this block.

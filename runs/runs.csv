@@ -67,3 +67,4 @@ signoff-m2v,2026-12-25,9cc026f,ECO with delay cells and sign-off,7.9,0,1.5,0,2,2
 ci-u,2026-12-25,2617e59,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1241 s with nothing else running; function checks 4.9 min on 4 cores; placement (synthesis to detailed placement without the setup repair) 18.4 min on 10 cores; early 2.3 min beside the floorplan check
 eco-fixed,2026-12-25,6305300+edits,ECO route session (trial),,,,,,,,"run m2v's route session input with every held net kept as regular FIXED wiring in place of special wiring; 8 threads; pin access over every instance 6 min; first router pass at 10% after 6 min at 21.4 GB; stopped, no result; see eco-spacing.rst"
 m2w,2026-12-25,b502353,ECO with delay cells and partial sign-off,7.9,0,1.5,0,1,,,"copy of route-m2v's routed database; ECO stage with the rerouted nets at twice the minimum spacing: 3 swaps, 11 delay cells, 22 nets in 327 s at 7.4 GB; sign-off --only drc,routing,slack,electrical: slack and electrical pass, 1 corner-to-corner marker left (M2.S.6 at 147.12 75.23 at a pin access patch; m2v had 2); see eco-spacing.rst"
+eco-nbr,2026-12-25,b502353+edits,ECO route session (trial),,,,,,,,"m2w's route session input with twice the spacing and the 1254 held nets that pass within 1 um of a cell on a changed net kept as regular FIXED wiring; 6 threads; 186/18/12/6/6/0 violations in 1660 s at 22.9 GB; the M2 corner marker's pin access patch came out the same; see eco-spacing.rst"

@@ -4,7 +4,7 @@ Corner-to-corner spacing of the ECO's rerouted nets (runs eco-fixed, m2w and eco
 Run m2v's sign-off found two corner-to-corner spacing violations (M2.S.6 and M3.S.6, 20 nm), both on nets
 that the ECO stage had routed again in its route session (``runs/route-m2v.rst``). In that session every
 other net is held as special wiring, and the router ended with no violation, so it does not judge
-corner-to-corner spacing between its new shapes and the held special shapes. Both trials below start from
+corner-to-corner spacing between its new shapes and the held special shapes. The trials below start from
 the route session's input of run m2v (``held.def`` and the 22 changed nets). Run m2w repeats the whole ECO
 stage on a copy of m2v's routed database (variant ``m2w``).
 

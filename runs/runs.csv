@@ -68,3 +68,7 @@ ci-u,2026-12-25,2617e59,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 124
 eco-fixed,2026-12-25,6305300+edits,ECO route session (trial),,,,,,,,"run m2v's route session input with every held net kept as regular FIXED wiring in place of special wiring; 8 threads; pin access over every instance 6 min; first router pass at 10% after 6 min at 21.4 GB; stopped, no result; see eco-spacing.rst"
 m2w,2026-12-25,b502353,ECO with delay cells and partial sign-off,7.9,0,1.5,0,1,,,"copy of route-m2v's routed database; ECO stage with the rerouted nets at twice the minimum spacing: 3 swaps, 11 delay cells, 22 nets in 327 s at 7.4 GB; sign-off --only drc,routing,slack,electrical: slack and electrical pass, 1 corner-to-corner marker left (M2.S.6 at 147.12 75.23 at a pin access patch; m2v had 2); see eco-spacing.rst"
 eco-nbr,2026-12-25,b502353+edits,ECO route session (trial),,,,,,,,"m2w's route session input with twice the spacing and the 1254 held nets that pass within 1 um of a cell on a changed net kept as regular FIXED wiring; 6 threads; 186/18/12/6/6/0 violations in 1660 s at 22.9 GB; the M2 corner marker's pin access patch came out the same; see eco-spacing.rst"
+trunk-route-b1,2026-12-25,6305300,detailed route (trial),,,,,,,,"scratch copy of grt-collapse2 (variant m2) with only the 1282 clock trunk nets and the cells near their pins, no obstructions; set_routing_layers -signal M5-M6 with detailed_route -via_access_layer M1 -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1; access points on all 5076 cell pins, then 128 DRT-0255 (no path from the M1 pins up to M5) within about 1 min of pass 0 while memory rose to 26.7 GB; stopped there; no result; see trunk-route.rst"
+trunk-route-c,2026-12-25,6305300,detailed route (trial),,,,,554,,,"as trunk-route-a with windows of 0.15 um around each trunk pin (trunk_prep.py --window 0.15); 3266 of 5078 windows still touch a window of another net within 0.1 um; two router passes in 54 min on 6 threads (23.7 GB); violations 2294/554; trunk shapes on M1-M4 beyond pin access 222 (trunk-route-a 610) and 0 nets on M7; 191 of the 222 lie only in other nets' windows; see trunk-route.rst"
+trunk-route-b2,2026-12-25,b502353+edits,detailed route (trial),,,,,,,,"scratch copy of grt-collapse2 (variant m2) with only the 1282 clock trunk nets; M2-M4 obstructed but a square of 0.1 um half-size at each trunk pin's access point (trunk_prep.py --access 0.1); routing layers M2-M6; two passes asked; stopped by the memory watch 24 min into pass 0 (80% with 13783 violations) beside other jobs; no result; see trunk-route.rst"
+trunk-route-b3,2026-12-25,3bb3daa+edits,detailed route (trial),,,,,18442,,,"as trunk-route-b2 with one router pass; 27.8 min on 6 threads (23.3 GB); violations 18442 (14464 on M4), 14854 of the 17630 report entries against an obstruction; trunk shapes on M1-M4 beyond pin access 307 (296 of them over an obstruction) and 0 nets on M7; no time for a second pass; see trunk-route.rst"

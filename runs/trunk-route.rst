@@ -15,7 +15,8 @@ their wires as special nets while the other nets are routed:
    * - ``trunk_prep.py``
      - Lists the trunk nets as the rules check finds them, writes the whole design as DEF, and writes a
        database with the trunk nets alone, the cells near their pins and the macros, and obstructions on
-       M2, M3 and M4 everywhere but a window around each trunk pin.
+       M2, M3 and M4 everywhere but a window around each trunk pin. With ``--access``, the opening is a
+       small square around the access point that the router picks for each pin instead.
    * - ``trunk_route.tcl``
      - Routes that database on M2 to M6, so M7 is closed.
    * - ``trunk_layers.py``
@@ -47,7 +48,7 @@ Attempt A: trunk nets alone, M2 to M4 open only at their pins
 
 Cells stay when they lie within 0.5 um of a window, since standard cells carry shapes on M1 and M2 only.
 The windows have a margin of 0.6 um, so a shape inside one window lies within 0.85 um of that pin. The
-first run asked for 14 passes. It was stopped during the second pass, because the passes took 23 and about
+first run allowed up to fifteen passes (``-droute_end_iter 14``, passes 0 to 14). It was stopped during the second pass, because the passes took 23 and about
 30 min each and the result would not have been written before the machine was needed for another run.
 The run that gave the result stopped after two passes (``-droute_end_iter 1``). It took 52 min 54 s with
 a peak of 25.2 GB (``/usr/bin/time``). Memory swung between 4 and 24 GB within each pass, although only
@@ -99,20 +100,194 @@ net, the 610 shapes reach from 1.0 to 22.5 um (median 1.76 um, 90% within 5.5 um
 two nets of a group have touching windows needs 15 groups at a 0.6 um margin and 11 at 0.3 um, because every
 trunk net touches another. Routing in groups would therefore cost 11 or more router runs.
 
-Attempt A therefore keeps the trunks off M7, but it does not meet the pin access rule as it stands. What
-remains to try is a tighter window (0.15 to 0.2 um around the pin, about one via enclosure) so that
-corridors break within 1 um. No run has tested whether the router still reaches every pin through such
-windows.
+Attempt A therefore keeps the trunks off M7, but it does not meet the pin access rule as it stands.
+Attempt C below narrows the windows to 0.15 um, and attempt B opens only a via-stack footprint at each pin.
 
 Attempts B and C
 ----------------
 
-Neither was run, because the router runs of attempt A took the time up to the point where the machine was
-needed for another run. B would route the trunk nets on M5 and M6 only (``set_routing_layers -signal
-M5-M6``) with pin access through ``-via_access_layer`` and ``-via_in_pin_bottom_layer`` /
-``-via_in_pin_top_layer``. Without those options, that layer range stopped with DRT-0255 (run trunk-alone).
-C would draw the trunk wires from the M5 and M6 guides, with a via stack at each pin. The held-net route
-below takes its trunk wiring from any of the three.
+Both ran on the same scratch copy of ``5_1_grt.odb`` as attempt A, with the trunk nets alone, 6 threads and
+two router passes at most. Attempt B was to route the trunk nets on M5 and M6 alone and reach their pins
+through the router's via-access options. The router found no path to the pins that way, so B went on to the
+nearest variant. It opens M2 to M6 to the router as attempt A does, but closes M2 to M4 everywhere except a
+via-stack footprint at each pin. Attempt C is attempt A with windows of 0.15 um. This record first named as
+C a trunk route drawn from the M5 and M6 global-route guides, with a via stack at each pin. That was not
+tried. The held-net route further below takes its trunk wiring from any of these runs.
+
+Attempt C's database was written by ``trunk_prep.py`` before its ``--access`` option was added, and
+attempt B's by the script as it stands now. The option made the script load the database through an
+OpenROAD session and remove the other nets before it opens the windows. With pin windows the script still
+writes the same obstructions and cells as before, as checked at 0.6 um against attempt A's database and at
+0.15 um against attempt C's.
+
+Attempt B: trunk nets on M5 and M6, M2 to M4 open only for a via stack
+----------------------------------------------------------------------
+
+This build's ``detailed_route`` and ``pin_access`` both take ``-via_access_layer``,
+``-via_in_pin_bottom_layer`` and ``-via_in_pin_top_layer``. The first run (trunk-route-b1) used attempt A's
+database with its obstructions removed, since M2 to M4 were closed to routing anyway:
+
+.. code-block:: text
+
+   set_routing_layers -signal M5-M6 -clock M5-M6
+   detailed_route -droute_end_iter 1 -verbose 1 -via_access_layer M1 \
+       -via_in_pin_bottom_layer M1 -via_in_pin_top_layer M1
+
+Pin access found an access point on each of the 5,076 cell pins (``#stdCellPinNoAp = 0``), with 508 valid
+via access points against 945 when M2 is a routing layer. The first pass then failed at the pins, as run
+trunk-alone had without the options:
+
+.. code-block:: text
+
+   [ERROR DRT-0255] Maze Route cannot find path of net clknet_3_4_0_u_rate_table.g_copy\[0\].g_group\[16\].group_clk in worker of routeBox ( 7980 71820 ) ( 11970 75810 ).
+   Failed to find a path between pin clkbuf_4_8__f_u_rate_table.g_copy\[0\].g_group\[16\].group_clk/A and source aps:
+   ( 415 729 4 ) (Idx) / ( 9372 75810 ) (coords)
+
+It printed 128 such errors within about a minute while its memory rose to 26.7 GB, and it was stopped
+there without a result. Only M1 was given to the three options, and with them the router still did not stack vias
+from the M1 pins up to M5.
+
+The nearest variant routes on M2 to M6 as attempt A does, and closes M2 to M4 everywhere except a square of
+0.1 um half-size around each trunk pin's access point. ``trunk_prep.py --access`` takes the access points
+from a ``pin_access`` run on the trunk nets alone, with every cell still in place:
+
+.. code-block:: text
+
+   openroad -python -exit flow/trunk/trunk_prep.py 5_1_grt.odb trunk.odb trunk_nets.txt --access 0.1 --window 0.15
+   trunk_prep: 5076 access-point windows of 0.10 um half-size, 2 port windows of 0.15 um margin
+   trunk_prep: 137404 cells removed, 35003 kept
+   trunk_prep: 8216 obstructions on each of M2, M3, M4
+
+At 0.1 um, 1,188 of the 5,076 footprints touch a footprint of another trunk net (2,980 pin windows do at
+0.15 um), and no opening shared by two or more nets spans more than 0.85 um corner to corner. A shape that
+stays in the openings at its own pin therefore meets pin access. At 0.08 um 459 footprints touch, and at
+0.12 um 7 shared openings span more than 1 um.
+
+The run with two passes (trunk-route-b2) was stopped by the memory watch 24 min into the first pass, at
+80% of it with 13,783 violations, while other jobs held much of the machine's memory. The first pass alone
+then ran again (trunk-route-b3) in 27 min 49 s with a peak of 23.3 GB. No time was left for a second pass
+before the machine was needed for another run.
+
+.. code-block:: text
+
+   pass 0: 18442 (Metal Spacing 10812, eolKeepOut 3749, Short 2571, CutSpcTbl 532, EOL 508, Recheck 270)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk nets
+     - M1-M4 shapes beyond pin access
+     - Nets on M7
+     - M2 / M3 / M4 / M5 / M6 (um)
+   * - trunk-route-a, after two passes
+     - 1,282
+     - 610 of 45,512 (M2 48, M3 83, M4 479)
+     - 0
+     - 655 / 1,047 / 1,390 / 12,564 / 13,767
+   * - trunk-route-b3, after one pass
+     - 1,282
+     - 307 of 47,170 (M2 6, M3 18, M4 283)
+     - 0
+     - 368 / 522 / 674 / 13,910 / 15,198
+
+The router's own totals after pass 0 were M2 64, M3 113, M4 101, M5 12,930 and M6 14,567 um, and nothing
+on M7.
+
+The footprints leave the router too little room. Of the 307 shapes beyond pin access, on 32 nets, 296
+overlap an obstruction and only 11 lie in the open footprints. Of the 17,630 entries in the router's
+violation report, 14,854 name an obstruction, and 14,464 of the 18,442 violations lie on M4 (Metal Spacing
+8,995 and eolKeepOut 3,506 there). This suggests that the M4 landing of a via stack, with its spacing and
+end-of-line rules, does not fit in a 0.2 um square, so that the first pass ran wires through the
+obstructions. Whether later passes would pull them back inside the footprints was not run. A larger
+footprint gives more room, but at 0.12 um some shared openings already span more than 1 um.
+
+Attempt B therefore gives no trunk route that meets the pin access rule, and after one pass its wiring is
+far from clean (attempt C had 2,294 violations after its first pass).
+
+Attempt C: attempt A with 0.15 um windows
+-----------------------------------------
+
+.. code-block:: text
+
+   openroad -python -exit flow/trunk/trunk_prep.py 5_1_grt.odb trunk.odb trunk_nets.txt --window 0.15
+   trunk_prep: 5078 pin windows, 0.15 um margin
+   trunk_prep: 130054 cells removed, 42353 kept
+   trunk_prep: 7763 obstructions on each of M2, M3, M4
+   set_routing_layers -signal M2-M6 -clock M5-M6
+   detailed_route -droute_end_iter 1 -verbose 1
+
+Before the route, the windows were counted as for attempt A, with windows less than 0.1 um apart counted
+as touching:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Margin (um)
+     - Windows that touch a window of another net
+     - Groups without touching windows
+     - Largest opening shared by two or more nets (um)
+   * - 0.6
+     - 4,175 of 5,078
+     - 15
+     - 38.7
+   * - 0.3
+     - 3,716
+     - 11
+     - 16.8
+   * - 0.2
+     - 3,337
+     - 9
+     - 8.3
+   * - 0.15
+     - 3,266
+     - 9
+     - 6.1
+
+Every trunk net still has a window that touches one of another net, because a tree buffer's input and
+output pins lie closer than twice the margin. The shared openings shrink, however, from a median extent of
+2.47 um at 0.6 um to 1.13 um at 0.15 um. Without the 0.1 um allowance, 2,980 windows touch at 0.15 um.
+
+The route took 53 min 56 s with a peak of 23.7 GB, about as long as attempt A. Violations after each pass:
+
+.. code-block:: text
+
+   pass 0: 2294 (Metal Spacing 694, Short 531, CutSpcTbl 363, eolKeepOut 332, Recheck 301, EOL 73)
+   pass 1:  554 (Metal Spacing 308, Short 83, eolKeepOut 77, CutSpcTbl 53 with 44 on V5, EOL 29, Recheck 4)
+
+.. list-table::
+   :header-rows: 1
+
+   * - Database
+     - Trunk nets
+     - M1-M4 shapes beyond pin access
+     - Nets on M7
+     - M2 / M3 / M4 / M5 / M6 (um)
+   * - trunk-route-a, after two passes
+     - 1,282
+     - 610 of 45,512 (M2 48, M3 83, M4 479)
+     - 0
+     - 655 / 1,047 / 1,390 / 12,564 / 13,767
+   * - trunk-route-c, after two passes
+     - 1,282
+     - 222 of 45,841 (M2 17, M3 6, M4 199)
+     - 0
+     - 494 / 677 / 941 / 13,132 / 14,494
+
+The router's own totals after pass 1 were M2 192, M3 279, M4 399, M5 12,334 and M6 14,020 um, and
+nothing on M7.
+
+The tighter windows cut the shapes beyond pin access from 610 to 222 and the M4 length by a third, and no
+net reaches M7. The 222 shapes belong to 83 nets. 191 of them lie only in windows of other nets' pins and
+touch no window of their own net (in attempt A, 464 of the 610). The router takes a net down from M5 or M6
+into whatever opening lies on its way, mostly for a short run on M4 (199 of the 222), so narrower windows
+shorten the corridors but do not keep a net out of another net's window. The far shapes reach from 1.0 to
+11.9 um from the nearest pin of their own net (median 1.66 um, 90% within 6.1 um), and two of them
+overlap an obstruction. Routability suffers too. After two passes 554 violations remain against attempt
+A's 68, and 469 of them lie on M4 and M5 (293 and 176), around the narrow windows.
+
+Attempt C therefore does not meet the pin access rule either, and its trunk wiring is further from a
+clean route than attempt A's.
 
 The other nets routed around the held trunks
 --------------------------------------------
@@ -180,17 +355,20 @@ The database from the spliced DEF holds what DEF carries. Properties, dont_touch
 What was not run
 ----------------
 
-- A trunk route to convergence (14 passes), and the trunk wires' violations after it.
+- A trunk route to convergence (up to fifteen passes), and the trunk wires' violations after it.
 - A route of the whole block with the trunks held. At the router's pace on this block (signoff-c2: 119 min
   on 14 threads), it needs about two hours. ``trunk_steps.sh`` scripts it, and its last step judges the
   result with ``trunk_layers.py``. As written, the script stops after the trunk route when
-  ``trunk_layers.py`` fails, as it would on trunk-route-a's result today. ``trunk_steps.sh`` itself was
-  not run. The trunk route ran from a scratch copy of ``trunk_prep.py`` (which gives the same figures and
-  net list) with two passes in place of ``trunk_route.tcl``'s 14. ``trunk_hold.py``, ``trunk_layers.py``
+  ``trunk_layers.py`` fails, as it would on trunk-route-a's result today. ``trunk_steps.sh`` itself was not
+  run. Attempt A's trunk route ran from a scratch copy of ``trunk_prep.py`` (which gives the same figures
+  and net list) with two passes in place of ``trunk_route.tcl``'s 14. ``trunk_hold.py``, ``trunk_layers.py``
   and the splice (in a scratch copy that differs only in its messages) ran as they stand, and
   ``def_to_odb.tcl`` as a scratch copy. Whether the flow's ADDITIONAL_LEFS holds the R and SL cell LEFs,
   which ``trunk_hold.py`` needs, was not checked.
 - A global route of the window that reads timing. The window trial's global route ran without it
   (GRT-0300).
-- Attempts B and C, and attempt A with tighter windows.
+- Attempt B on M5 and M6 alone with other values of the three via-access options than M1.
+- A second pass of the access-point variant of attempt B, and footprints larger than 0.1 um.
+- Drawing the trunk wires from the M5 and M6 global-route guides, with a via stack at each pin.
+- A held-net route with the trunk wiring of attempt B or C.
 

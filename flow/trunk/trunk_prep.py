@@ -8,6 +8,7 @@ import sys
 import time
 
 import odb
+from openroad import Design, Tech
 
 sys.path.insert(0, os.path.join(os.path.dirname(os.path.abspath(__file__)), "..", "..", "scripts"))
 import rules_check  # noqa: E402
@@ -21,13 +22,17 @@ def main():
     parser.add_argument("target", help="database to route the trunk nets in")
     parser.add_argument("nets", help="file for the trunk net names")
     parser.add_argument("--window", type=float, default=0.6, help="margin around each trunk pin, um")
+    parser.add_argument("--access", type=float,
+                        help="open only a square of this half-size around each pin's access point, um")
     parser.add_argument("--keep", type=float, default=0.5, help="cells this close to a window stay, um")
     parser.add_argument("--def", dest="def_file", help="also write the whole design as DEF, for trunk_hold.py")
     arguments = parser.parse_args()
     start = time.time()
 
-    database = odb.dbDatabase.create()
-    odb.read_db(database, arguments.source)
+    session = Tech()
+    design = Design(session)
+    design.readDb(arguments.source)
+    database = session.getDB()
     block = database.getChip().getBlock()
     tech = database.getTech()
     if arguments.def_file:
@@ -48,13 +53,6 @@ def main():
     held = set(names)
     print("trunk_prep: %d trunk nets" % len(names))
 
-    # Open a window around each trunk pin
-    windows = []
-    for net in trunk:
-        for box in rules_check.net_pin_boxes(net):
-            windows.append((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
-    print("trunk_prep: %d pin windows, %.2f um margin" % (len(windows), arguments.window))
-
     # Remove the other signal nets
     removed = 0
     for net in list(block.getNets()):
@@ -63,6 +61,41 @@ def main():
         odb.dbNet_destroy(net)
         removed += 1
     print("trunk_prep: %d other signal nets removed" % removed)
+
+    # Open a window around each trunk pin
+    windows = []
+    if arguments.access is None:
+        for net in trunk:
+            for box in rules_check.net_pin_boxes(net):
+                windows.append((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+        print("trunk_prep: %d pin windows, %.2f um margin" % (len(windows), arguments.window))
+    else:
+        # Open only a via-stack footprint at each access point
+        # Whole-pin windows of neighbouring trunk pins merge into corridors longer than the
+        # pin access distance. The router's own access point of each pin comes from a pin
+        # access run on the trunk nets alone, with every cell still in place. Ports keep a
+        # pin window.
+        half = int(round(arguments.access * dbu))
+        design.evalTclString("set_routing_layers -signal M2-M6 -clock M5-M6")
+        design.evalTclString("pin_access")
+        points = 0
+        for net in trunk:
+            for iterm in net.getITerms():
+                access = iterm.getPrefAccessPoints()
+                if not access:
+                    print("trunk_prep: FAIL, no access point on %s" % iterm.getName())
+                    return 1
+                transform = iterm.getInst().getTransform()
+                for point in access:
+                    location = odb.Point(*point.getPoint())
+                    transform.apply(location)
+                    windows.append((location.x() - half, location.y() - half, location.x() + half, location.y() + half))
+                    points += 1
+            for bterm in net.getBTerms():
+                box = rules_check.box_of(bterm.getBBox())
+                windows.append((box[0] - margin, box[1] - margin, box[2] + margin, box[3] + margin))
+        print("trunk_prep: %d access-point windows of %.2f um half-size, %d port windows of %.2f um margin"
+              % (points, arguments.access, len(windows) - points, arguments.window))
 
     # Remove the cells clear of every window
     # Standard cells hold shapes on M1 and M2 only, and M2 to M4 are closed outside

@@ -10,7 +10,7 @@ table that both lanes read. The block holds eight `fakeram_256x64` survivor and 
 
 ![Routed layout of rdoq with the M5 to M9 supply straps hidden](doc/images/rdoq_routed.png)
 
-*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `m2v`, drawn by `flow/image.tcl` with the M5 to M9
+*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r1`, drawn by `flow/image.tcl` with the M5 to M9
 layers hidden: the survivor and index banks along the east edge, the context macros at the north edge, the
 process-monitor keep-out on the south edge, and the signal routing on M2 to M4 over the cells.*
 
@@ -20,36 +20,34 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 ## Status
 
-The design is **not signed off**. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the
-specification's *RTL freeze* section).
+The design is **not signed off**. Release 1.0 is commit b502353 (`doc/release_notes.rst`); the RTL is frozen
+at commit 860c0eb (outline 263.466 x 188.190 um; see the specification's *RTL freeze* section).
 
-The last `make signoff` from a clean checkout is run `signoff-c2` (commit 4bff429, SIGNOFF FAIL on hold and
-data slew; `runs/signoff-c2.rst`, `runs/signoff.csv`). The flow has changed since, and no `make signoff` of
-the current commit has run. The latest routed build is run `m2v`, built stage by stage (`runs/route-m2v.rst`):
-the placement and clock tree of earlier commits (place-s1, grt-collapse2), the power grid rebuilt with the
-thinner V1 rows of commit 9cc026f, and detailed routing and the ECO stage of that commit with delay cells
-(`RDOQ_ECO_MOVES="vt insert"`, the default since the commit after 40f5023). Its sign-off, run on the repaired database with
-the locked limits beside it but not recorded in `runs/signoff.csv`, gave **SIGNOFF FAIL** with 25 checks passed. `routing` and `drc` failed on two corner-to-corner spacing violations, both on nets that the ECO routed again, and `slack` and `electrical` failed only on their pending rows, which had nothing left under them and are removed. The table gives
-m2v's figures unless another run is named.
+Every figure below comes from run `signoff-r1`, one `make signoff` of commit b502353 from a clean checkout on
+a machine with no swap (`runs/signoff-r1.rst`, `runs/signoff.csv`), unless another run is named. Its sign-off
+gave **SIGNOFF FAIL** with 25 checks passed. `slack` failed on one hold path at SS, and `routing` and `drc`
+failed only because the commit's pending rows for them had nothing under them (no violation). Of the own
+checks, `check-skew` and `check-rules` missed. The pending list has been brought up to date with that run.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: +7.9 ps in the flow's timing before and after the ECO; sign-off setup met in both modes | sign-off `slack`, m2v |
-| hold at SS, TT and FF | 0 | met: +5.1 ps SS, +6.2 ps TT, +1.5 ps FF in both modes (signoff-c2: -12.7 ps SS) | sign-off `slack`, m2v |
+| core clock at SS | 850 MHz (1.176 ns) | met: setup +7.4 ps at SS, +235.8 ps TT, +322.7 ps FF, in both modes | sign-off `slack` |
+| hold at SS, TT and FF | 0 | miss: -6.8 ps at SS on `scan_in[4]` to `u_lane[0].u_front_end.beat[7]` in both modes; +1.5 ps TT, +1.2 ps FF | sign-off `slack` |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
-| die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | outline |
-| starting utilization | 53% | 52.95% (place-s1); 52.92% with the scan_in buffers and the fanout limit (place-n1) | `make check-floorplan` |
-| SLVT share | at most 28% | 19.10% | `make check-slvt`, m2v |
-| skew, core domain | 80 ps | met: 63.5 ps SS, 41.0 TT, 38.2 FF (signoff-c2: 87.8 ps SS) | `make check-skew`, m2v |
-| static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir`, m2v |
-| clock pin slew at TT | 60 ps | met | sign-off `clocks`, m2v |
-| data slew, capacitance | 0.32 ns | met: no pin over (signoff-c2: 136 pins, 0.4353 ns) | sign-off `electrical`, m2v |
-| routing, DRC, LVS | clean | miss: 2 corner-to-corner spacing violations (M2, M3) on nets that the ECO routed again; LVS passes | sign-off `routing`, `drc`, `lvs`, m2v |
-| clock trunks on M5 and M6 | rules check | miss: 1,068 shapes on M1 to M4 beyond pin access, 34 nets on M7 | `make check-rules`, m2v |
-| scan | 8 chains, flushed | scan shift simulation passes on the final netlist | `make check-scan`, m2v |
+| die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | sign-off `goals` |
+| starting utilization | 53% | 52.92% | `make check-floorplan` |
+| SLVT share | at most 28% | 19.11% | `make check-slvt` |
+| skew, core domain | 80 ps | miss: 104.0 ps SS; 75.4 ps TT, 59.9 ps FF (m2v, with the gate collapse on: 63.5 ps SS) | `make check-skew` |
+| static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir` |
+| power | estimate | 79.95 mW | sign-off `power` |
+| clock pin slew at TT | 60 ps | met: 51.9 ps | sign-off `clocks` |
+| data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2883 ns, no pin over | sign-off `electrical` |
+| routing, DRC, LVS | clean | met: no router or DRC violation in the 103 windows that the deck drew, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| clock trunks on M5 and M6 | rules check | miss: 1,060 shapes on M1 to M4 beyond pin access, 33 nets on M7 | `make check-rules` (`runs/rules-signoff-r1.rst`) |
+| scan | 8 chains, flushed | 8 chains of 2,355 to 2,356 flops, scan shift simulation passes on the final netlist | `make check-scan` |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
-| detailed router memory | under 40 GB, no swap | 35.8 GB at 14 threads, swap never touched (route-s2: 47.9 GB) | route-m2v |
+| detailed router memory | under 40 GB, no swap | 36.6 GB at 14 threads with no swap | signoff-r1 |
 
 Closed:
 
@@ -61,31 +59,37 @@ Closed:
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
   functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
-  power grid to M9, padding, scan swap and stitching with a buffer at every scan_in port; timing met at
-  placement. The placer's buffer trees are limited to a fanout of 40, after the rate region decode of
-  `pd_d` (1,252 loads) had a last buffer of 112 loads over the slew limit (`runs/closure-n1.rst`).
+  power grid to M9, padding, scan swap and stitching with a buffer at every scan_in port, and the placer's
+  buffer trees limited to a fanout of 40 (`runs/closure-n1.rst`).
 - Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period, M5 straps over the
   macros (run `ir-g1`) and the M1 to M2 rail vias at a 0.54 um pitch.
-- Detailed routing in 35.8 GB: the rail vias at the minimum pitch were 4.25 million cuts, which every routing
-  region of a group copied (`runs/drt-memory.rst`).
+- Detailed routing under 40 GB with no swap: the rail vias at the minimum pitch were 4.25 million cuts, which
+  every routing region of a group copied (`runs/drt-memory.rst`).
 - Steps after global routing: data slew repaired with a margin before and after the last timing repair, and
   the scan_in links' hold judged on the global routes.
-- ECO stage: threshold-voltage swaps with hold judged at both corners, and delay cells whose nets alone are
-  routed again (`"vt insert"`; in m2v 11 cells and 22 nets in 2.5 minutes, no other net's wires changed).
-- Hand-off views (`make views`) with their two own checks, and the integration notes.
+- ECO stage: threshold-voltage swaps with hold judged at both corners, then delay cells (the default) whose
+  nets alone are routed again, at twice the minimum spacing where that routes clean
+  (`runs/eco-spacing.rst`).
+- Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
 
 Open:
 
-- DRC: m2v's sign-off found two corner-to-corner spacing markers (M2.S.6 and M3.S.6) in the windows that
-  the deck drew, one beside a delay cell of the ECO. The ECO's route session routes its nets against the held
-  wiring and reported no violation. Until this is mended the ECO stays in its swap-only mode by default.
-- Clock trunk layers (own check `check-rules`): the detailed router leaves the M5/M6 guides. Routing the
-  trunks alone with M2 to M4 open only around their pins (trial A, `runs/trunk-route.rst`, scripts in
-  `flow/trunk/` that the flow does not call) took the M7 nets to 0 and the low-layer shapes to 610.
-- Skew with the current defaults: the gate collapse of the clock stage is off since run n1, where it
-  loaded an ICGx1 to 554 ps of slew. With it off, run n2 measured 69.2 ps at the tree stage and 71.9 ps on
-  global-route parasitics; not routed.
-- No `make signoff` of the current commit; it is the next run, and it ends in `make views`.
+- Hold at SS on a scan input (`rdoq:slack`): the constraints take each port's budget from the register
+  nearest the mean clock arrival. Sign-off resolves that register on the routed tree, while the flow keeps
+  the one chosen when the tree was built, so the ECO did not see the 6.8 ps miss. The ECO stage should source
+  the committed constraints on the routed database.
+- Skew (`check-skew`): with the gate collapse of the clock stage off, the latest gated groups sit about 94 ps
+  after the ungated mean at the tree stage. With it on (run m2v) skew was 63.5 ps, but on the current
+  placement it loaded an ICGx1 beyond the slew limit (run n1).
+- Clock trunk layers (`check-rules`): three attempts to route the trunk nets in a pass of their own
+  (`runs/trunk-route.rst`, scripts in `flow/trunk/` that the flow does not call) kept every trunk net off M7,
+  but none met the pin access rule or converged: 0.6 um pin windows left 610 shapes beyond pin access,
+  0.15 um windows 222 with 554 router violations after two passes, and M5 and M6 alone with the via-access
+  options found no path to the pins. The router drops a trunk net into any nearby opening on M2 to M4,
+  other nets' pin windows included.
+- The ECO's route session does not judge corner-to-corner spacing against the wires that it holds; twice the
+  spacing mends that along the routed paths but not at new pin access points (`runs/eco-spacing.rst`). In
+  signoff-r1 the wider session did not route clean, the default one did, and sign-off found no marker.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
   1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
@@ -106,10 +110,10 @@ The project needs these tools and packages:
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 2617e59 took 1,241 s (20.7 min) with nothing else running (run ci-u; 1,617 s for c6492aa with other runs loading the machine) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
-| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES=vt` for threshold-voltage swaps alone, `"vt insert"` to add delay cells after them) |
+| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 43 min in run signoff-c1 and 5 h 36 min in signoff-c2 |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 28 min in run signoff-r1 (5 h 36 min in signoff-c2) |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

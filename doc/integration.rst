@@ -9,9 +9,10 @@ given in the *Halimede RDOQ interface* document, and the floorplan, clocking and
 specification*.
 
 The block is not signed off. The views described here were built from the routed and repaired database of run
-eco-s2, whose sign-off left only the clock pin slew open (5 pins up to 61.9 ps at TT against 60 ps). The latest
-build from a clean checkout, run signoff-c2, failed sign-off on hold and data slew. Every figure below names
-its run, and the views and figures of run eco-s2 will be replaced by those of the final run.
+signoff-r1, one ``make signoff`` from a clean checkout. Its sign-off fails on hold, which one path from
+``scan_in[4]`` misses by 6.8 ps at SS. The routing and DRC checks found no violation (the DRC deck ran on 103 of
+the die's 513 windows) but are reported as failed, because the sign-off configuration still listed both as
+pending. Every figure below names its run.
 
 Hand-off views
 --------------
@@ -77,7 +78,7 @@ the ports of ``rdoq.v`` and requires the following:
 * obstructions over at least 98% of each signal layer outside those openings.
 
 Before it writes the abstract, the view step itself checks that no wire, via, pin or instance of the block lies
-in the keep-out or in the opened bands (4,783,201 shapes and instances, run eco-s2).
+in the keep-out or in the opened bands (4,784,318 shapes and instances, run signoff-r1).
 
 The timing model check times the final database at the model's corner, with the same cell libraries and
 ``rdoq.spef``, under the committed functional constraints without port budgets, driver, load, clock
@@ -88,20 +89,19 @@ nearest 10 fF (11.52 fF). A figure passes within 2 ps or 1%, whichever is larger
 not judged.
 
 ======  ===========================  ================  ========================================
-check   result (run eco-s2)          worst difference  at
+check   result (run signoff-r1)      worst difference  at
 ======  ===========================  ================  ========================================
 LEF     pass, 320 pins                                 
-SS      pass, 96 of 96 figures       4.35 ps           ``coef_ready[0]`` clock-to-output, rise
-TT      pass, 96 of 96 figures       4.13 ps           ``coef_ready[0]`` clock-to-output, rise
-FF      pass, 96 of 96 figures       3.97 ps           ``coef_ready[0]`` clock-to-output, rise
+SS      pass, 96 of 96 figures       1.19 ps           ``coef_ready[0]`` clock-to-output, rise
+TT      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-to-output, rise
+FF      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-to-output, rise
 ======  ===========================  ================  ========================================
 
-These figures come from the routed and repaired database of run eco-s2, and the final database will replace
-them. ``make views`` and ``make check-views`` also ran on the repaired database of run m2v: the views took
-9 minutes, the abstract check passed, and the model check passed 96 of 96 figures at each corner. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction in the
-second band, a missing ``scan_in[3]`` pin and ``coef_data[7]`` moved to M5 each fail the abstract check. The SS
-model with 40 ps added to every setup figure of a rising input fails the timing model check with 18 of 96
-figures out (run eco-s2).
+These figures come from the routed and repaired database of run signoff-r1, in which ``make views`` took
+9 minutes. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction
+in the second band, a missing ``scan_in[3]`` pin and ``coef_data[7]`` moved to M5 each fail the abstract check.
+The SS model with 40 ps added to every setup figure of a rising input fails the timing model check with 18 of
+96 figures out (run eco-s2, because ``make signoff`` does not run this target).
 
 Limits of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -114,38 +114,38 @@ block.
 ======  ===============  ===============  ======================
 corner  setup            hold             clock-to-output
 ======  ===============  ===============  ======================
-SS      13.7 to 43.2 ps  10.1 to 31.6 ps  12.1 to 38.7 ps
-TT      9.6 to 30.2 ps   7.3 to 23.0 ps   8.7 to 28.1 ps
-FF      7.3 to 22.8 ps   5.7 to 18.0 ps   6.7 to 21.9 ps
+SS      13.6 to 50.8 ps  10.3 to 30.7 ps  12.0 to 40.4 ps
+TT      9.5 to 35.2 ps   7.6 to 22.0 ps   8.6 to 29.6 ps
+FF      7.2 to 26.3 ps   6.1 to 17.2 ps   6.7 to 23.7 ps
 ======  ===============  ===============  ======================
 
 *The block's own figure with the derates less the same figure without them, over the 96 compared figures of
-each corner, run eco-s2.*
+each corner, run signoff-r1.*
 
 Each output has one clock-to-output arc, and it is the slowest path. ``coef_ready``, ``lvl_valid`` and
 ``cost_valid`` are also gated by the synchronized core reset, and ``pready`` by the APB one. The path from the
 reset synchronizer is longer than the path from the output's own flop, so the fastest path of these outputs is
 much shorter than the arc. Judge hold at the SoC on these outputs with the fastest figures below, not with the
-model. On the data outputs the fastest path is at most 19.4 ps shorter than the arc at SS (10.0 ps at FF).
+model. On the data outputs the fastest path is at most 19.4 ps shorter than the arc at SS (9.8 ps at FF).
 
 =================  =====================  =====================  =====================
 output             SS                     TT                     FF
 =================  =====================  =====================  =====================
-``coef_ready[0]``  513.1 ps, 219.2 less   373.9 ps, 150.6 less   294.2 ps, 115.7 less
-``coef_ready[1]``  574.3 ps, 194.0 less   419.6 ps, 140.3 less   326.8 ps, 111.9 less
-``lvl_valid[0]``   559.7 ps, 160.7 less   407.9 ps, 120.9 less   319.7 ps, 98.5 less
-``cost_valid[1]``  583.1 ps, 150.1 less   422.9 ps, 119.5 less   329.7 ps, 101.5 less
-``pready``         243.4 ps, 28.0 less    172.4 ps, 20.0 less    131.8 ps, 14.5 less
+``coef_ready[0]``  570.1 ps, 238.8 less   418.0 ps, 169.4 less   327.4 ps, 133.8 less
+``coef_ready[1]``  602.3 ps, 187.9 less   440.1 ps, 151.5 less   346.1 ps, 128.1 less
+``lvl_valid[0]``   581.7 ps, 184.1 less   425.0 ps, 140.4 less   333.6 ps, 114.8 less
+``cost_valid[1]``  580.7 ps, 213.0 less   422.1 ps, 166.6 less   330.5 ps, 139.0 less
+``pready``         235.7 ps, 27.0 less    168.4 ps, 18.8 less    128.9 ps, 13.5 less
 =================  =====================  =====================  =====================
 
 *Fastest clock-to-output from the clock pin without derate, and how much shorter it is than the slowest path of
-the same edge, run eco-s2. Only these ports of the two handshake groups were timed.*
+the same edge, run signoff-r1. Only these ports of the two handshake groups were timed.*
 
 The other limits are these:
 
 * The scan ports appear in the models with the arcs that the functional constraints give them (``scan_in[0]``
   against ``pclk``, the other scan inputs and every ``scan_out`` against ``clk``). They describe no functional
-  path and were not judged, and the ``scan_out`` arcs are up to 31.9 ps shorter than the block's own timing at
+  path and were not judged, and the ``scan_out`` arcs are up to 42.7 ps shorter than the block's own timing at
   SS. No timing model of the shift mode is written. Time scan from ``rdoq.v``, ``rdoq.spef`` and
   ``rdoq_shift.sdc``.
 * The reset inputs carry ``set_max_delay`` bounds in the constraints, which the models turn into setup arcs
@@ -159,7 +159,7 @@ Outline and pins
 
 The outline is 263.466 x 188.190 um with its origin at the lower-left corner, as frozen with the RTL. Signal
 pins are 0.084 x 0.024 um on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and south
-edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run eco-s2.
+edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run signoff-r1.
 
 .. list-table::
    :header-rows: 1
@@ -244,11 +244,9 @@ the outline or, to M6, over the keep-out. The abstract opens each band 0.016 um 
 pitch beyond its outer tracks, so that a wire on an outer track keeps the M7 spacing to the obstruction edge. Band
 k is open from x = 4.096k - 0.032 um (0 for the first band) to 4.096k + 1.024 um.
 
-The block has no wire or via on M7 in a band. The rules check of the routed database reports this, and its
-latest report is that of run signoff-c2 (``runs/rules-signoff-c2.rst``, to be replaced by the release run's).
-That report fails on clock trunk wires below M5 and on M7 outside the bands, which do not touch the reserved
-tracks. The views' own database, run eco-s2, gives the same M7 result in its report
-(``runs/rules-eco-s2.rst``).
+The block has no wire or via on M7 in a band. The rules check of the routed database reports this for the
+views' own database, run signoff-r1 (``runs/rules-signoff-r1.rst``). That report fails on clock trunk wires
+below M5 and on M7 outside the bands, which do not touch the reserved tracks.
 
 The keep-out for the process monitor is centred on the south edge, from x 115.925 to 147.541 um and from y 0
 to 18.819 um (12% of the width by 10% of the height). The block has no cell, wire or pin there on M1 to M7, and
@@ -279,12 +277,12 @@ redistribution pad     16 um, landing on every M9 strap of its rail beneath it
 feed points            36 on ``VDD`` and 48 on ``VSS``
 =====================  ==========================================================================
 
-Sign-off measured 1.89% on ``VDD`` and 1.71% on ``VSS`` at 79.97 mW in run signoff-c2, and the same in run
-eco-s2. These are estimates. The macros have typical-only views, and sign-off loads each macro with its
-Liberty power and, on top of it, the specification's IR figure (3.0 mW per 256x64, 1.5 mW per 64x64), so the
-macros' share is counted about twice. If your bumps stand elsewhere or in another rail order, the figures do
-not hold, and the analysis must be run again with your feed points in place of those that
-``scripts/power_sources.py`` writes into the sign-off configuration.
+Sign-off measured 1.90% on ``VDD`` and 1.78% on ``VSS`` at 79.95 mW in run signoff-r1. These are estimates.
+The macros have typical-only views, and sign-off loads each macro with its Liberty power and, on top of it, the
+specification's IR figure (3.0 mW per 256x64, 1.5 mW per 64x64), so the macros' share is counted about twice.
+If your bumps stand elsewhere or in another rail order, the figures do not hold, and the analysis must be run
+again with your feed points in place of those that ``scripts/power_sources.py`` writes into the sign-off
+configuration.
 
 Clocks
 ------
@@ -300,33 +298,36 @@ The block's constraints carry 35 ps of setup and 8 ps of hold uncertainty on bot
 the two clocks lie inside the block and are bounded there to one core period (the specification, Clocks and
 resets section).
 
-Insertion delay was measured on run eco-s2's database with its own constraints and parasitics, in one
-OpenROAD session per corner with the platform's libraries of that corner. It was read at the rising edge of
-every flop and latch clock pin (18,726 on ``clk``, 121 on ``pclk``), from the clock pin with a zero input
-slew and without derate. The earliest figure is the smallest early arrival, the latest the largest late
-arrival. The budget reference is the register named by ``-reference_pin`` in ``rdoq_func.sdc`` (early to late
-arrival).
+Insertion delay is read at the rising edge of every flop and latch clock pin, from the clock pin with a zero
+input slew and without derate. The earliest figure is the smallest early arrival, the latest the largest late
+arrival. In run signoff-r1 they are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+corner's model. The budget reference is the register named by ``-reference_pin`` in ``rdoq_func.sdc`` (early to
+late arrival). Neither ``make views`` nor ``make signoff`` measures that arrival, so the reference columns
+come from run eco-s2, measured on its database with its own constraints and parasitics in one OpenROAD
+session per corner (18,726 clock pins on ``clk``, 121 on ``pclk``). They belong to the reference registers of
+that run, and the constraints of run signoff-r1 name other registers.
 
 ======  ==============  ==============  ================  ================  ================
 corner  clk earliest    clk latest      clk reference     pclk earliest to  pclk reference
                                                           latest
 ======  ==============  ==============  ================  ================  ================
-SS      362.8 ps        464.9 ps        386.2 to 401.0    105.4 to 124.2    107.1 to 111.9
-TT      273.9 ps        345.1 ps        290.2 to 300.1    78.4 to 91.8      80.2 to 83.5
-FF      220.6 ps        277.2 ps        234.2 to 241.6    62.9 to 73.3      64.7 to 67.1
+SS      349.6 ps        465.7 ps        386.2 to 401.0    105.5 to 124.5    107.1 to 111.9
+TT      266.0 ps        350.0 ps        290.2 to 300.1    78.5 to 91.9      80.2 to 83.5
+FF      217.9 ps        284.4 ps        234.2 to 241.6    62.9 to 73.3      64.7 to 67.1
 ======  ==============  ==============  ================  ================  ================
 
-*Clock insertion delay in ps, run eco-s2, to be replaced by the final run.*
+*Clock insertion delay in ps. The earliest, latest and ``pclk`` figures are from the models of run
+signoff-r1, the reference columns from run eco-s2.*
 
-The ten macro clock pins lie within the ``clk`` range. The earliest and latest figures equal the rising
-``min_clock_tree_path`` and ``max_clock_tree_path`` of each model. With the BUFx2_ASAP7_75t_R that the block's
-constraints put at the clock ports, the ``clk`` figures grow by about 57 ps at SS, 33 ps at TT and 20 ps at FF
-(419.9 to 523.4 ps at SS). The ``clk`` pin presents 13.2 fF and ``pclk`` 4.0 fF at SS in the models of run
-eco-s2.
+The ten macro clock pins lie within the ``clk`` range (late arrivals of 482.0 to 503.1 ps against 419.2 to
+523.2 ps for the registers at SS, with the port driver, in the skew check of run signoff-r1). With the
+BUFx2_ASAP7_75t_R that the block's constraints put at the clock ports, the ``clk`` figures of run eco-s2 grew by
+about 57 ps at SS, 33 ps at TT and 20 ps at FF (419.9 to 523.4 ps at SS). The ``clk`` pin presents 12.7 fF
+and ``pclk`` 3.7 fF at SS in the models of run signoff-r1.
 
 The skew of the core domain is the project's own check (``make check-skew``), which takes the late arrival at
-every register clock pin without derate. It measured 87.8 ps at SS, 63.2 ps at TT and 51.5 ps at FF in run
-signoff-c2 against a target of 80 ps, which SS misses (89.0 ps at SS in run eco-s2).
+every register clock pin without derate. It measured 104.0 ps at SS, 75.4 ps at TT and 59.9 ps at FF in run
+signoff-r1 against a target of 80 ps, which SS misses.
 
 Every port budget counts from the clock arrival at the budget reference, a register near the mean insertion
 delay. An input budget is the time your logic may take from that clock arrival to the pin, and an output budget
@@ -413,22 +414,22 @@ Scan and test
 -------------
 
 Every flop is scanned, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold 2,356 flops
-and chains 6 and 7 hold 2,355 (18,846 in all, chain report of placement run place-s1, which the database of run
-eco-s2 carries). Chain 0 starts with the 120 flops of the ``pclk`` domain and passes through the one lockup
-latch, ``scan_lockup_0`` (DLLx2_ASAP7_75t_R in the netlist of run eco-s2, clocked by ``pclk``), into ``clk``
-flops.
+and chains 6 and 7 hold 2,355 (18,846 in all, chain report of the placement of run signoff-r1). Chain 0 starts
+with the 120 flops of the ``pclk`` domain and passes through the one lockup latch, ``scan_lockup_0``
+(DLLx2_ASAP7_75t_R in the netlist of run signoff-r1, clocked by ``pclk``), into ``clk`` flops.
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, and the tester drives ``clk`` and ``pclk`` at 10 ns in
 phase. The clock gates (ICGx1) take ``scan_en`` as their test enable, so they pass the clock while shifting. In
 the functional mode both test inputs must be 0. The scan shift simulation through every chain passes on the
-final netlist (``make check-scan``, run signoff-c2).
+final netlist (``make check-scan``, run signoff-r1).
 
-In run eco-s2 each ``scan_in`` pin drives one buffer that a repair left there (BUFx12f on chains 0, 2, 6 and 7,
-a hold buffer on chains 1, 3, 4 and 5). In run signoff-c2 ``scan_in[5]`` drove the first scan input of its
-chain with no buffer and missed hold by 12.7 ps at SS. The flow now adds a BUFx2_ASAP7_75t_L at every
-``scan_in`` pin when it stitches the chains (first placed in run n1), and no routed run with it is recorded
-yet. Each ``scan_out`` is driven by its own buffer (``scan_out_buffer_0`` to ``scan_out_buffer_7``, BUFx2 to
-BUFx4 in run eco-s2), which stands beside the chain's last flop, so the wire from it to the pin is long.
+In run signoff-c2 ``scan_in[5]`` drove the first scan input of its chain with no buffer and missed hold by
+12.7 ps at SS. The flow now adds a BUFx2_ASAP7_75t_L at every ``scan_in`` pin when it stitches the chains
+(``scan_in_buffer_0`` to ``scan_in_buffer_7``). In run signoff-r1 the buffer of chain 0 was resized to BUFx6f,
+and on chain 3 a hold buffer left by a repair stands between the pin and its buffer. The path from
+``scan_in[4]`` through its buffer still misses hold by 6.8 ps at SS in that run. Each ``scan_out`` is driven by
+its own buffer (``scan_out_buffer_0`` to ``scan_out_buffer_7``, BUFx2 to BUFx4 in run signoff-r1), which stands
+beside the chain's last flop, so the wire from it to the pin is long.
 
 What was not checked
 --------------------
@@ -442,8 +443,7 @@ What was not checked
   shift mode. The timing model check compares 34 sample ports, not every port. No capture mode of scan test is
   constrained, because the block defines only the functional and shift modes.
 * The abstract carries no antenna data for its pins.
-* The views come from run eco-s2, not from a signed-off database. Run signoff-c2 misses hold on ``scan_in[5]``
-  and ``coef_data[33]``, data slew on 136 pins, the 80 ps skew target and the clock trunk layer rules. The
-  final run will replace the views and the figures of run eco-s2.
-* The IR figures assume the bump grid above and sign-off's load of 79.97 mW (run signoff-c2), with the macros
+* The views come from run signoff-r1, which is not signed off. It misses hold on ``scan_in[4]`` by 6.8 ps at
+  SS, the 80 ps skew target and the clock trunk layer rules.
+* The IR figures assume the bump grid above and sign-off's load of 79.95 mW (run signoff-r1), with the macros
   counted about twice. Your own drop above the M9 pins was not analysed.

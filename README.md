@@ -78,6 +78,10 @@ Open:
   nearest the mean clock arrival. Sign-off resolves that register on the routed tree, while the flow keeps
   the one chosen when the tree was built, so the ECO did not see the 6.8 ps miss. The ECO stage should source
   the committed constraints on the routed database.
+- The port budgets' reference register is resolved three times, each on its own view of the clock tree:
+  the flow keeps the one of the clock stage (`u_context_store.g_shadow[127].entry[0]`), sign-off picks
+  `u_rate_table.g_copy[0].g_group[10].group_rates[76]`, and the views' stand-alone SDC names
+  `u_lane[1].u_trellis.g_state[0].u_state.path_rate_zero[2]`.
 - Skew (`check-skew`): with the gate collapse of the clock stage off, the latest gated groups sit about 94 ps
   after the ungated mean at the tree stage. With it on (run m2v) skew was 63.5 ps, but on the current
   placement it loaded an ICGx1 beyond the slew limit (run n1).

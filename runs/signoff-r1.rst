@@ -108,3 +108,20 @@ Views
 
 The command ended at 02:38:36 UTC with status 2, after 16,066 s (4 h 27 min 46 s), because sign-off and two
 own checks failed.
+
+Release bars
+------------
+
+``signoff run signoff/rdoq.toml --release`` ran on the release database (``base-eco`` of run signoff-r1)
+from the repository with the pending list brought up to date after that run (rows ``rdoq:slack``,
+``check-skew`` and ``check-rules``), on 12 cores in 1,714 s, with its own output folder and without
+``--record``:
+
+.. code-block:: text
+
+   SIGNOFF FAIL rdoq (not signed off): 28 passed; failed: slack; not applicable: frozen, antenna, rebuilt,
+   levels, faults
+
+Under the release bars a pending row does not excuse a failure, so ``slack`` fails on the hold miss of
+``scan_in[4]`` (-6.8 ps at SS). With the stale rows gone, ``routing`` and ``drc`` pass, and ``record``
+finds the run's figures equal to ``runs/signoff.csv``. Release 1.0 therefore does not pass its release bars.

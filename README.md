@@ -27,7 +27,8 @@ Every figure below comes from run `signoff-r1`, one `make signoff` of commit b50
 a machine with no swap (`runs/signoff-r1.rst`, `runs/signoff.csv`), unless another run is named. Its sign-off
 gave **SIGNOFF FAIL** with 25 checks passed. `slack` failed on one hold path at SS, and `routing` and `drc`
 failed only because the commit's pending rows for them had nothing under them (no violation). Of the own
-checks, `check-skew` and `check-rules` missed. The pending list has been brought up to date with that run.
+checks, `check-skew` and `check-rules` missed. The pending list has been brought up to date with that run,
+and `signoff run --release` on the same database then gave SIGNOFF FAIL with 28 passed and `slack` failed.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |

@@ -74,3 +74,4 @@ trunk-route-b2,2026-12-25,b502353+edits,detailed route (trial),,,,,,,,"scratch c
 trunk-route-b3,2026-12-25,3bb3daa+edits,detailed route (trial),,,,,18442,,,"as trunk-route-b2 with one router pass; 27.8 min on 6 threads (23.3 GB); violations 18442 (14464 on M4), 14854 of the 17630 report entries against an obstruction; trunk shapes on M1-M4 beyond pin access 307 (296 of them over an obstruction) and 0 nets on M7; no time for a second pass; see trunk-route.rst"
 signoff-r1,2026-12-26,b502353,make signoff from a clean checkout,7.4,0,-6.8,0,0,21892,166051,"release 1.0 build; one command on 14 threads, no swap, 4 h 28 min; detailed route 82.5 min at 36.6 GB (31295/3543/2307/33/4/4/0); ECO 10 delay cells (wider route session left 3 shorts, default one clean); SIGNOFF FAIL with 25 passed: slack (hold -6.8 ps SS on scan_in[4]), routing and drc only on stale pending rows; own checks: skew 104.0 ps SS and rules (1060 shapes, 33 M7 nets) miss; views and view checks pass; see signoff-r1.rst"
 release-r1,2026-12-26,71ca0f0,signoff --release on signoff-r1's database,7.4,0,-6.8,0,0,21892,166051,"signoff run --release from the repository with the pending list after signoff-r1 (slack, check-skew, check-rules) on base-eco of signoff-r1; 12 cores, 1714 s; SIGNOFF FAIL with 28 passed, slack failed (hold -6.8 ps SS on scan_in[4]); routing and drc pass; record matches runs/signoff.csv"
+ci-v,2026-12-26,f94a12b,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1219 s with nothing else running

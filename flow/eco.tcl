@@ -164,9 +164,7 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
 source $::env(PLATFORM_TCL)
 source $::env(SCRIPTS_DIR)/read_liberty.tcl
 read_db $::env(RESULTS_DIR)/6_final.odb
-read_sdc $::env(RESULTS_DIR)/6_final.sdc
 source $::env(LAYER_PARASITICS_FILE)
-set_propagated_clock [all_clocks]
 set block [ord::get_db_block]
 set output $::env(RDOQ_ECO_RESULTS)
 
@@ -186,6 +184,24 @@ proc report_eco { name } {
 # (run eco-vt4, sign-off lvs).
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
+
+# Read the constraints again on the routed tree
+# The port budgets refer to the register nearest the mean clock arrival. The
+# constraints that each stage writes keep the register chosen when the tree was
+# built (u_context_store.g_shadow[127].entry[0] in run signoff-r1), while sign-off
+# chooses on the routed tree. There it chose a register of u_rate_table, and
+# scan_in[4] missed hold by 6.8 ps against a budget that the ECO had met. Read
+# after the routed parasitics, the budgets follow the routed tree. The test
+# controls stay free and out of setup, as from the clock tree stage on.
+set ::clock_tree_built 1
+set ::test_controls_free 1
+read_sdc $::env(RDOQ_CTS_SDC)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+foreach clock_name {clk pclk} {
+  foreach {name pin} [array get ::clock_arrival::chosen $clock_name,*] {
+    utl::info FLW 998 "Port budgets of $clock_name refer to [lindex [split $name ,] 1]"
+  }
+}
 report_eco before
 
 # Record the cells and wires before the repair

@@ -161,3 +161,11 @@ export RDOQ_ECO_HOLD_MARGIN ?= 2
 export RDOQ_ECO_INSERT_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export RDOQ_ECO_INSERT_MARGIN ?= 5
 export RDOQ_ECO_INSERT_CHAIN ?= 3
+# Rounds of the route session: each held net that the router's rule check finds
+# in a marker with a rerouted net is routed again with them in the next round.
+export RDOQ_ECO_DRC_ROUNDS ?= 5
+# Spread of register clock arrivals at the slow corner, in ps, that the ECO's
+# clock swaps aim at (0: off), and their rounds. The skew check allows 80 ps at
+# SS; the margin covers the ECO's own extraction and the typical corner.
+export RDOQ_ECO_SKEW_TARGET ?= 70
+export RDOQ_ECO_SKEW_ROUNDS ?= 20

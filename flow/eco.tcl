@@ -3,6 +3,56 @@
 source $::env(SCRIPTS_DIR)/util.tcl
 set eco_script [file normalize [info script]]
 
+# Check session
+# The ECO's route mend runs this script again to check the rerouted nets, in the
+# box of each net's wires with 1 um around it, on a database of the patched block.
+if { [env_var_exists_and_non_empty RDOQ_ECO_CHECK_REPORT] } {
+  set route_dir $::env(RDOQ_ECO_ROUTE_DIR)
+  read_db $route_dir/check.odb
+  set block [ord::get_db_block]
+  set margin [$block getDbUnitsPerMicron]
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set stream [open $route_dir/nets.txt]
+  set names [read $stream]
+  close $stream
+  set report [open $::env(RDOQ_ECO_CHECK_REPORT) w]
+  foreach name $names {
+    set wire [[$block findNet $name] getWire]
+    if { $wire eq "NULL" } {
+      continue
+    }
+    set bounds {}
+    $walker begin $wire
+    while { [$walker getNextPath $path] } {
+      while { [$walker getNextShape $shape] } {
+        set box [$shape cget -shape]
+        set corners [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        if { $bounds eq "" } {
+          set bounds $corners
+        }
+        set bounds [list [expr {min([lindex $bounds 0], [lindex $corners 0])}] \
+          [expr {min([lindex $bounds 1], [lindex $corners 1])}] \
+          [expr {max([lindex $bounds 2], [lindex $corners 2])}] \
+          [expr {max([lindex $bounds 3], [lindex $corners 3])}]]
+      }
+    }
+    if { $bounds eq "" } {
+      continue
+    }
+    lassign $bounds x_min y_min x_max y_max
+    drt::check_drc -box [list [expr {$x_min - $margin}] [expr {$y_min - $margin}] \
+      [expr {$x_max + $margin}] [expr {$y_max + $margin}]] -output_file $route_dir/check.rpt
+    set stream [open $route_dir/check.rpt]
+    puts -nonewline $report [read $stream]
+    close $stream
+  }
+  close $report
+  utl::info FLW 982 "Check session: [llength $names] nets checked"
+  exit
+}
+
 # Route session
 # The insertion step runs this script again in a second OpenROAD session, on a
 # DEF of the patched block. There every net but the changed ones is made special,
@@ -185,25 +235,6 @@ proc report_eco { name } {
 read_spef -corner slow $::env(RESULTS_DIR)/6_final.spef
 read_spef -corner fast $::env(RESULTS_DIR)/6_final.spef
 
-# Read the constraints again on the routed tree
-# The port budgets refer to the register nearest the mean clock arrival. The
-# constraints that each stage writes keep the register chosen when the tree was
-# built (u_context_store.g_shadow[127].entry[0] in run signoff-r1), while sign-off
-# chooses on the routed tree. There it chose a register of u_rate_table, and
-# scan_in[4] missed hold by 6.8 ps against a budget that the ECO had met. Read
-# after the routed parasitics, the budgets follow the routed tree. The test
-# controls stay free and out of setup, as from the clock tree stage on.
-set ::clock_tree_built 1
-set ::test_controls_free 1
-read_sdc $::env(RDOQ_CTS_SDC)
-set_false_path -setup -from [get_ports {scan_en test_mode}]
-foreach clock_name {clk pclk} {
-  foreach {name pin} [array get ::clock_arrival::chosen $clock_name,*] {
-    utl::info FLW 998 "Port budgets of $clock_name refer to [lindex [split $name ,] 1]"
-  }
-}
-report_eco before
-
 # Record the cells and wires before the repair
 set masters_before [dict create]
 foreach inst [$block getInsts] {
@@ -224,6 +255,145 @@ set wires_before [dict create]
 foreach net [$block getNets] {
   dict set wires_before [$net getName] [wire_signature $net]
 }
+
+# Balance the clock tree by threshold-voltage swaps
+# After routing, a few gated branches of the tree clock their registers 25 to
+# 30 ps ahead of or behind the rest, and the core skew at SS was 104 ps on run
+# signoff-r1 against 80. Until the spread of register clock arrivals at the slow
+# corner, without derates as the skew check measures it, is within
+# RDOQ_ECO_SKEW_TARGET, the earliest register's branch is slowed and the
+# latest's sped up by one flavour each round. The cell swapped is the one
+# nearest the root whose registers all lie on that side of the mean, so no
+# register moves the wrong way. The flavours share footprint and pins, so no
+# wire changes. A swap that would take its output slew past the worst clock pin
+# slew of the tree is taken back.
+proc clock_cell_step { master direction } {
+  set order {R L SL}
+  if { ![regexp {^(.*_ASAP7_75t_)(R|L|SL)$} $master -> stem flavour] } {
+    return ""
+  }
+  set index [expr {[lsearch $order $flavour] + ($direction eq "faster" ? 1 : -1)}]
+  if { $index < 0 || $index >= [llength $order] } {
+    return ""
+  }
+  return $stem[lindex $order $index]
+}
+proc clock_net_source { net } {
+  foreach iterm [$net getITerms] {
+    if { [$iterm isOutputSignal] } {
+      return [$iterm getInst]
+    }
+  }
+  return NULL
+}
+if { $::env(RDOQ_ECO_SKEW_TARGET) > 0 } {
+  create_clock -name clk -period 1176 [get_ports clk]
+  set_propagated_clock [get_clocks clk]
+  set branches [dict create]
+  set worst_slew 0.0
+  foreach pin [all_registers -clock clk -clock_pins] {
+    set db_pin [sta::sta_to_db_pin $pin]
+    if { [[[$db_pin getInst] getMaster] isBlock] } {
+      continue
+    }
+    set worst_slew [expr {max($worst_slew, [get_property $pin slew_max])}]
+    set net [$db_pin getNet]
+    set branch {}
+    while { $net ne "NULL" && [llength $branch] < 40 } {
+      set source [clock_net_source $net]
+      if { $source eq "NULL" } {
+        break
+      }
+      lappend branch [$source getName]
+      set input [expr {[string match ICG* [[$source getMaster] getName]] ? "CLK" : "A"}]
+      set net [[$source findITerm $input] getNet]
+    }
+    dict set branches [get_full_name $pin] [lreverse $branch]
+  }
+  set clock_swaps 0
+  for { set round 1 } { $round <= $::env(RDOQ_ECO_SKEW_ROUNDS) } { incr round } {
+    set below_min [dict create]
+    set below_max [dict create]
+    set low 1e9
+    set high -1e9
+    set sum 0.0
+    dict for {pin branch} $branches {
+      set arrival [get_property [get_pins $pin] arrival_max_rise]
+      set sum [expr {$sum + $arrival}]
+      if { $arrival < $low } {
+        set low $arrival
+        set earliest $pin
+      }
+      if { $arrival > $high } {
+        set high $arrival
+        set latest $pin
+      }
+      foreach cell $branch {
+        if { ![dict exists $below_min $cell] || $arrival < [dict get $below_min $cell] } {
+          dict set below_min $cell $arrival
+        }
+        if { ![dict exists $below_max $cell] || $arrival > [dict get $below_max $cell] } {
+          dict set below_max $cell $arrival
+        }
+      }
+    }
+    set mean [expr {$sum / [dict size $branches]}]
+    utl::info FLW 973 [format "Clock round %d: arrivals %.1f to %.1f ps, skew %.1f ps, mean %.1f ps" \
+      $round $low $high [expr {$high - $low}] $mean]
+    if { $high - $low <= $::env(RDOQ_ECO_SKEW_TARGET) } {
+      break
+    }
+    set moved 0
+    foreach {pin direction} [list $earliest slower $latest faster] {
+      foreach cell [dict get $branches $pin] {
+        if { $direction eq "slower" ? [dict get $below_max $cell] >= $mean : [dict get $below_min $cell] <= $mean } {
+          continue
+        }
+        set inst [$block findInst $cell]
+        set master [[$inst getMaster] getName]
+        set target [clock_cell_step $master $direction]
+        if { $target eq "" || [llength [get_lib_cells -quiet */$target]] == 0 } {
+          continue
+        }
+        replace_cell [get_cells $cell] [lindex [get_lib_cells */$target] 0]
+        set output_pin [expr {[string match ICG* $master] ? "GCLK" : "Y"}]
+        set slew [get_property [get_pins $cell/$output_pin] slew_max]
+        if { $slew > $worst_slew } {
+          replace_cell [get_cells $cell] [lindex [get_lib_cells */$master] 0]
+          continue
+        }
+        utl::info FLW 974 [format "%s: %s to %s, registers %.1f to %.1f ps" $cell $master $target \
+          [dict get $below_min $cell] [dict get $below_max $cell]]
+        incr moved
+        incr clock_swaps
+        break
+      }
+    }
+    if { $moved == 0 } {
+      break
+    }
+  }
+  utl::info FLW 975 "Clock balancing: $clock_swaps cells swapped"
+}
+
+# Read the constraints again on the routed tree
+# The port budgets refer to the register nearest the mean clock arrival. The
+# constraints that each stage writes keep the register chosen when the tree was
+# built (u_context_store.g_shadow[127].entry[0] in run signoff-r1), while sign-off
+# chooses on the routed tree. There it chose a register of u_rate_table, and
+# scan_in[4] missed hold by 6.8 ps against a budget that the ECO had met. Read
+# after the routed parasitics, the budgets follow the routed tree. The test
+# controls stay free and out of setup, as from the clock tree stage on.
+set ::clock_tree_built 1
+set ::test_controls_free 1
+read_sdc $::env(RDOQ_CTS_SDC)
+set_false_path -setup -from [get_ports {scan_en test_mode}]
+foreach clock_name {clk pclk} {
+  foreach {name pin} [array get ::clock_arrival::chosen $clock_name,*] {
+    utl::info FLW 998 "Port budgets of $clock_name refer to [lindex [split $name ,] 1]"
+  }
+}
+report_eco before
 
 # Repair
 # RDOQ_ECO_MOVES = all repairs setup and hold with every move, legalizes the
@@ -528,113 +698,191 @@ if { [dict size $changed_nets] == 0 } {
 } else {
   # Route the changed nets in a session of their own
   log_cmd filler_placement $::env(FILL_CELLS)
-  set route_dir $::env(OBJECTS_DIR)/eco_route
-  file mkdir $route_dir
-  file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
-  write_def $route_dir/held.def
-  set stream [open $route_dir/nets.txt w]
-  foreach name [dict keys $changed_nets] {
-    puts $stream [list $name]
-  }
-  close $stream
-  set route_log $::env(LOG_DIR)/7_eco_route.log
-  utl::info FLW 988 "ECO: route session on [dict size $changed_nets] nets, log $route_log"
-  set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
-  set ::env(RDOQ_ECO_ROUTE_SPACING) 2
-  if { [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}] } {
-    # Route again at the default spacing
-    # Only where the wider spacing leaves violations, and the corner-to-corner
-    # spacing against the held wires then goes unjudged again.
-    file rename -force $route_log $route_log.wide
-    utl::warn FLW 997 "ECO: the route session at twice the spacing failed (log $route_log.wide),\
-      routing at the default spacing"
-    set ::env(RDOQ_ECO_ROUTE_SPACING) 1
-    exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
-  }
-  unset ::env(RDOQ_ECO_ROUTE_DIR)
-  set stream [open $route_log]
-  foreach line [split [read $stream] \n] {
-    if { [regexp {FLW-098[04]|DRT-0267} $line] } {
-      puts $line
+  for { set drc_round 1 } { 1 } { incr drc_round } {
+    set route_dir $::env(OBJECTS_DIR)/eco_route
+    file mkdir $route_dir
+    file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
+    write_def $route_dir/held.def
+    set stream [open $route_dir/nets.txt w]
+    foreach name [dict keys $changed_nets] {
+      puts $stream [list $name]
     }
-  }
-  close $stream
+    close $stream
+    set route_log $::env(LOG_DIR)/7_eco_route[expr {$drc_round > 1 ? "_$drc_round" : ""}].log
+    utl::info FLW 988 "ECO: route session on [dict size $changed_nets] nets, log $route_log"
+    set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
+    set ::env(RDOQ_ECO_ROUTE_SPACING) [expr {$drc_round == 1 ? 2 : 1}]
+    if { $drc_round > 1 } {
+      # Route the later rounds at the default spacing
+      # The wider session failed in every round of runs hr3 and hr4, and the
+      # rule check now finds what the default spacing leaves.
+      exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+    } elseif { [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}] } {
+      # Route again at the default spacing
+      # Only where the wider spacing leaves violations. The rule check below then
+      # judges the corner-to-corner spacing against the held wires.
+      file rename -force $route_log $route_log.wide
+      utl::warn FLW 997 "ECO: the route session at twice the spacing failed (log $route_log.wide),\
+        routing at the default spacing"
+      set ::env(RDOQ_ECO_ROUTE_SPACING) 1
+      exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+    }
+    unset ::env(RDOQ_ECO_ROUTE_DIR)
+    set stream [open $route_log]
+    foreach line [split [read $stream] \n] {
+      if { [regexp {FLW-098[04]|DRT-0267} $line] } {
+        puts $line
+      }
+    }
+    close $stream
 
-  # Copy the routed wires in
-  # The session's spacing rule stays behind. Its widths are the default ones, so
-  # its segments and the TAPER segments at the pins copy as default wiring.
-  set tech [[ord::get_db] getTech]
-  set encoder [odb::dbWireEncoder]
-  set stream [open $route_dir/wires.txt]
-  set copied 0
-  while { [gets $stream line] >= 0 } {
-    lassign $line name text
-    set net [$block findNet $name]
-    if { ![regexp {\+ ((ROUTED|FIXED) .*)$} $text match wiring] } {
-      utl::error FLW 994 "ECO: the route session left $name without wires"
-    }
-    set tokens [regexp -all -inline {\S+} $wiring]
-    set wire [odb::dbWire_create $net]
-    $encoder begin $wire
-    set index 0
-    set x 0
-    set y 0
-    while { $index < [llength $tokens] } {
-      set token [lindex $tokens $index]
-      incr index
-      switch -- $token {
-        ROUTED - FIXED - NEW {
-          if { $token ne "NEW" } {
-            set type $token
-          }
-          $encoder newPath [$tech findLayer [lindex $tokens $index]] $type
-          incr index
-        }
-        ( {
-          set point {}
-          while { [set value [lindex $tokens $index]] ne ")" } {
-            lappend point $value
+    # Copy the routed wires in
+    # The session's spacing rule stays behind. Its widths are the default ones, so
+    # its segments and the TAPER segments at the pins copy as default wiring.
+    set tech [[ord::get_db] getTech]
+    set encoder [odb::dbWireEncoder]
+    set stream [open $route_dir/wires.txt]
+    set copied 0
+    while { [gets $stream line] >= 0 } {
+      lassign $line name text
+      set net [$block findNet $name]
+      if { ![regexp {\+ ((ROUTED|FIXED) .*)$} $text match wiring] } {
+        utl::error FLW 994 "ECO: the route session left $name without wires"
+      }
+      set tokens [regexp -all -inline {\S+} $wiring]
+      set wire [odb::dbWire_create $net]
+      $encoder begin $wire
+      set index 0
+      set x 0
+      set y 0
+      while { $index < [llength $tokens] } {
+        set token [lindex $tokens $index]
+        incr index
+        switch -- $token {
+          ROUTED - FIXED - NEW {
+            if { $token ne "NEW" } {
+              set type $token
+            }
+            $encoder newPath [$tech findLayer [lindex $tokens $index]] $type
             incr index
           }
-          incr index
-          if { [lindex $point 0] ne "*" } {
-            set x [lindex $point 0]
+          ( {
+            set point {}
+            while { [set value [lindex $tokens $index]] ne ")" } {
+              lappend point $value
+              incr index
+            }
+            incr index
+            if { [lindex $point 0] ne "*" } {
+              set x [lindex $point 0]
+            }
+            if { [lindex $point 1] ne "*" } {
+              set y [lindex $point 1]
+            }
+            $encoder addPoint $x $y {*}[lrange $point 2 end]
           }
-          if { [lindex $point 1] ne "*" } {
-            set y [lindex $point 1]
+          TAPER {
           }
-          $encoder addPoint $x $y {*}[lrange $point 2 end]
-        }
-        TAPER {
-        }
-        TAPERRULE {
-          incr index
-        }
-        RECT {
-          $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
-          incr index 6
-        }
-        ";" {
-          break
-        }
-        default {
-          set via [$tech findVia $token]
-          if { $via ne "NULL" } {
-            $encoder addTechVia $via
-          } elseif { [set via [$block findVia $token]] ne "NULL" } {
-            $encoder addVia $via
-          } else {
-            utl::error FLW 989 "ECO: $name has wire token $token, which the copy does not read"
+          TAPERRULE {
+            incr index
+          }
+          RECT {
+            $encoder addRect {*}[lrange $tokens [expr {$index + 1}] [expr {$index + 4}]]
+            incr index 6
+          }
+          ";" {
+            break
+          }
+          default {
+            set via [$tech findVia $token]
+            if { $via ne "NULL" } {
+              $encoder addTechVia $via
+            } elseif { [set via [$block findVia $token]] ne "NULL" } {
+              $encoder addVia $via
+            } else {
+              utl::error FLW 989 "ECO: $name has wire token $token, which the copy does not read"
+            }
           }
         }
       }
+      $encoder end
+      incr copied
     }
-    $encoder end
-    incr copied
-  }
-  close $stream
-  if { $copied != [dict size $changed_nets] } {
-    utl::error FLW 992 "ECO: $copied of [dict size $changed_nets] changed nets came back routed"
+    close $stream
+    if { $copied != [dict size $changed_nets] } {
+      utl::error FLW 992 "ECO: $copied of [dict size $changed_nets] changed nets came back routed"
+    }
+
+    # Check the rerouted nets with the router's rule check
+    # The session judges corner-to-corner spacing only between the nets that it
+    # routes, not against the held wires, and run hr1 kept three M3 corner
+    # spacing markers between its rerouted nets and held ones. Each held net in
+    # a marker with a rerouted net is routed again with them in a further round.
+    # The check runs in a session of its own on the patched database, since the
+    # router's check keeps the design that it first read for the whole session.
+    write_db $route_dir/check.odb
+    set stream [open $route_dir/nets.txt w]
+    foreach name [dict keys $changed_nets] {
+      puts $stream [list $name]
+    }
+    close $stream
+    set report $::env(REPORTS_DIR)/7_eco_drc_$drc_round.rpt
+    file delete -force $report
+    set ::env(RDOQ_ECO_CHECK_REPORT) $report
+    set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
+    exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $::env(LOG_DIR)/7_eco_check_$drc_round.log 2>@1
+    unset ::env(RDOQ_ECO_CHECK_REPORT) ::env(RDOQ_ECO_ROUTE_DIR)
+    file delete -force $route_dir/check.odb
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers {}
+    set neighbours [dict create]
+    foreach {match type sources layer} [regexp -all -inline \
+        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+      set nets {}
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> other] } {
+          lappend nets $other
+        }
+      }
+      set touched 0
+      foreach other $nets {
+        if { [dict exists $changed_nets $other] } {
+          set touched 1
+        }
+      }
+      if { !$touched } {
+        continue
+      }
+      lappend markers "$type on $layer: [join $nets { and }]"
+      foreach other $nets {
+        set held [$block findNet $other]
+        if { $held ne "NULL" && ![dict exists $changed_nets $other] && [$held getSigType] ni {POWER GROUND CLOCK} } {
+          dict set neighbours $other $held
+        }
+      }
+    }
+    set markers [lsort -unique $markers]
+    utl::info FLW 976 "ECO: round $drc_round, [llength $markers] rule markers on the rerouted nets,\
+      [dict size $neighbours] held nets to route with them"
+    foreach marker $markers {
+      utl::info FLW 976 "ECO: $marker"
+    }
+    if { [llength $markers] == 0 } {
+      break
+    }
+    if { $drc_round >= $::env(RDOQ_ECO_DRC_ROUNDS) || [dict size $neighbours] == 0 } {
+      utl::warn FLW 979 "ECO: [llength $markers] rule markers are left on the rerouted nets"
+      break
+    }
+    dict for {name net} [dict merge $changed_nets $neighbours] {
+      dict set changed_nets $name $net
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
   }
 }
 global_connect

@@ -75,3 +75,8 @@ trunk-route-b3,2026-12-25,3bb3daa+edits,detailed route (trial),,,,,18442,,,"as t
 signoff-r1,2026-12-26,b502353,make signoff from a clean checkout,7.4,0,-6.8,0,0,21892,166051,"release 1.0 build; one command on 14 threads, no swap, 4 h 28 min; detailed route 82.5 min at 36.6 GB (31295/3543/2307/33/4/4/0); ECO 10 delay cells (wider route session left 3 shorts, default one clean); SIGNOFF FAIL with 25 passed: slack (hold -6.8 ps SS on scan_in[4]), routing and drc only on stale pending rows; own checks: skew 104.0 ps SS and rules (1060 shapes, 33 M7 nets) miss; views and view checks pass; see signoff-r1.rst"
 release-r1,2026-12-26,71ca0f0,signoff --release on signoff-r1's database,7.4,0,-6.8,0,0,21892,166051,"signoff run --release from the repository with the pending list after signoff-r1 (slack, check-skew, check-rules) on base-eco of signoff-r1; 12 cores, 1714 s; SIGNOFF FAIL with 28 passed, slack failed (hold -6.8 ps SS on scan_in[4]); routing and drc pass; record matches runs/signoff.csv"
 ci-v,2026-12-26,f94a12b,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 1219 s with nothing else running
+hr1,2026-12-26,c749784,ECO on signoff-r1's routed database,7.4,0,10.4,,3,,,"ECO reads the constraints again after the routed parasitics (reference u_lane[1].u_rate_select.next_sig_rate[30]); 19 delay cells, 38 nets rerouted; sign-off --only drc,routing,slack,electrical: slack passes (hold +10.4 ps SS on scan_in[4], +2.5 ps FF), routing fails on 3 M3 corner spacing markers between rerouted and held nets; see eco-reference.rst"
+signoff-s2,2026-12-26,c749784,make signoff from a clean checkout,,,,,,,,"started 04:09 UTC, stopped during the clock tree stage at 04:50: its ECO would repeat trial hr1, whose routing check failed"
+hr2,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,,,,,,,,"clock swaps in the ECO: 10 swaps took the arrival spread at the slow corner from 104.0 to 67.7 ps; the stage stopped before writing its database (the swap step reused the output folder's variable); see eco-skew.rst"
+hr3,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,,,,,,,,"clock swaps and the route mend with the rule check in the ECO's own session: round 1 found 5 M3 corner spacing markers, round 2 reported the same 5 because the router's check keeps the design of its first call; stopped after the stage; see eco-drc.rst"
+hr4,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,7.4,0,6.0,,0,,,"clock swaps (10) and the route mend with the check in a session of its own: 3 rounds, 5 then 1 then 0 markers, 32 nets rerouted, 4047 s on 14 threads; own check-skew 67.8/51.3/46.4 ps SS/TT/FF, SLVT 19.11%, rules unchanged (1060 shapes, 33 M7 nets); sign-off --only routing,drc,slack,clocks,electrical: all 5 pass (hold +6.0 ps SS, +2.5 ps FF; setup +7.4 ps); see eco-skew.rst and eco-drc.rst"

@@ -30,21 +30,28 @@ failed only because the commit's pending rows for them had nothing under them (n
 checks, `check-skew` and `check-rules` missed. The pending list has been brought up to date with that run,
 and `signoff run --release` on the same database then gave SIGNOFF FAIL with 28 passed and `slack` failed.
 
+The ECO stage has changed since, and no `make signoff` has run with it yet. It reads the constraints again on
+the routed tree, balances the routed clock tree by threshold-voltage swaps, and checks its rerouted nets with
+the router's rule check. Run `hr4` repeated the stage on a copy of signoff-r1's routed database on 14 threads,
+as `make signoff` runs it (`runs/eco-reference.rst`, `runs/eco-skew.rst`, `runs/eco-drc.rst`). There sign-off's
+`slack`, `clocks`, `electrical`, `routing` and `drc` passed, and the own checks `check-skew` and `check-slvt`
+passed. The table names these figures as `hr4`.
+
 | target | required | measured | from |
 | --- | --- | --- | --- |
 | core clock at SS | 850 MHz (1.176 ns) | met: setup +7.4 ps at SS, +235.8 ps TT, +322.7 ps FF, in both modes | sign-off `slack` |
-| hold at SS, TT and FF | 0 | miss: -6.8 ps at SS on `scan_in[4]` to `u_lane[0].u_front_end.beat[7]` in both modes; +1.5 ps TT, +1.2 ps FF | sign-off `slack` |
+| hold at SS, TT and FF | 0 | miss: -6.8 ps at SS on `scan_in[4]` to `u_lane[0].u_front_end.beat[7]` in both modes; +1.5 ps TT, +1.2 ps FF. `hr4`: met, +6.0 ps SS, +5.8 ps TT, +2.5 ps FF | sign-off `slack` |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
 | die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | sign-off `goals` |
 | starting utilization | 53% | 52.92% | `make check-floorplan` |
 | SLVT share | at most 28% | 19.11% | `make check-slvt` |
-| skew, core domain | 80 ps | miss: 104.0 ps SS; 75.4 ps TT, 59.9 ps FF (m2v, with the gate collapse on: 63.5 ps SS) | `make check-skew` |
+| skew, core domain | 80 ps | miss: 104.0 ps SS; 75.4 ps TT, 59.9 ps FF. `hr4`: met, 67.8 ps SS, 51.3 ps TT, 46.4 ps FF | `make check-skew` |
 | static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir` |
 | power | estimate | 79.95 mW | sign-off `power` |
 | clock pin slew at TT | 60 ps | met: 51.9 ps | sign-off `clocks` |
 | data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2883 ns, no pin over | sign-off `electrical` |
-| routing, DRC, LVS | clean | met: no router or DRC violation in the 103 windows that the deck drew, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| routing, DRC, LVS | clean | met: no router or DRC violation in the 103 windows that the deck drew, LVS passes. `hr4`: `routing` and `drc` pass (hr1, without the route check: 3 corner spacing markers) | sign-off `routing`, `drc`, `lvs` |
 | clock trunks on M5 and M6 | rules check | miss: 1,060 shapes on M1 to M4 beyond pin access, 33 nets on M7 | `make check-rules` (`runs/rules-signoff-r1.rst`) |
 | scan | 8 chains, flushed | 8 chains of 2,355 to 2,356 flops, scan shift simulation passes on the final netlist | `make check-scan` |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
@@ -72,29 +79,28 @@ Closed:
   nets alone are routed again, at twice the minimum spacing where that routes clean
   (`runs/eco-spacing.rst`).
 - Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
+- ECO stage, on trial hr4 only: the port budgets refer to the routed tree, so the hold miss at `scan_in[4]`
+  is repaired; ten threshold-voltage swaps of tree cells take the core skew under 80 ps at every corner; and
+  the held nets found by the router's rule check beside a rerouted net are routed again with it, so no
+  corner spacing marker is left.
 
 Open:
 
-- Hold at SS on a scan input (`rdoq:slack`): the constraints take each port's budget from the register
-  nearest the mean clock arrival. Sign-off resolves that register on the routed tree, while the flow keeps
-  the one chosen when the tree was built, so the ECO did not see the 6.8 ps miss. The ECO stage should source
-  the committed constraints on the routed database.
-- The port budgets' reference register is resolved three times, each on its own view of the clock tree:
-  the flow keeps the one of the clock stage (`u_context_store.g_shadow[127].entry[0]`), sign-off picks
-  `u_rate_table.g_copy[0].g_group[10].group_rates[76]`, and the views' stand-alone SDC names
-  `u_lane[1].u_trellis.g_state[0].u_state.path_rate_zero[2]`.
-- Skew (`check-skew`): with the gate collapse of the clock stage off, the latest gated groups sit about 94 ps
-  after the ungated mean at the tree stage. With it on (run m2v) skew was 63.5 ps, but on the current
-  placement it loaded an ICGx1 beyond the slew limit (run n1).
+- A `make signoff` from a clean checkout with the current ECO stage has not run. Hold, skew and the ECO's
+  routing are met on trial hr4 only, and the figures of every other check come from signoff-r1.
+- The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
+  corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in hr4), sign-off three on its
+  own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's 5 ps
+  delay-cell margin covered the difference in hr4 (hold +6.0 ps at SS), but the three are not the same
+  register.
+- The ECO stage took 67 min in hr4, against 22 min in signoff-r1, because every route round first tried the
+  wider spacing. Later rounds now skip it, which no run has timed yet.
 - Clock trunk layers (`check-rules`): three attempts to route the trunk nets in a pass of their own
   (`runs/trunk-route.rst`, scripts in `flow/trunk/` that the flow does not call) kept every trunk net off M7,
   but none met the pin access rule or converged: 0.6 um pin windows left 610 shapes beyond pin access,
   0.15 um windows 222 with 554 router violations after two passes, and M5 and M6 alone with the via-access
   options found no path to the pins. The router drops a trunk net into any nearby opening on M2 to M4,
   other nets' pin windows included.
-- The ECO's route session does not judge corner-to-corner spacing against the wires that it holds; twice the
-  spacing mends that along the routed paths but not at new pin access points (`runs/eco-spacing.rst`). In
-  signoff-r1 the wider session did not route clean, the default one did, and sign-off found no marker.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
   1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
@@ -115,7 +121,7 @@ The project needs these tools and packages:
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit f94a12b took 1,219 s (20.3 min) with nothing else running (run ci-v; ci-u, commit 2617e59: 1,241 s) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
-| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone) |
+| `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
 | `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 28 min in run signoff-r1 (5 h 36 min in signoff-c2) |

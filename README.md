@@ -35,7 +35,10 @@ the routed tree, balances the routed clock tree by threshold-voltage swaps, and 
 the router's rule check. Run `hr4` repeated the stage on a copy of signoff-r1's routed database on 14 threads,
 as `make signoff` runs it (`runs/eco-reference.rst`, `runs/eco-skew.rst`, `runs/eco-drc.rst`). There sign-off's
 `slack`, `clocks`, `electrical`, `routing` and `drc` passed, and the own checks `check-skew` and `check-slvt`
-passed. The table names these figures as `hr4`.
+passed. The whole sign-off on hr4's repaired database then gave **SIGNOFF PASS** with 29 checks passed
+(`runs/signoff-hr4.rst`), while `check-rules` still missed on the clock trunks. The table names these
+figures as `hr4`. That run is a trial on signoff-r1's routed database, not a `make signoff` from a clean
+checkout, so the block is still not signed off.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |

@@ -69,5 +69,6 @@ own, on 14 threads:
 
 The stage took 4,047 s, against 22 min in signoff-r1, because each of its three rounds first tried the
 wider session for about 8 min, and that failed every time. Later rounds now go straight to the default
-spacing. Since the default session reads the same input either way, this gives hr4's wires in less time,
-but no run has repeated hr4 with it. The rounds are now limited to 5, where hr4 needed 3.
+spacing, and the rounds are limited to 5, where hr4 needed 3. Run hr5 repeated hr4 with that change (commit
+6b61dfb, 14 threads, beside a CI run). It found the same markers in each round, and its final DEF (after the
+header) and netlist are identical to hr4's, in 2,447 s against 4,047 s.

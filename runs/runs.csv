@@ -81,3 +81,5 @@ hr2,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,,,,,,,,"clock s
 hr3,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,,,,,,,,"clock swaps and the route mend with the rule check in the ECO's own session: round 1 found 5 M3 corner spacing markers, round 2 reported the same 5 because the router's check keeps the design of its first call; stopped after the stage; see eco-drc.rst"
 hr4,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,7.4,0,6.0,,0,,,"clock swaps (10) and the route mend with the check in a session of its own: 3 rounds, 5 then 1 then 0 markers, 32 nets rerouted, 4047 s on 14 threads; own check-skew 67.8/51.3/46.4 ps SS/TT/FF, SLVT 19.11%, rules unchanged (1060 shapes, 33 M7 nets); sign-off --only routing,drc,slack,clocks,electrical: all 5 pass (hold +6.0 ps SS, +2.5 ps FF; setup +7.4 ps); see eco-skew.rst and eco-drc.rst"
 signoff-hr4,2026-12-26,c1b5818,sign-off of hr4's repaired database,7.4,0,6.0,0,0,21892,166054,"whole signoff run without --record, 12 cores, 1739 s: SIGNOFF PASS with 29 passed (frozen, antenna, rebuilt, levels, faults not applicable); hold +6.0/+5.8/+2.5 ps SS/TT/FF, skew 64.2 ps (sign-off) and 67.8 ps (check-skew), IR 1.90%, power 79.96 mW; check-rules still misses; not a make signoff; see signoff-hr4.rst"
+hr5,2026-12-26,6b61dfb,ECO on signoff-r1's routed database,7.4,0,,,,,,"hr4 repeated with later route rounds at the default spacing alone, 14 threads beside a CI run: same markers per round, final DEF and netlist identical to hr4's, 2447 s against 4047 s"
+ci-w,2026-12-26,6b61dfb,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 1334 s, beside ECO trial hr5 on 14 threads"

@@ -96,8 +96,8 @@ Open:
   own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's 5 ps
   delay-cell margin covered the difference in hr4 (hold +6.0 ps at SS), but the three are not the same
   register.
-- The ECO stage took 67 min in hr4, against 22 min in signoff-r1, because every route round first tried the
-  wider spacing. Later rounds now skip it, which no run has timed yet.
+- The ECO stage takes 41 min with its three route rounds (run hr5, the same database as hr4), against 22 min
+  in signoff-r1, so `make signoff` should take about 4 h 50 min.
 - Clock trunk layers (`check-rules`): three attempts to route the trunk nets in a pass of their own
   (`runs/trunk-route.rst`, scripts in `flow/trunk/` that the flow does not call) kept every trunk net off M7,
   but none met the pin access rule or converged: 0.6 um pin windows left 610 shapes beyond pin access,

@@ -27,12 +27,13 @@ Every figure below comes from run `signoff-r1`, one `make signoff` of commit b50
 a machine with no swap (`runs/signoff-r1.rst`, `runs/signoff.csv`), unless another run is named. Its sign-off
 gave **SIGNOFF FAIL** with 25 checks passed. `slack` failed on one hold path at SS, and `routing` and `drc`
 failed only because the commit's pending rows for them had nothing under them (no violation). Of the own
-checks, `check-skew` and `check-rules` missed. The pending list has been brought up to date with that run,
-and `signoff run --release` on the same database then gave SIGNOFF FAIL with 28 passed and `slack` failed.
+checks, `check-skew` and `check-rules` missed. With the pending list of that time, `signoff run --release`
+on the same database gave SIGNOFF FAIL with 28 passed and `slack` failed. The pending list now holds
+`check-rules` alone.
 
 The ECO stage has changed since, and no `make signoff` has run with it yet. It reads the constraints again on
 the routed tree, balances the routed clock tree by threshold-voltage swaps, and checks its rerouted nets with
-the router's rule check. Run `hr4` repeated the stage on a copy of signoff-r1's routed database on 14 threads,
+the router's rule check. Run `hr4` repeated the stage of commit c1b5818 on a copy of signoff-r1's routed database on 14 threads,
 as `make signoff` runs it (`runs/eco-reference.rst`, `runs/eco-skew.rst`, `runs/eco-drc.rst`). There sign-off's
 `slack`, `clocks`, `electrical`, `routing` and `drc` passed, and the own checks `check-skew` and `check-slvt`
 passed. The whole sign-off on hr4's repaired database then gave **SIGNOFF PASS** with 29 checks passed

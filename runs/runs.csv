@@ -83,3 +83,4 @@ hr4,2026-12-26,c749784+edits,ECO on signoff-r1's routed database,7.4,0,6.0,,0,,,
 signoff-hr4,2026-12-26,c1b5818,sign-off of hr4's repaired database,7.4,0,6.0,0,0,21892,166054,"whole signoff run without --record, 12 cores, 1739 s: SIGNOFF PASS with 29 passed (frozen, antenna, rebuilt, levels, faults not applicable); hold +6.0/+5.8/+2.5 ps SS/TT/FF, skew 64.2 ps (sign-off) and 67.8 ps (check-skew), IR 1.90%, power 79.96 mW; check-rules still misses; not a make signoff; see signoff-hr4.rst"
 hr5,2026-12-26,6b61dfb,ECO on signoff-r1's routed database,7.4,0,,,,,,"hr4 repeated with later route rounds at the default spacing alone, 14 threads beside a CI run: same markers per round, final DEF and netlist identical to hr4's, 2447 s against 4047 s"
 ci-w,2026-12-26,6b61dfb,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 1334 s, beside ECO trial hr5 on 14 threads"
+views-hr4,2026-12-26,2d8bcf6,views and own checks on hr4's repaired database,,,,,,,,"make views check-views FLOW_VARIANT=hr4: 976 s, check_lef PASS, check_liberty SS/TT/FF PASS (96 figures each); check-scan and check-xprop pass"

@@ -47,7 +47,9 @@ check):
 
 The own checks on this database: ``check-skew`` and ``check-slvt`` pass, and ``check-rules`` misses on the
 clock trunks as in signoff-r1 (1,060 shapes on M1 to M4 beyond pin access, 33 nets on M7), since the ECO
-changes no trunk wire. ``check-scan``, ``check-xprop`` and the views were not run on it.
+changes no trunk wire. ``check-scan`` (277 s) and ``check-xprop`` pass on it, and ``make views check-views``
+built the six views from it in 976 s, with the abstract check and the timing model check at SS, TT and FF
+passing (96 figures each within the tolerance).
 
 This is not a sign-off of the block. The stages up to the routed database are signoff-r1's, and only a
 ``make signoff`` from a clean checkout builds them and the ECO under one commit. Because every stage

@@ -8,11 +8,11 @@ your routing, and a box on the south edge is left empty for your process monitor
 given in the *Halimede RDOQ interface* document, and the floorplan, clocking and budgets in the *Halimede RDOQ
 specification*.
 
-The block is not signed off. The views described here were built from the routed and repaired database of run
-signoff-r1, one ``make signoff`` from a clean checkout. Its sign-off fails on hold, which one path from
-``scan_in[4]`` misses by 6.8 ps at SS. The routing and DRC checks found no violation (the DRC deck ran on 103 of
-the die's 513 windows) but are reported as failed, because the sign-off configuration still listed both as
-pending. Every figure below names its run.
+The views described here were built from the routed and repaired database of run signoff-r2, one ``make
+signoff`` from a clean checkout. Its sign-off passes (SIGNOFF PASS, 28 checks passed; the DRC deck ran on 103 of
+the die's 513 windows). One of the project's own checks, the rules check of the clock trunk layers, misses, so
+the block is not signed off in full by them, although the sign-off command's release bars pass (see the release
+notes). Every figure below names its run.
 
 Hand-off views
 --------------
@@ -78,7 +78,7 @@ the ports of ``rdoq.v`` and requires the following:
 * obstructions over at least 98% of each signal layer outside those openings.
 
 Before it writes the abstract, the view step itself checks that no wire, via, pin or instance of the block lies
-in the keep-out or in the opened bands (4,784,318 shapes and instances, run signoff-r1).
+in the keep-out or in the opened bands (4,784,742 shapes and instances, run signoff-r2).
 
 The timing model check times the final database at the model's corner, with the same cell libraries and
 ``rdoq.spef``, under the committed functional constraints without port budgets, driver, load, clock
@@ -89,7 +89,7 @@ nearest 10 fF (11.52 fF). A figure passes within 2 ps or 1%, whichever is larger
 not judged.
 
 ======  ===========================  ================  ========================================
-check   result (run signoff-r1)      worst difference  at
+check   result (run signoff-r2)      worst difference  at
 ======  ===========================  ================  ========================================
 LEF     pass, 320 pins                                 
 SS      pass, 96 of 96 figures       1.19 ps           ``coef_ready[0]`` clock-to-output, rise
@@ -97,11 +97,12 @@ TT      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-t
 FF      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-to-output, rise
 ======  ===========================  ================  ========================================
 
-These figures come from the routed and repaired database of run signoff-r1, in which ``make views`` took
-9 minutes. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction
+These figures come from the routed and repaired database of run signoff-r2, in which ``make views`` took
+10 minutes. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction
 in the second band, a missing ``scan_in[3]`` pin and ``coef_data[7]`` moved to M5 each fail the abstract check.
 The SS model with 40 ps added to every setup figure of a rising input fails the timing model check with 18 of
-96 figures out (run eco-s2, because ``make signoff`` does not run this target).
+96 figures out (``make check-views-bad`` on the views of run signoff-r2, run after it, since ``make signoff``
+does not run this target).
 
 Limits of the timing models
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~
@@ -120,7 +121,7 @@ FF      7.2 to 26.3 ps   6.1 to 17.2 ps   6.7 to 23.7 ps
 ======  ===============  ===============  ======================
 
 *The block's own figure with the derates less the same figure without them, over the 96 compared figures of
-each corner, run signoff-r1.*
+each corner, run signoff-r2.*
 
 Each output has one clock-to-output arc, and it is the slowest path. ``coef_ready``, ``lvl_valid`` and
 ``cost_valid`` are also gated by the synchronized core reset, and ``pready`` by the APB one. The path from the
@@ -139,7 +140,7 @@ output             SS                     TT                     FF
 =================  =====================  =====================  =====================
 
 *Fastest clock-to-output from the clock pin without derate, and how much shorter it is than the slowest path of
-the same edge, run signoff-r1. Only these ports of the two handshake groups were timed.*
+the same edge, run signoff-r2. Only these ports of the two handshake groups were timed.*
 
 The other limits are these:
 
@@ -159,7 +160,7 @@ Outline and pins
 
 The outline is 263.466 x 188.190 um with its origin at the lower-left corner, as frozen with the RTL. Signal
 pins are 0.084 x 0.024 um on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and south
-edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run signoff-r1.
+edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run signoff-r2.
 
 .. list-table::
    :header-rows: 1
@@ -245,7 +246,7 @@ pitch beyond its outer tracks, so that a wire on an outer track keeps the M7 spa
 k is open from x = 4.096k - 0.032 um (0 for the first band) to 4.096k + 1.024 um.
 
 The block has no wire or via on M7 in a band. The rules check of the routed database reports this for the
-views' own database, run signoff-r1 (``runs/rules-signoff-r1.rst``). That report fails on clock trunk wires
+views' own database, run signoff-r2 (``runs/rules-signoff-r2.rst``). That report fails on clock trunk wires
 below M5 and on M7 outside the bands, which do not touch the reserved tracks.
 
 The keep-out for the process monitor is centred on the south edge, from x 115.925 to 147.541 um and from y 0
@@ -277,7 +278,7 @@ redistribution pad     16 um, landing on every M9 strap of its rail beneath it
 feed points            36 on ``VDD`` and 48 on ``VSS``
 =====================  ==========================================================================
 
-Sign-off measured 1.90% on ``VDD`` and 1.78% on ``VSS`` at 79.95 mW in run signoff-r1. These are estimates.
+Sign-off measured 1.90% on ``VDD`` and 1.78% on ``VSS`` at 79.96 mW in run signoff-r2. These are estimates.
 The macros have typical-only views, and sign-off loads each macro with its Liberty power and, on top of it, the
 specification's IR figure (3.0 mW per 256x64, 1.5 mW per 64x64), so the macros' share is counted about twice.
 If your bumps stand elsewhere or in another rail order, the figures do not hold, and the analysis must be run
@@ -300,34 +301,35 @@ resets section).
 
 Insertion delay is read at the rising edge of every flop and latch clock pin, from the clock pin with a zero
 input slew and without derate. The earliest figure is the smallest early arrival, the latest the largest late
-arrival. In run signoff-r1 they are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+arrival. In run signoff-r2 they are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 corner's model. The budget reference is the register named by ``-reference_pin`` in ``rdoq_func.sdc`` (early to
 late arrival). Neither ``make views`` nor ``make signoff`` measures that arrival, so the reference columns
-come from run eco-s2, measured on its database with its own constraints and parasitics in one OpenROAD
-session per corner (18,726 clock pins on ``clk``, 121 on ``pclk``). They belong to the reference registers of
-that run, and the constraints of run signoff-r1 name other registers.
+were measured on the database of run signoff-r2 with ``rdoq_func.sdc`` (its clock port drivers taken out) and
+``rdoq.spef`` of the same run, in one OpenROAD session per corner (18,726 register clock pins on ``clk``, 121 on
+``pclk``). The references are ``u_lane[0].u_front_end.weight_q0e_lvl[9]`` for ``clk`` and
+``u_apb_regs.u_slave.prdata[30]`` for ``pclk``.
 
 ======  ==============  ==============  ================  ================  ================
 corner  clk earliest    clk latest      clk reference     pclk earliest to  pclk reference
                                                           latest
 ======  ==============  ==============  ================  ================  ================
-SS      349.6 ps        465.7 ps        386.2 to 401.0    105.5 to 124.5    107.1 to 111.9
-TT      266.0 ps        350.0 ps        290.2 to 300.1    78.5 to 91.9      80.2 to 83.5
-FF      217.9 ps        284.4 ps        234.2 to 241.6    62.9 to 73.3      64.7 to 67.1
+SS      371.5 ps        452.7 ps        402.6 to 414.1    105.5 to 124.5    107.5 to 112.4
+TT      280.6 ps        341.3 ps        300.4 to 308.3    78.5 to 91.9      80.4 to 83.8
+FF      225.1 ps        279.2 ps        241.8 to 247.8    62.9 to 73.3      64.9 to 67.4
 ======  ==============  ==============  ================  ================  ================
 
 *Clock insertion delay in ps. The earliest, latest and ``pclk`` figures are from the models of run
-signoff-r1, the reference columns from run eco-s2.*
+signoff-r2, the reference columns from the measurement on its database.*
 
 The ten macro clock pins lie within the ``clk`` range (late arrivals of 482.0 to 503.1 ps against 419.2 to
-523.2 ps for the registers at SS, with the port driver, in the skew check of run signoff-r1). With the
-BUFx2_ASAP7_75t_R that the block's constraints put at the clock ports, the ``clk`` figures of run eco-s2 grew by
-about 57 ps at SS, 33 ps at TT and 20 ps at FF (419.9 to 523.4 ps at SS). The ``clk`` pin presents 12.7 fF
-and ``pclk`` 3.7 fF at SS in the models of run signoff-r1.
+510.3 ps for the registers at SS, with the port driver, in the skew check of run signoff-r2). With the
+BUFx2_ASAP7_75t_R that the block's constraints put at the clock ports, the ``clk`` figures of that measurement
+grew by about 57 ps at SS, 33 ps at TT and 20 ps at FF (427.6 to 510.3 ps at SS). The ``clk`` pin presents 12.7 fF
+and ``pclk`` 3.7 fF at SS in the models of run signoff-r2.
 
 The skew of the core domain is the project's own check (``make check-skew``), which takes the late arrival at
-every register clock pin without derate. It measured 104.0 ps at SS, 75.4 ps at TT and 59.9 ps at FF in run
-signoff-r1 against a target of 80 ps, which SS misses.
+every register clock pin without derate. It measured 67.8 ps at SS, 51.3 ps at TT and 46.4 ps at FF in run
+signoff-r2 against a target of 80 ps, and passes. Sign-off's own skew figure of that run is 64.2 ps.
 
 Every port budget counts from the clock arrival at the budget reference, a register near the mean insertion
 delay. An input budget is the time your logic may take from that clock arrival to the pin, and an output budget
@@ -414,22 +416,23 @@ Scan and test
 -------------
 
 Every flop is scanned, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold 2,356 flops
-and chains 6 and 7 hold 2,355 (18,846 in all, chain report of the placement of run signoff-r1). Chain 0 starts
+and chains 6 and 7 hold 2,355 (18,846 in all, chain report of the placement of run signoff-r2). Chain 0 starts
 with the 120 flops of the ``pclk`` domain and passes through the one lockup latch, ``scan_lockup_0``
-(DLLx2_ASAP7_75t_R in the netlist of run signoff-r1, clocked by ``pclk``), into ``clk`` flops.
+(DLLx2_ASAP7_75t_R in the netlist of run signoff-r2, clocked by ``pclk``), into ``clk`` flops.
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, and the tester drives ``clk`` and ``pclk`` at 10 ns in
 phase. The clock gates (ICGx1) take ``scan_en`` as their test enable, so they pass the clock while shifting. In
 the functional mode both test inputs must be 0. The scan shift simulation through every chain passes on the
-final netlist (``make check-scan``, run signoff-r1).
+final netlist (``make check-scan``, run signoff-r2).
 
 In run signoff-c2 ``scan_in[5]`` drove the first scan input of its chain with no buffer and missed hold by
 12.7 ps at SS. The flow now adds a BUFx2_ASAP7_75t_L at every ``scan_in`` pin when it stitches the chains
-(``scan_in_buffer_0`` to ``scan_in_buffer_7``). In run signoff-r1 the buffer of chain 0 was resized to BUFx6f,
+(``scan_in_buffer_0`` to ``scan_in_buffer_7``). In run signoff-r2 the buffer of chain 0 was resized to BUFx6f,
 and on chain 3 a hold buffer left by a repair stands between the pin and its buffer. The path from
-``scan_in[4]`` through its buffer still misses hold by 6.8 ps at SS in that run. Each ``scan_out`` is driven by
-its own buffer (``scan_out_buffer_0`` to ``scan_out_buffer_7``, BUFx2 to BUFx4 in run signoff-r1), which stands
-beside the chain's last flop, so the wire from it to the pin is long.
+``scan_in[4]`` through its buffer has the least hold slack of the block at SS, +6.0 ps in that run (it missed
+by 6.8 ps in run signoff-r1, before the ECO stage read the constraints on the routed tree). Each
+``scan_out`` is driven by its own buffer (``scan_out_buffer_0`` to ``scan_out_buffer_7``, BUFx2 to BUFx4 in
+run signoff-r2), which stands beside the chain's last flop, so the wire from it to the pin is long.
 
 What was not checked
 --------------------
@@ -443,7 +446,8 @@ What was not checked
   shift mode. The timing model check compares 34 sample ports, not every port. No capture mode of scan test is
   constrained, because the block defines only the functional and shift modes.
 * The abstract carries no antenna data for its pins.
-* The views come from run signoff-r1, which is not signed off. It misses hold on ``scan_in[4]`` by 6.8 ps at
-  SS, the 80 ps skew target and the clock trunk layer rules.
-* The IR figures assume the bump grid above and sign-off's load of 79.95 mW (run signoff-r1), with the macros
+* The views come from run signoff-r2, whose sign-off passes, but the project's rules check misses on the
+  clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk nets with wires on M7), so
+  the block is not signed off in full. Hold at FF has 2.5 ps of margin, on a path into an index bank.
+* The IR figures assume the bump grid above and sign-off's load of 79.96 mW (run signoff-r2), with the macros
   counted about twice. Your own drop above the M9 pins was not analysed.

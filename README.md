@@ -10,7 +10,7 @@ table that both lanes read. The block holds eight `fakeram_256x64` survivor and 
 
 ![Routed layout of rdoq with the M5 to M9 supply straps hidden](doc/images/rdoq_routed.png)
 
-*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r1`, drawn by `flow/image.tcl` with the M5 to M9
+*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r2`, drawn by `flow/image.tcl` with the M5 to M9
 layers hidden: the survivor and index banks along the east edge, the context macros at the north edge, the
 process-monitor keep-out on the south edge, and the signal routing on M2 to M4 over the cells.*
 
@@ -20,46 +20,41 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 ## Status
 
-The design is **not signed off**. Release 1.0 is commit b502353 (`doc/release_notes.rst`); the RTL is frozen
-at commit 860c0eb (outline 263.466 x 188.190 um; see the specification's *RTL freeze* section).
+Every figure below comes from run `signoff-r2`, one `make signoff` of commit bf74f4e from a clean checkout on a
+machine with no swap (`runs/signoff-r2.rst`, `runs/signoff.csv`), unless another run is named. Release 1.0 is
+the commit that records that run (`doc/release_notes.rst`); it differs from bf74f4e only in records, documents,
+the picture and the wording of the pending row, so `make signoff` builds the same block from it. The RTL is
+frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the specification's *RTL freeze* section).
 
-Every figure below comes from run `signoff-r1`, one `make signoff` of commit b502353 from a clean checkout on
-a machine with no swap (`runs/signoff-r1.rst`, `runs/signoff.csv`), unless another run is named. Its sign-off
-gave **SIGNOFF FAIL** with 25 checks passed. `slack` failed on one hold path at SS, and `routing` and `drc`
-failed only because the commit's pending rows for them had nothing under them (no violation). Of the own
-checks, `check-skew` and `check-rules` missed. With the pending list of that time, `signoff run --release`
-on the same database gave SIGNOFF FAIL with 28 passed and `slack` failed. The pending list now holds
-`check-rules` alone.
-
-The ECO stage has changed since, and no `make signoff` has run with it yet. It reads the constraints again on
-the routed tree, balances the routed clock tree by threshold-voltage swaps, and checks its rerouted nets with
-the router's rule check. Run `hr4` repeated the stage of commit c1b5818 on a copy of signoff-r1's routed database on 14 threads,
-as `make signoff` runs it (`runs/eco-reference.rst`, `runs/eco-skew.rst`, `runs/eco-drc.rst`). There sign-off's
-`slack`, `clocks`, `electrical`, `routing` and `drc` passed, and the own checks `check-skew` and `check-slvt`
-passed. The whole sign-off on hr4's repaired database then gave **SIGNOFF PASS** with 29 checks passed
-(`runs/signoff-hr4.rst`), while `check-rules` still missed on the clock trunks. The table names these
-figures as `hr4`. That run is a trial on signoff-r1's routed database, not a `make signoff` from a clean
-checkout, so the block is still not signed off.
+The sign-off command gave **SIGNOFF PASS** for `rdoq` on that run's repaired database, with 28 checks passed
+(frozen, antenna, rebuilt, levels, faults and record not applicable). The own checks `place-check`,
+`check-floorplan`, `check-scan`, `check-xprop`, `check-skew` and `check-slvt` pass on it. The own check
+`check-rules` **misses** on the clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk
+nets on M7) and is the one row of the pending list, a row of the project's own that the sign-off command does
+not judge. Under the release bars, `signoff run --release` on the same database gave SIGNOFF PASS with 29
+checks passed, `record` among them (see the release notes). The block is signed off by the command, but **not
+in full** by the project's own checks while `check-rules` misses.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: setup +7.4 ps at SS, +235.8 ps TT, +322.7 ps FF, in both modes | sign-off `slack` |
-| hold at SS, TT and FF | 0 | miss: -6.8 ps at SS on `scan_in[4]` to `u_lane[0].u_front_end.beat[7]` in both modes; +1.5 ps TT, +1.2 ps FF. `hr4`: met, +6.0 ps SS, +5.8 ps TT, +2.5 ps FF | sign-off `slack` |
+| core clock at SS | 850 MHz (1.176 ns) | met: setup +7.4 ps at SS, +233.0 ps TT, +321.3 ps FF in the functional mode; the shift mode +946.2 ps at SS | sign-off `slack` |
+| hold at SS, TT and FF | 0 | met: +6.0 ps SS and +5.8 ps TT (`scan_in[4]` to `u_lane[0].u_front_end.beat[7]`), +2.5 ps FF, in both modes | sign-off `slack` |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
 | die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | sign-off `goals` |
 | starting utilization | 53% | 52.92% | `make check-floorplan` |
 | SLVT share | at most 28% | 19.11% | `make check-slvt` |
-| skew, core domain | 80 ps | miss: 104.0 ps SS; 75.4 ps TT, 59.9 ps FF. `hr4`: met, 67.8 ps SS, 51.3 ps TT, 46.4 ps FF | `make check-skew` |
+| skew, core domain | 80 ps | met: 67.8 ps SS, 51.3 ps TT, 46.4 ps FF (sign-off's own figure 64.2 ps) | `make check-skew` |
+| port skew of `clk` at SS | 58.8 ps | met: 25.5 ps | sign-off `clocks` |
 | static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir` |
-| power | estimate | 79.95 mW | sign-off `power` |
+| power | estimate | 79.96 mW at TT on the workload | sign-off `power` |
 | clock pin slew at TT | 60 ps | met: 51.9 ps | sign-off `clocks` |
 | data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2883 ns, no pin over | sign-off `electrical` |
-| routing, DRC, LVS | clean | met: no router or DRC violation in the 103 windows that the deck drew, LVS passes. `hr4`: `routing` and `drc` pass (hr1, without the route check: 3 corner spacing markers) | sign-off `routing`, `drc`, `lvs` |
-| clock trunks on M5 and M6 | rules check | miss: 1,060 shapes on M1 to M4 beyond pin access, 33 nets on M7 | `make check-rules` (`runs/rules-signoff-r1.rst`) |
+| routing, DRC, LVS | clean | met: no router violation, no DRC marker in the 103 of 513 windows that the deck drew, LVS passes | sign-off `routing`, `drc`, `lvs` |
+| clock trunks on M5 and M6 | rules check | miss: 1,060 shapes on M1 to M4 beyond pin access, 33 nets on M7; the reserved M7 bands and the padding pass | `make check-rules` (`runs/rules-signoff-r2.rst`) |
 | scan | 8 chains, flushed | 8 chains of 2,355 to 2,356 flops, scan shift simulation passes on the final netlist | `make check-scan` |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
-| detailed router memory | under 40 GB, no swap | 36.6 GB at 14 threads with no swap | signoff-r1 |
+| detailed router memory | under 40 GB, no swap | 36.6 GB at 14 threads with no swap | `make signoff`, run signoff-r2 |
 
 Closed:
 
@@ -79,36 +74,33 @@ Closed:
   every routing region of a group copied (`runs/drt-memory.rst`).
 - Steps after global routing: data slew repaired with a margin before and after the last timing repair, and
   the scan_in links' hold judged on the global routes.
-- ECO stage: threshold-voltage swaps with hold judged at both corners, then delay cells (the default) whose
-  nets alone are routed again, at twice the minimum spacing where that routes clean
-  (`runs/eco-spacing.rst`).
+- ECO stage on the routed database: it reads the committed constraints on the routed tree, so the port budgets
+  follow the register that the routed tree gives (`runs/eco-reference.rst`); it balances the clock tree by
+  threshold-voltage swaps of tree cells (ten swaps, core skew 104.0 to 67.7 ps at SS, `runs/eco-skew.rst`);
+  it adds delay cells where hold is below 5 ps; and it checks its rerouted nets with the router's rule check,
+  routing each held net found in a marker again with them (`runs/eco-drc.rst`).
+- Sign-off: SIGNOFF PASS for `rdoq` from one `make signoff` on a clean checkout with no swap (run signoff-r2).
 - Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
-- ECO stage, on trial hr4 only: the port budgets refer to the routed tree, so the hold miss at `scan_in[4]`
-  is repaired; ten threshold-voltage swaps of tree cells take the core skew under 80 ps at every corner; and
-  the held nets found by the router's rule check beside a rerouted net are routed again with it, so no
-  corner spacing marker is left.
 
 Open:
 
-- A `make signoff` from a clean checkout with the current ECO stage has not run. Hold, skew and the ECO's
-  routing are met on trial hr4 only, and the figures of every other check come from signoff-r1.
+- Clock trunk layers (`check-rules`, the pending row): three attempts to route the trunk nets in a pass of
+  their own (`runs/trunk-route.rst`, scripts in `flow/trunk/` that the flow does not call) kept every trunk
+  net off M7, but none met the pin access rule or converged: 0.6 um pin windows left 610 shapes beyond pin
+  access, 0.15 um windows 222 with 554 router violations after two passes, and M5 and M6 alone with the
+  via-access options found no path to the pins. The router drops a trunk net into any nearby opening on M2 to
+  M4, other nets' pin windows included. Drawing the trunk wires from the global-route guides, with a via stack
+  at each pin, has not been tried. The best figure is the flow's own: 1,060 shapes and 33 nets on M7.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
-  corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in hr4), sign-off three on its
-  own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's 5 ps
-  delay-cell margin covered the difference in hr4 (hold +6.0 ps at SS), but the three are not the same
-  register.
-- The ECO stage takes 41 min with its three route rounds (run hr5, the same database as hr4), against 22 min
-  in signoff-r1, so `make signoff` should take about 4 h 50 min.
-- Clock trunk layers (`check-rules`): three attempts to route the trunk nets in a pass of their own
-  (`runs/trunk-route.rst`, scripts in `flow/trunk/` that the flow does not call) kept every trunk net off M7,
-  but none met the pin access rule or converged: 0.6 um pin windows left 610 shapes beyond pin access,
-  0.15 um windows 222 with 554 router violations after two passes, and M5 and M6 alone with the via-access
-  options found no path to the pins. The router drops a trunk net into any nearby opening on M2 to M4,
-  other nets' pin windows included.
+  corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on
+  its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's
+  5 ps delay-cell margin covered the difference (hold +6.0 ps at SS), but the three are not the same register.
+- The hold margin at FF is +2.5 ps, on a path into an index bank whose view is typical-only.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
   1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
-  requirements' 50,000 instances (see the specification's *Size* section).
+  requirements' 50,000 instances and 1.4 times the planned 100,000 cells (see the specification's *Size*
+  section).
 
 ## Building and testing
 
@@ -128,7 +120,7 @@ The project needs these tools and packages:
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 28 min in run signoff-r1 (5 h 36 min in signoff-c2) |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 5 h 0 min in run signoff-r2 with no swap, detailed routing 1 h 32 min at a peak of 36.6 GB (4 h 28 min in signoff-r1, whose ECO stage was shorter) |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

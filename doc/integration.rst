@@ -11,7 +11,7 @@ specification*.
 The views described here were built from the routed and repaired database of run signoff-r2, one ``make
 signoff`` from a clean checkout. Its sign-off passes (SIGNOFF PASS, 28 checks passed; the DRC deck ran on 103 of
 the die's 513 windows). One of the project's own checks, the rules check of the clock trunk layers, misses, so
-the block is not signed off in full by them, although the sign-off command's release bars pass (see the release
+the block is not signed off, although the sign-off command passes under its release bars too (see the release
 notes). Every figure below names its run.
 
 Hand-off views
@@ -448,6 +448,6 @@ What was not checked
 * The abstract carries no antenna data for its pins.
 * The views come from run signoff-r2, whose sign-off passes, but the project's rules check misses on the
   clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk nets with wires on M7), so
-  the block is not signed off in full. Hold at FF has 2.5 ps of margin, on a path into an index bank.
+  the block is not signed off. Hold at FF has 2.5 ps of margin, on a path into an index bank.
 * The IR figures assume the bump grid above and sign-off's load of 79.96 mW (run signoff-r2), with the macros
   counted about twice. Your own drop above the M9 pins was not analysed.

@@ -11,7 +11,7 @@ every stage repeats exactly at the pinned 14 threads.
 The sign-off command gave **SIGNOFF PASS** for ``rdoq`` on the release database, under its normal bars and
 under the release bars. One of the project's own checks, ``check-rules``, misses on the clock trunk layers and
 stands in the pending list as a row of the project's own, which the sign-off command does not judge. The block
-is therefore signed off by the command but **not in full** by the project's own checks.
+is therefore **not signed off**: the command passes, and the project's own rules check does not.
 
 What passes
 -----------

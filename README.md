@@ -32,8 +32,8 @@ The sign-off command gave **SIGNOFF PASS** for `rdoq` on that run's repaired dat
 `check-rules` **misses** on the clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk
 nets on M7) and is the one row of the pending list, a row of the project's own that the sign-off command does
 not judge. Under the release bars, `signoff run --release` on the same database gave SIGNOFF PASS with 29
-checks passed, `record` among them (see the release notes). The block is signed off by the command, but **not
-in full** by the project's own checks while `check-rules` misses.
+checks passed, `record` among them (see the release notes). The design is therefore **not signed off**: the
+sign-off command passes, but the project's own `check-rules` misses.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -79,7 +79,8 @@ Closed:
   threshold-voltage swaps of tree cells (ten swaps, core skew 104.0 to 67.7 ps at SS, `runs/eco-skew.rst`);
   it adds delay cells where hold is below 5 ps; and it checks its rerouted nets with the router's rule check,
   routing each held net found in a marker again with them (`runs/eco-drc.rst`).
-- Sign-off: SIGNOFF PASS for `rdoq` from one `make signoff` on a clean checkout with no swap (run signoff-r2).
+- The sign-off command's checks: SIGNOFF PASS for `rdoq` from one `make signoff` on a clean checkout with no
+  swap (run signoff-r2), and under the release bars on the same database.
 - Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
 
 Open:

@@ -86,3 +86,4 @@ ci-w,2026-12-26,6b61dfb,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 13
 views-hr4,2026-12-26,2d8bcf6,views and own checks on hr4's repaired database,,,,,,,,"make views check-views FLOW_VARIANT=hr4: 976 s, check_lef PASS, check_liberty SS/TT/FF PASS (96 figures each); check-scan and check-xprop pass"
 signoff-r2,2026-12-26,bf74f4e,make signoff on a clean checkout,7.4,0,2.5,0,0,21892.6,166054,"make signoff with no swap, 14 threads: SIGNOFF PASS with 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); hold +6.0/+5.8/+2.5 ps SS/TT/FF, sign-off skew 64.2 ps, IR 1.90%, 79.96 mW; detailed route 91.6 min at 36.6 GB; ECO 42 min, final DEF and netlist identical to trial hr4's; own checks: check-rules misses (1060 shapes, 33 M7 nets), the rest pass; views and their checks pass; see signoff-r2.rst"
 release-r2,2026-12-26,bf74f4e,release bars on signoff-r2's database,7.4,0,2.5,0,0,21892.6,166054,"signoff run --release, 12 cores beside the views, 1894 s, own output folder, no --record: SIGNOFF PASS with 29 passed (record 19 of 19 against runs/signoff.csv); the pending row check-rules keys an own check, which the release bars do not judge"
+ci-x,2026-12-26,0432f9d,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 1390 s, nothing else running"

@@ -115,7 +115,7 @@ The project needs these tools and packages:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit f94a12b took 1,219 s (20.3 min) with nothing else running (run ci-v; ci-u, commit 2617e59: 1,241 s) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 0432f9d took 1,390 s (23.2 min) with nothing else running (run ci-x; ci-v, commit f94a12b: 1,219 s) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |

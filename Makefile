@@ -73,8 +73,21 @@ ROUTER = $(if $(wildcard $(JEMALLOC)),LD_PRELOAD=$(JEMALLOC) $(LATE),$(error $(J
 cts:
 	$(LATE) cts
 
+# With TRUNK_ROUTE = 1 the clock trunks are routed ahead of the other nets and held
+# while those are routed (flow/trunk_run.tcl), so that they keep to M5 and M6 beyond
+# pin access. The flow's own detailed route then finds 5_2_route.odb up to date.
+TRUNK_ROUTE ?= 0
+TRUNK_RUN = $(ROUTER) run RUN_SCRIPT=$(CURDIR)/flow/trunk_run.tcl RUN_LOG_NAME_STEM=5_2_trunk
+TRUNK_DB = $(if $(filter 1,$(TRUNK_ROUTE)),$(RESULTS)/5_2_route.odb)
+
+ifeq ($(TRUNK_ROUTE),1)
+$(TRUNK_DB): $(RESULTS)/5_1_grt.odb
+	$(TRUNK_RUN)
+endif
+
 route:
 	$(LATE) $(RESULTS)/5_1_grt.odb
+	$(if $(TRUNK_DB),$(MAKE) --no-print-directory $(TRUNK_DB))
 	$(ROUTER) route
 
 # Detailed routing needs the jemalloc preload, so the final stage starts from route
@@ -93,7 +106,8 @@ step:
 
 # Restart detailed routing and the steps after it
 route-step:
-	$(ROUTER) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(if $(TRUNK_DB),$(TRUNK_RUN),$(ROUTER) do-5_2_route)
+	$(ROUTER) do-5_3_fillcell do-5_route do-5_route.sdc
 
 # Repair the last violations on the routed database
 # The repaired database is a variant of its own, so the routed one stays as make

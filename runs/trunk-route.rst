@@ -372,3 +372,7 @@ What was not run
 - Drawing the trunk wires from the M5 and M6 global-route guides, with a via stack at each pin.
 - A held-net route with the trunk wiring of attempt B or C.
 
+A fourth attempt, which routes each trunk pin's escape to M5 on its own before the trunks, is in
+``runs/trunk-escape.rst``. It replaced these scripts in the flow: ``trunk_prep.py``, ``trunk_route.tcl``
+and ``def_to_odb.tcl`` were removed, and ``trunk_steps.sh`` now runs the new steps.
+

@@ -16,7 +16,7 @@ parser = argparse.ArgumentParser(description="Route the signal nets with the clo
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--def", dest="def_file", required=True, help="design written from 5_1_grt.odb")
 parser.add_argument("--guides", required=True, help="route.guide of the same global route")
-parser.add_argument("--trunk", required=True, help="routed trunk database from trunk_route.tcl")
+parser.add_argument("--trunk", required=True, help="routed trunk database from trunk_import.py")
 parser.add_argument("--trunk-def", help="its DEF, for the patches (default: the database name with .def)")
 parser.add_argument("--nets", required=True, help="trunk net names, one a line")
 parser.add_argument("--output", required=True, help="routed DEF, with the trunk nets as special nets")
@@ -152,6 +152,7 @@ for name in names:
         odb.dbSBox_create(swire, layers.findLayer(layer), x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2), "NONE")
         patch_count += 1
     target.setSpecial()
+    target.clearGuides()
 say("%d trunk nets held as special nets, %d shapes and %d patches" % (len(names), shapes, patch_count))
 
 if arguments.no_route:

@@ -2,34 +2,63 @@
 # Clock trunks routed ahead of the signal nets
 # usage: trunk_steps.sh RESULTS_DIR WORK_DIR [THREADS]
 # Reads RESULTS_DIR/5_1_grt.odb and route.guide, writes RESULTS_DIR/5_2_route.odb. TECH_LEF,
-# SC_LEF and ADDITIONAL_LEFS come from the flow's environment.
+# SC_LEF, ADDITIONAL_LEFS and RCX_RULES come from the flow's environment.
 set -euo pipefail
 results=$1
 work=$2
-threads=${3:-6}
+threads=${3:-8}
 here=$(dirname "$(readlink -f "$0")")
 lefs="$TECH_LEF $SC_LEF $ADDITIONAL_LEFS"
 export LD_PRELOAD=${LD_PRELOAD:-/usr/lib/x86_64-linux-gnu/libjemalloc.so.2}
 mkdir -p "$work"
 
-echo "trunk_steps: trunk nets alone, M2 to M4 closed outside their pins"
-openroad -python -exit -no_splash "$here/trunk_prep.py" "$results/5_1_grt.odb" "$work/trunk.odb" \
-  "$work/trunk_nets.txt" --def "$work/design.def"
+run() {
+  local log=$1
+  shift
+  if ! "$@" > "$work/$log" 2>&1; then
+    tail -20 "$work/$log"
+    echo "trunk_steps: FAIL, see $work/$log"
+    exit 1
+  fi
+  grep -E '^trunk_[a-z]+: ' "$work/$log" || true
+  grep 'DRT-0199' "$work/$log" | tail -1 || true
+}
 
-echo "trunk_steps: route the trunk nets"
-TRUNK_DB=$work/trunk.odb TRUNK_THREADS=$threads TRUNK_DRC=$work/trunk_drc.rpt TRUNK_ROUTED=$work/trunk_routed \
-  openroad -exit -no_splash "$here/trunk_route.tcl" > "$work/trunk_route.log" 2>&1
-openroad -python -exit -no_splash "$here/trunk_layers.py" "$work/trunk_routed.odb" --nets "$work/trunk_nets.txt"
+echo "trunk_steps: escape every trunk pin to an M5 stub"
+run escape.log openroad -python -exit -no_splash "$here/trunk_escape.py" "$results/5_1_grt.odb" "$work/escape.odb" \
+  "$work/escapes.txt" --nets "$work/trunk_nets.txt" --def "$work/design.def"
+run escape_route.log env TRUNK_DB="$work/escape.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M2-M5 \
+  TRUNK_DRC="$work/escape_drc.rpt" TRUNK_ROUTED="$work/escape_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+
+echo "trunk_steps: route the trunk nets on M5 and M6"
+run upper.log openroad -python -exit -no_splash "$here/trunk_upper.py" "$results/5_1_grt.odb" \
+  "$work/escape_routed.odb" "$work/escapes.txt" "$work/upper.odb"
+run upper_route.log env TRUNK_DB="$work/upper.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M5-M6 \
+  TRUNK_DRC="$work/upper_drc.rpt" TRUNK_ROUTED="$work/upper_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+
+echo "trunk_steps: join escapes and trunk routes, and judge them"
+run merge.log python3 "$here/trunk_merge.py" "$work/design.def" "$work/escape_routed.def" "$work/upper_routed.def" \
+  "$work/escapes.txt" "$work/trunk.def"
+# shellcheck disable=SC2086
+run trunk_import.log openroad -python -exit -no_splash "$here/trunk_import.py" --lef $lefs --def "$work/trunk.def" \
+  --source "$results/5_1_grt.odb" --output "$work/trunk_routed.odb"
+run trunk_layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$work/trunk_routed.odb" \
+  --nets "$work/trunk_nets.txt"
+run trunk_connected.log openroad -python -exit -no_splash "$here/trunk_connected.py" "$work/trunk_routed.odb" \
+  "$work/trunk_routed.spef"
 
 echo "trunk_steps: route the other nets around the held trunks"
 # shellcheck disable=SC2086
-openroad -python -exit -no_splash "$here/trunk_hold.py" --lef $lefs --def "$work/design.def" \
-  --guides "$results/route.guide" --trunk "$work/trunk_routed.odb" --nets "$work/trunk_nets.txt" \
-  --output "$work/held_routed.def" --drc "$work/held_drc.rpt" --threads "$threads" > "$work/trunk_hold.log" 2>&1
+run trunk_hold.log openroad -python -exit -no_splash "$here/trunk_hold.py" --lef $lefs --def "$work/design.def" \
+  --guides "$results/route.guide" --trunk "$work/trunk_routed.odb" --trunk-def "$work/trunk.def" \
+  --nets "$work/trunk_nets.txt" --output "$work/held_routed.def" --drc "$work/held_drc.rpt" --threads "$threads"
 
 echo "trunk_steps: splice the trunk wiring back"
-python3 "$here/trunk_splice.py" "$work/held_routed.def" "$work/trunk_routed.def" "$work/trunk_nets.txt" \
+run splice.log python3 "$here/trunk_splice.py" "$work/held_routed.def" "$work/trunk.def" "$work/trunk_nets.txt" \
   "$work/5_2_route.def"
-TRUNK_LEFS=$lefs TRUNK_DEF=$work/5_2_route.def TRUNK_ODB=$results/5_2_route.odb \
-  openroad -exit -no_splash "$here/def_to_odb.tcl"
-openroad -python -exit -no_splash "$here/trunk_layers.py" "$results/5_2_route.odb"
+# shellcheck disable=SC2086
+run import.log openroad -python -exit -no_splash "$here/trunk_import.py" --lef $lefs --def "$work/5_2_route.def" \
+  --source "$results/5_1_grt.odb" --output "$results/5_2_route.odb" --antenna-report "$work/drt_antennas.log" --routed
+run layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$results/5_2_route.odb"
+run connected.log openroad -python -exit -no_splash "$here/trunk_connected.py" "$results/5_2_route.odb" \
+  "$work/5_2_route.spef"

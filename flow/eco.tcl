@@ -698,6 +698,53 @@ if { [dict size $changed_nets] == 0 } {
 } else {
   # Route the changed nets in a session of their own
   log_cmd filler_placement $::env(FILL_CELLS)
+
+  # Markers that touch a changed net, and the held signal nets in them
+  # Clock nets stay held, so that the trunks keep their own routing.
+  proc marker_nets { report changed_nets block } {
+    set stream [open $report]
+    set text [read $stream]
+    close $stream
+    set markers {}
+    set neighbours [dict create]
+    foreach {match type sources layer} [regexp -all -inline \
+        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
+      set nets {}
+      foreach source $sources {
+        if { [regexp {^net:(.+)$} $source -> other] } {
+          lappend nets $other
+        }
+      }
+      set touched 0
+      foreach other $nets {
+        if { [dict exists $changed_nets $other] } {
+          set touched 1
+        }
+      }
+      if { !$touched } {
+        continue
+      }
+      lappend markers "$type on $layer: [join $nets { and }]"
+      foreach other $nets {
+        set held [$block findNet $other]
+        if { $held ne "NULL" && ![dict exists $changed_nets $other] && [$held getSigType] ni {POWER GROUND CLOCK} } {
+          dict set neighbours $other $held
+        }
+      }
+    }
+    return [list [lsort -unique $markers] $neighbours]
+  }
+  proc add_changed_nets { neighbours } {
+    upvar changed_nets changed_nets
+    dict for {name net} $neighbours {
+      dict set changed_nets $name $net
+      set wire [$net getWire]
+      if { $wire ne "NULL" } {
+        odb::dbWire_destroy $wire
+      }
+    }
+  }
+
   for { set drc_round 1 } { 1 } { incr drc_round } {
     set route_dir $::env(OBJECTS_DIR)/eco_route
     file mkdir $route_dir
@@ -716,7 +763,7 @@ if { [dict size $changed_nets] == 0 } {
       # Route the later rounds at the default spacing
       # The wider session failed in every round of runs hr3 and hr4, and the
       # rule check now finds what the default spacing leaves.
-      exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+      set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}]
     } elseif { [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}] } {
       # Route again at the default spacing
       # Only where the wider spacing leaves violations. The rule check below then
@@ -725,7 +772,9 @@ if { [dict size $changed_nets] == 0 } {
       utl::warn FLW 997 "ECO: the route session at twice the spacing failed (log $route_log.wide),\
         routing at the default spacing"
       set ::env(RDOQ_ECO_ROUTE_SPACING) 1
-      exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1
+      set failed [catch {exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $route_log 2>@1}]
+    } else {
+      set failed 0
     }
     unset ::env(RDOQ_ECO_ROUTE_DIR)
     set stream [open $route_log]
@@ -735,6 +784,27 @@ if { [dict size $changed_nets] == 0 } {
       }
     }
     close $stream
+
+    # Route the held nets in the session's own markers again with the changed ones
+    # A delay cell can be placed under a held wire that then blocks its pin: in
+    # run trunk-escape-1 the session left one short on M2 between a new delay
+    # cell's net and a held signal net.
+    if { $failed } {
+      if { ![file exists $route_dir/drc.rpt] } {
+        utl::error FLW 978 "ECO: the route session failed without a rule report (log $route_log)"
+      }
+      lassign [marker_nets $route_dir/drc.rpt $changed_nets $block] markers neighbours
+      foreach marker $markers {
+        utl::info FLW 977 "ECO: round $drc_round, route session marker: $marker"
+      }
+      if { $drc_round >= $::env(RDOQ_ECO_DRC_ROUNDS) || [dict size $neighbours] == 0 } {
+        utl::error FLW 978 "ECO: the route session left [llength $markers] markers that no held signal net\
+          shares (log $route_log)"
+      }
+      utl::info FLW 977 "ECO: round $drc_round, [dict size $neighbours] held nets to route with the changed ones"
+      add_changed_nets $neighbours
+      continue
+    }
 
     # Copy the routed wires in
     # The session's spacing rule stays behind. Its widths are the default ones, so
@@ -833,37 +903,7 @@ if { [dict size $changed_nets] == 0 } {
     exec {*}$::env(OPENROAD_CMD) -no_splash $eco_script > $::env(LOG_DIR)/7_eco_check_$drc_round.log 2>@1
     unset ::env(RDOQ_ECO_CHECK_REPORT) ::env(RDOQ_ECO_ROUTE_DIR)
     file delete -force $route_dir/check.odb
-    set stream [open $report]
-    set text [read $stream]
-    close $stream
-    set markers {}
-    set neighbours [dict create]
-    foreach {match type sources layer} [regexp -all -inline \
-        {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = [^\n]* on Layer (\S+)} $text] {
-      set nets {}
-      foreach source $sources {
-        if { [regexp {^net:(.+)$} $source -> other] } {
-          lappend nets $other
-        }
-      }
-      set touched 0
-      foreach other $nets {
-        if { [dict exists $changed_nets $other] } {
-          set touched 1
-        }
-      }
-      if { !$touched } {
-        continue
-      }
-      lappend markers "$type on $layer: [join $nets { and }]"
-      foreach other $nets {
-        set held [$block findNet $other]
-        if { $held ne "NULL" && ![dict exists $changed_nets $other] && [$held getSigType] ni {POWER GROUND CLOCK} } {
-          dict set neighbours $other $held
-        }
-      }
-    }
-    set markers [lsort -unique $markers]
+    lassign [marker_nets $report $changed_nets $block] markers neighbours
     utl::info FLW 976 "ECO: round $drc_round, [llength $markers] rule markers on the rerouted nets,\
       [dict size $neighbours] held nets to route with them"
     foreach marker $markers {
@@ -876,13 +916,7 @@ if { [dict size $changed_nets] == 0 } {
       utl::warn FLW 979 "ECO: [llength $markers] rule markers are left on the rerouted nets"
       break
     }
-    dict for {name net} [dict merge $changed_nets $neighbours] {
-      dict set changed_nets $name $net
-      set wire [$net getWire]
-      if { $wire ne "NULL" } {
-        odb::dbWire_destroy $wire
-      }
-    }
+    add_changed_nets $neighbours
   }
 }
 global_connect

@@ -736,7 +736,7 @@ if { [dict size $changed_nets] == 0 } {
   }
   proc add_changed_nets { neighbours } {
     upvar changed_nets changed_nets
-    dict for {name net} $neighbours {
+    dict for {name net} [dict merge $changed_nets $neighbours] {
       dict set changed_nets $name $net
       set wire [$net getWire]
       if { $wire ne "NULL" } {

@@ -87,3 +87,5 @@ views-hr4,2026-12-26,2d8bcf6,views and own checks on hr4's repaired database,,,,
 signoff-r2,2026-12-26,bf74f4e,make signoff on a clean checkout,7.4,0,2.5,0,0,21892.6,166054,"make signoff with no swap, 14 threads: SIGNOFF PASS with 28 passed (frozen, antenna, rebuilt, levels, faults, record not applicable); hold +6.0/+5.8/+2.5 ps SS/TT/FF, sign-off skew 64.2 ps, IR 1.90%, 79.96 mW; detailed route 91.6 min at 36.6 GB; ECO 42 min, final DEF and netlist identical to trial hr4's; own checks: check-rules misses (1060 shapes, 33 M7 nets), the rest pass; views and their checks pass; see signoff-r2.rst"
 release-r2,2026-12-26,bf74f4e,release bars on signoff-r2's database,7.4,0,2.5,0,0,21892.6,166054,"signoff run --release, 12 cores beside the views, 1894 s, own output folder, no --record: SIGNOFF PASS with 29 passed (record 19 of 19 against runs/signoff.csv); the pending row check-rules keys an own check, which the release bars do not judge"
 ci-x,2026-12-26,0432f9d,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 1390 s, nothing else running"
+trunk-escape-w,2026-12-26,23897f6,trunk route trial in a 25 x 25 um window,,,,,0,,,"193 trunk pins of signoff-r2's global route; escapes clean at first; the M5/M6 route kept 2 then 3 violations (stubs under M6 straps, non-default-rule spacing beside stubs) until both stub rules were added, then 0 after two passes; joined wiring 0 shapes beyond pin access; see trunk-escape.rst"
+trunk-escape-1,2026-12-26,23897f6,trunk route and held detailed route from signoff-r2's 5_1_grt.odb (stage by stage),0.3,0,-4.5,0,0,,,"escapes 30.7 min 18.6 GB (8 threads), 0 violations; M5/M6 trunk route 34.8 min 9.5 GB, 1 non-default-rule spacing marker; other nets 29.3 min 35.6 GB, 0 violations; trunk_layers 0 of 45426 shapes beyond pin access, 0 nets on M7; first merge cut 458 pins off 282 trunk nets in extraction (stubs as patches), fixed and spliced again; WNS/hold from the final report before the ECO; see trunk-escape.rst"

@@ -1,0 +1,238 @@
+Clock trunks routed from pin escapes
+====================================
+
+The rules check wants each clock trunk net on M5 and M6, with M1 to M4 only within 1 um of a pin of the
+net and nothing on M7. Three earlier attempts (``runs/trunk-route.rst``) let the detailed router take the
+trunk nets from their M1 pins to M5 in one run, and it always ran some of them along M2 to M4 through
+other nets' pin windows. This fourth attempt splits the trunk route in two, so that the router never has
+a choice between a low layer and the trunk layers:
+
+1. Every trunk pin gets a net of its own, an escape, from the cell pin to a fixed M5 stub beside it. The
+   router routes the 5,061 escapes on M2 to M5.
+2. The trunk nets are routed on M5 and M6 alone, with each escape's M5 metal as a fixed pin and no cells.
+3. Each trunk net's escapes, stubs and M5/M6 route are joined into one net, and the other nets are routed
+   with the trunk wiring held as special nets, as in the held-net route of the earlier record.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Script
+     - Step
+   * - ``trunk_escape.py``
+     - Lists the trunk nets as the rules check finds them, takes each trunk pin's access point, and picks
+       an M5 stub (24 x 96 nm) on the nearest free track within 0.72 um across and 0.58 um along. A stub
+       keeps 80 nm from M5 supply metal and macros, 100 nm from M6 straps (so that a via up to M6 fits
+       over it), 60 nm from the next stub on its track, and the tracks beside a stub of a net with a
+       non-default rule free of other stubs. Each pin moves to its own escape net with the trunk net's
+       rule, and the trunk nets, the other signal nets and the cells more than 2 um from a stub are removed.
+   * - ``trunk_pass.tcl``
+     - Routes a database on the layers given (M2 to M5 for the escapes, M5 and M6 for the trunks).
+   * - ``trunk_upper.py``
+     - Keeps the trunk nets and the macros alone, and gives each trunk net its escapes' M5 metal as
+       fixed pins.
+   * - ``trunk_merge.py``
+     - Writes the design's DEF with each trunk net's escapes, stubs and route as its wiring. A stub is
+       written as a wire at the default width.
+   * - ``trunk_connected.py``
+     - Extracts a routed database and fails on a net whose pins are not all joined to its driver through
+       the extracted resistors.
+   * - ``trunk_import.py``
+     - Loads a DEF into a database, copies the block properties that DEF does not carry (bus order of
+       the ports, sizing limits), and for the routed design runs the antenna check and fails on an
+       unrouted net.
+   * - ``trunk_hold.py``, ``trunk_splice.py``, ``trunk_layers.py``
+     - As in the earlier record. ``trunk_hold.py`` now also clears the held nets' global-route guides.
+   * - ``trunk_steps.sh``, ``flow/trunk_run.tcl``
+     - Run the steps in order between global and detailed routing. ``make route`` calls them when
+       ``TRUNK_ROUTE = 1``.
+
+The run (trunk-escape-1) started from ``5_1_grt.odb`` of run signoff-r2 (make signoff of bf74f4e), in a
+copy of its build folder. The first two steps ran from a scratch folder with the commands that
+``trunk_steps.sh`` runs, and the rest with the script's own lines. The router ran with jemalloc, at 8
+threads for the escapes and 14 for the rest.
+
+Window trials
+-------------
+
+A 25 x 25 um window (50 to 75 um by 75 to 100 um, 193 trunk pins) set the stub rules before the full run.
+The escapes routed clean in the first try, and every escape shape lay within 0.33 um of its pin. The
+trunk route on M5 and M6 then kept two and then three violations, for two causes:
+
+- A clock gate under an M6 strap got a stub that no via could reach from M6, and the only way in along M5
+  ran through another net's stub (a short). Stubs now keep 100 nm from M6 supply metal, and may move
+  further along their track to do so.
+- A trunk net with the clock tree's non-default rule (double spacing) was routed on M5 beside another
+  net's stub on the next track (Metal Spacing). The escape nets now carry their trunk net's rule, and the
+  tracks beside such a stub stay free of other stubs.
+
+With both rules the window's trunk route had no violation after its second pass, the joined trunk nets
+had no shape beyond pin access, and the router's rule check of the joined wiring found nothing.
+
+Pin escapes
+-----------
+
+.. code-block:: text
+
+   trunk_escape: 1276 trunk nets, 5061 pins
+   trunk_escape: 5061 escape nets, stubs on 2205 M5 tracks
+   trunk_escape: 62656 cells removed, 110030 kept
+   pass 0: 100 violations, pass 1: 13, pass 2: 0
+   Elapsed (wall clock) time: 30:40.45, Maximum resident set size: 18613968 kB
+
+Every escape routed, and the farthest escape shape on M1 to M4 lies 0.62 um from its pin. Each escape is
+a via stack from the pin up to M5, with short jogs on M2 to M4 where the stack moves to its stub's track.
+A trial that kept only the cells within 0.5 um of a stub (29,075 cells) ran its first pass in about 8
+minutes at 6 threads, against 11.5 minutes at 8 threads with 2 um, so the pass time follows the die's
+fixed shapes more than the cells.
+
+Trunk route on M5 and M6
+------------------------
+
+.. code-block:: text
+
+   trunk_upper: 5061 escapes on 1276 trunk nets
+   violations by pass: 2179 / 336 / 200 / 75 / 73 / 73 / 4 / 4 / 1 / 1 / 1 / 1
+   Elapsed (wall clock) time: 34:47.67, Maximum resident set size: 9492544 kB
+   violation type: Metal Spacing
+       srcs: net:clknet_0_u_context_store.g_shadow\[183\].entry_clk net:u_context_store.g_shadow\[175\].entry_clk
+       bbox = (71.5920, 168.9490) - (71.6160, 169.0910) on Layer M5
+
+The router stopped after twelve passes with one violation. The wire of ``g_shadow[175].entry_clk`` runs
+on M5 beside the stub of ``clknet_0_u_context_store.g_shadow[183].entry_clk``, 24 nm away. That is the
+kit's minimum M5 spacing, but the second net has the tree's non-default rule, which asks for twice that.
+The rule check below, which reads the kit's rules, does not report it.
+
+Joined trunk wiring
+-------------------
+
+.. code-block:: text
+
+   trunk_merge: 5061 escapes and 1276 routed trunk nets
+   trunk_layers: 1276 trunk nets, 0 missing, 0 unrouted, 0 held as special nets
+     M1 106.0 um, M2 312.1 um, M3 700.1 um, M4 671.9 um, M5 14533.1 um, M6 16091.1 um
+     shapes on M1 to M4 beyond pin access: 0 of 45426 (none)
+     nets with wires above M6: 0
+   trunk_layers: PASS
+
+The router's rule check (``drt::check_drc``) over the whole die found 13 markers on two nets, each between
+shapes of one net (Lef58EolKeepOut and Metal Spacing on M3 and M5), where an escape's via stack meets its
+own stub and the trunk route. The shapes there overlap into one polygon, for example on
+``delaynet_28_clk`` the M3 wire from 148.572 to 148.629 um covers the 8 nm between its two via pads where
+the marker lies. The same check in a 2 um box around each place reports nothing, and in a 20 um box it
+reports them again, so the markers depend on the checked region and were not taken as faults of the wiring.
+The sign-off deck reads the merged polygons. The check is not part of the steps.
+
+Other nets routed around the held trunks
+----------------------------------------
+
+``trunk_hold.py`` read the design's DEF and the global route's guides, made the 1,276 trunk nets special
+with their wiring, and ran the flow's detailed route (passes 0 to 14, 14 threads) on the other nets. The
+first full run stopped at once with DRT-0218 ("Guide is not connected to design") on trunk nets: the
+held nets kept their global-route guides. The script now clears them, and the second run converged:
+
+.. code-block:: text
+
+   trunk_hold: 1276 trunk nets held as special nets, 64479 shapes and 16247 patches
+   violations by pass: 30158 / 3679 / 2481 / 32 / 7 / 7 / 0
+   [INFO DRT-0267] cpu time = 06:04:31, elapsed time = 00:29:16, memory = 8789.83 (MB), peak = 35587.44 (MB)
+   trunk_splice: 1276 held special nets removed, 1276 regular entries replaced, 1276 trunk nets written
+   trunk_import: 17 block properties copied
+   trunk_import: 2 supply connection rules copied
+   [INFO ANT-0002] Found 0 net violations.
+
+.. list-table::
+   :header-rows: 1
+
+   * - Figure
+     - signoff-r2, every net in one route
+     - trunk-escape-1, trunks held
+   * - Detailed route of the other nets
+     - 87.7 min (all nets), peak 35.8 GB
+     - 29.3 min, peak 35.6 GB
+   * - Violations by pass
+     - 31295 / 3543 / 2307 / 33 / 4 / 4 / 0
+     - 30158 / 3679 / 2481 / 32 / 7 / 7 / 0
+   * - Wire length, vias
+     - 893,096 um, 1,593,059 vias
+     - 866,366 um and 1,578,588 vias without the trunks, whose wiring is 32,414 um long (via metal counted)
+   * - Trunk shapes on M1 to M4 beyond pin access
+     - 1,060 (rules check after the ECO)
+     - 0 of 45,426 (``trunk_layers.py`` on ``5_2_route.odb``)
+   * - Trunk nets with wires on M7
+     - 33
+     - 0
+
+The routed database comes from DEF, so ``trunk_import.py`` copies what DEF does not hold. The first
+downstream trial missed the supply connection rules: the final report's ``global_connect`` then warned
+"Global connections are not set up" and would have left the filler cells and the ECO's delay cells
+without supply pins. It was stopped, the import now copies the two rules, and the later stages ran again
+from the new database.
+
+Extraction of the joined wiring
+-------------------------------
+
+The first pass through the later stages gave a routed tree with 128.4 ps of register skew at the ECO's
+start, against 104.0 ps in signoff-r2, and the ECO's threshold-voltage balancing stopped at 84.5 ps. The
+early registers were those of one clock gate, 46 ps earlier than in signoff-r2, and on their path the
+wires from ``delaybuf_57_clk`` to ``clkbuf_leaf_72_clk`` and on to the gate showed no delay at all:
+
+.. code-block:: text
+
+   cell                 signoff-r2: input arrival, slew     trunk-escape-1: input arrival, slew
+   clkbuf_leaf_72_clk   224.3 ps, 64.9 ps                   212.9 ps, 40.3 ps   (driver output 212.9 ps)
+   _260690_ (clock gate) 275.7 ps, 38.0 ps                  245.8 ps, 14.8 ps   (driver output 245.8 ps)
+
+In the extracted SPEF, the escape of ``clkbuf_leaf_72_clk/A`` formed a resistor network of its own, not
+joined to the driver's. The first merge wrote each stub as a patch rectangle, and the extraction builds its
+network from wires and vias alone, so where the trunk route met the stub and not the escape's own M5
+wire, the two were apart. ``trunk_connected.py`` found 282 trunk nets with 458 pins cut off in that
+database (it fails there), and none after the merge wrote each stub as a wire. The routed design was
+spliced again with the new trunk wiring: the held route did not need to run again, since the stub covers
+the same area either way. On the re-spliced ``5_2_route.odb`` the script found no net of the 164,986
+with a pin cut off. The later stages were then run again from it. The ECO stage's first pass is not a
+result, since its timing rested on the cut networks.
+
+Later stages
+------------
+
+From the re-spliced database the flow's own steps ran as ``make step`` (fill cells, ``5_route``, the
+final report) and ``make eco-step``, all at 14 threads. Before the ECO the final report read:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Final report before the ECO, SS
+     - signoff-r2
+     - trunk-escape-1
+   * - setup WNS
+     - +7.4 ps
+     - +0.3 ps
+   * - hold WNS, TNS
+     - -2.5 ps, -3.1 ps
+     - -4.5 ps, -15.4 ps
+
+The ECO found 90.6 ps of register skew on the routed tree at the slow corner (104.0 ps in signoff-r2) and
+its threshold-voltage balancing took it to 69.8 ps with six swaps (ten swaps to 67.7 ps in signoff-r2).
+It then swapped 8 cells for setup (+6.2 ps) and 6 for hold, and inserted 35 delay cells (13 in
+signoff-r2), which gave 70 nets to route again. The route session at twice the spacing failed, as in
+every earlier run, and the session at the default spacing stopped with one violation:
+
+.. code-block:: text
+
+   violation type: Short
+       srcs: net:_015978_ net:eco_hold_net_31
+       bbox = (95.4850, 145.7460) - (95.5310, 145.7640) on Layer M2
+   [ERROR FLW-0996] Route session: the changed nets' routing has 1 violations
+
+A delay cell's net shorted to a held signal net on M2. The stage then stopped, since only its later rule
+check rounds routed held nets again with the changed ones. ``flow/eco.tcl`` now treats the route
+session's own markers as those rounds treat the check's: each held signal net in a marker with a changed
+net is routed again with them in the next round, up to ``RDOQ_ECO_DRC_ROUNDS``. Clock nets stay held in
+both places, so the trunks keep their routing. The ECO stage then ran again from the start.
+
+The second ECO pass routed the held net again with the changed ones, and its route session ended clean.
+Its rule check then found five corner-spacing markers on M3 between rerouted and held nets, and the
+third round's wire copy crashed (signal 11 in ``dbWireEncoder::begin``): the new procedure that adds
+held nets to the changed ones cleared only the added nets' wires, while the rounds before it cleared
+the wires of every changed net, so a net that still had its wire was written again. The procedure now
+clears them all, as before, and the ECO stage ran a third time from the start.

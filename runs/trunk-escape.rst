@@ -236,3 +236,74 @@ third round's wire copy crashed (signal 11 in ``dbWireEncoder::begin``): the new
 held nets to the changed ones cleared only the added nets' wires, while the rounds before it cleared
 the wires of every changed net, so a net that still had its wire was written again. The procedure now
 clears them all, as before, and the ECO stage ran a third time from the start.
+
+The third ECO pass (79 min with its final report and GDS, 14 threads) ran to the end:
+
+.. code-block:: text
+
+   [INFO FLW-0973] Clock round 1: arrivals 377.7 to 468.3 ps, skew 90.6 ps, mean 424.9 ps
+   [INFO FLW-0975] Clock balancing: 6 cells swapped
+   [INFO FLW-0987] Insertion: 35 endpoints below 5 ps, 35 delay cells, hold WNS slow 11.1 fast 5.1
+   [INFO FLW-0977] ECO: round 1, route session marker: Short on M2: _015978_ and eco_hold_net_31
+   [INFO FLW-0976] ECO: round 2, 5 rule markers on the rerouted nets, 5 held nets to route with them
+   [INFO FLW-0976] ECO: round 3, 5 rule markers on the rerouted nets, 5 held nets to route with them
+   [INFO FLW-0976] ECO: round 4, 2 rule markers on the rerouted nets, 2 held nets to route with them
+   [INFO FLW-0976] ECO: round 5, 0 rule markers on the rerouted nets, 0 held nets to route with them
+   [INFO FLW-0969] ECO: 83 nets have new wires, 0 of them not changed by the ECO
+   [INFO FLW-0960] after: slow setup WNS 6.2 TNS 0.0, hold WNS 10.9 TNS 0.0
+   [INFO FLW-0960] after: fast setup WNS 313.9 TNS 0.0, hold WNS 5.1 TNS 0.0
+
+No trunk net was routed again (the rounds keep clock nets held). The ECO used all five of its rule-check
+rounds, where signoff-r2's needed three, and each round costs about six minutes.
+
+Sign-off and own checks
+-----------------------
+
+On the ECO's database the project's own checks all passed (``make own-checks FLOW_VARIANT=base-eco``,
+``place-check``):
+
+.. code-block:: text
+
+   ok    no trunk wire below M5 beyond pin access (0 of 45426 M1 to M4 shapes beyond 1.00 um)
+   ok    no trunk wire above M6 (0 nets)
+   ok    no wire or via on M7 in a reserved band (0 shapes on 0 nets)
+   ok    3248 cells with six or more signal pins keep a free site on each side (0 do not)
+   ok    SS: core skew 69.7 ps, registers alone 69.7 ps (at most 80 ps)
+   ok    TT: core skew 50.0 ps, registers alone 50.0 ps (at most 80 ps)
+   ok    FF: core skew 41.9 ps, registers alone 41.9 ps (at most 80 ps)
+   ok    SLVT 31740 of 166086 instances, 19.11% (at most 28%)
+   own-checks: 0 of 5 failed
+
+The rules report is ``runs/rules-trunk-escape-1.rst``. The sign-off command (``signoff run`` with its own
+output folder, 11 cores, no ``--record``) was still running when this record was written. By then 24
+checks had passed, slack (39 items), electrical, clocks, lvs, ir and gatesim among them, and two had failed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 5 items passed, 987 s
+         fail rule/M2.S.6: 3 of 'Min. corner-to-corner spacing between two M2 : 20nm' ...
+         fail rule/M3.S.6: 32 of 'Min. corner-to-corner spacing between two M3 : 20nm' ...
+         note: the deck ran on 103 of the die's 513 windows; --seed draws others
+   FAIL  routing      4 of 8 items passed, 1186 s
+         fail rules/Corner_Spacing/M2: 15 ... _012753_ and clknet_6_60__leaf_clk_regs ...
+         fail rules/Corner_Spacing/M3: 108 ... _003877_ and clknet_3_5_0_u_rate_table.g_copy[0].g_group[8].group_clk ...
+         fail rules/Corner_Spacing/M4: 5 ...
+         fail rules/Corner_Spacing/M5: 2 ...
+
+Every routing marker pairs a signal net with a trunk net. The router does not judge corner-to-corner
+spacing against special wires, so the held route left those corners between the new signal wires and the
+held trunk wiring, as the ECO's route session does against its held nets (``flow/config.mk``, ECO
+section). The cure is the ECO's own: after the splice, check the routed design with the router's rule
+check and route the signal nets in each marker again with the rest held, until no marker is left. That
+step is not written yet, so ``TRUNK_ROUTE`` stays off by default, and signoff-r2 remains the block's
+sign-off figure.
+
+What was not run
+----------------
+
+- ``make signoff`` with ``TRUNK_ROUTE = 1``, and ``trunk_steps.sh`` in one piece: the escapes and the
+  M5/M6 route ran as scratch commands equal to the script's, and the held route, splice and import ran
+  from a scratch copy of the script's later half. ``trunk_connected.py`` ran on the trunk wiring and on the
+  final ``5_2_route.odb`` by hand (the same check as in the script).
+- The hand-off views of this database.
+- The trunk route's timing against the clock tree's estimates beyond the ECO's figures above.

@@ -42,8 +42,12 @@ trunk wiring. Run `trunk-escape-1` built it stage by stage from signoff-r2's glo
 commit 23897f6. On its routed database no trunk shape on M1 to M4 lies beyond pin access (0 of 45,426) and no
 trunk net reaches M7, against 1,060 shapes and 33 nets in signoff-r2. The other nets routed clean in 29 min at
 a peak of 35.6 GB, and the routed tree started the ECO with 90.6 ps of register skew at SS (104.0 ps in
-signoff-r2). Its ECO stage exposed two faults in the ECO's route rounds, both fixed (see the record). The
-sign-off command has not judged a database with the trunk route yet.
+signoff-r2). After its ECO stage (two faults in the ECO's route rounds found and fixed, commit 23b7766) all
+the project's own checks passed on it, `check-rules` included (`runs/rules-trunk-escape-1.rst`), with core
+skew 69.7 ps at SS. The sign-off command, however, failed there on `routing` and `drc`: 130 corner-to-corner
+spacing markers between signal nets and the held trunk wiring, which the router does not judge against held
+wires (35 of them in the deck's 103 windows). Until a check-and-reroute step after the held route removes
+them, `TRUNK_ROUTE` stays off and the block's sign-off figures are signoff-r2's.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -95,9 +99,10 @@ Closed:
 
 Open:
 
-- Clock trunk layers (`check-rules`, the pending row): `make signoff` has not yet run with the clock trunk
-  route, so the pending row keeps signoff-r2's figure. Three earlier attempts (`runs/trunk-route.rst`) are
-  kept as records.
+- Clock trunk layers (`check-rules`, the pending row): the flow's default route misses (signoff-r2). The
+  clock trunk route passes the rules check (run trunk-escape-1) but leaves 130 corner-spacing markers between
+  signal nets and trunk wires, so it is off by default; the missing step is a router rule check after the
+  held route with the marked signal nets routed again. Three earlier attempts are in `runs/trunk-route.rst`.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on
   its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's

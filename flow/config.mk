@@ -147,8 +147,8 @@ export RDOQ_MEND_HOLD_MARGIN ?= 20
 # sign-off's slack passed (run eco-s2). On run m2v the swaps left two hold misses
 # on paths with nothing to swap, and the delay cells mended them (hold +5.1, +6.2
 # and +1.5 ps at SS, TT and FF), so the default adds them. Their route session
-# leaves corner-to-corner spacing against the held wires unjudged: run m2v kept
-# two such markers on the nets it routed again (see signoff/pending).
+# leaves corner-to-corner spacing against the held wires unjudged (run m2v), so
+# the router's rule check judges each round (flow/eco_route.tcl).
 export RDOQ_ECO_MOVES ?= vt insert
 export RDOQ_ECO_VT_ROUNDS ?= 4
 export RDOQ_ECO_VT_SETUP_KEEP ?= 30
@@ -161,8 +161,9 @@ export RDOQ_ECO_HOLD_MARGIN ?= 2
 export RDOQ_ECO_INSERT_CELLS ?= HB1xp67_ASAP7_75t_R HB2xp67_ASAP7_75t_R HB3xp67_ASAP7_75t_R HB4xp67_ASAP7_75t_R
 export RDOQ_ECO_INSERT_MARGIN ?= 5
 export RDOQ_ECO_INSERT_CHAIN ?= 3
-# Rounds of the route session: each held net that the router's rule check finds
-# in a marker with a rerouted net is routed again with them in the next round.
+# Rounds of the route session: each held signal net that the router's rule check
+# finds in a marker with a rerouted net is routed again with them in the next
+# round, and a corner marker against a held clock net blocks its gap.
 export RDOQ_ECO_DRC_ROUNDS ?= 5
 # Spread of register clock arrivals at the slow corner, in ps, that the ECO's
 # clock swaps aim at (0: off), and their rounds. The skew check allows 80 ps at

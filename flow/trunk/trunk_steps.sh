@@ -1,8 +1,8 @@
 #!/bin/bash
 # Clock trunks routed ahead of the signal nets
 # usage: trunk_steps.sh RESULTS_DIR WORK_DIR [THREADS]
-# Reads RESULTS_DIR/5_1_grt.odb and route.guide, writes RESULTS_DIR/5_2_route.odb. TECH_LEF,
-# SC_LEF, ADDITIONAL_LEFS and RCX_RULES come from the flow's environment.
+# Reads RESULTS_DIR/5_1_grt.odb and route.guide, writes RESULTS_DIR/5_2_route.odb. The LEFs,
+# RCX_RULES and the route mend's settings come from the flow's environment.
 set -euo pipefail
 results=$1
 work=$2
@@ -58,7 +58,17 @@ run splice.log python3 "$here/trunk_splice.py" "$work/held_routed.def" "$work/tr
   "$work/5_2_route.def"
 # shellcheck disable=SC2086
 run import.log openroad -python -exit -no_splash "$here/trunk_import.py" --lef $lefs --def "$work/5_2_route.def" \
-  --source "$results/5_1_grt.odb" --output "$results/5_2_route.odb" --antenna-report "$work/drt_antennas.log" --routed
-run layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$results/5_2_route.odb"
-run connected.log openroad -python -exit -no_splash "$here/trunk_connected.py" "$results/5_2_route.odb" \
+  --source "$results/5_1_grt.odb" --output "$work/spliced.odb" --antenna-report "$work/drt_antennas.log" --routed
+
+echo "trunk_steps: route again the signal nets in rule markers against the trunk wiring"
+run clean.log env TRUNK_DB="$work/spliced.odb" TRUNK_WORK="$work" TRUNK_NETS="$work/trunk_nets.txt" \
+  TRUNK_CHECK_TILES="4 3" TRUNK_CLEAN_ROUNDS=6 TRUNK_OUTPUT="$work/cleaned.odb" \
+  openroad -exit -no_splash -threads "$threads" "$here/trunk_clean.tcl"
+grep -E 'FLW-09(76|77|79|88)' "$work/clean.log" | grep -v 'FLW-0976\] Route mend: [A-Z]' || true
+
+echo "trunk_steps: judge the routed database"
+run layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$work/cleaned.odb"
+run connected.log openroad -python -exit -no_splash "$here/trunk_connected.py" "$work/cleaned.odb" \
   "$work/5_2_route.spef"
+mv "$work/cleaned.odb" "$results/5_2_route.odb"
+echo "trunk_steps: wrote $results/5_2_route.odb"

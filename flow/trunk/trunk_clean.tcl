@@ -1,0 +1,53 @@
+# Rule markers against the trunk wiring
+
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco_route.tcl]
+read_db $::env(TRUNK_DB)
+set block [ord::get_db_block]
+set work $::env(TRUNK_WORK)/clean
+set tiles $::env(TRUNK_CHECK_TILES)
+file mkdir $work
+
+# Read the trunk nets
+set trunk_nets [dict create]
+set stream [open $::env(TRUNK_NETS)]
+foreach name [split [read $stream] \n] {
+  if { $name eq "" } {
+    continue
+  }
+  set net [$block findNet $name]
+  if { $net eq "NULL" } {
+    utl::error FLW 933 "trunk_clean: trunk net $name is not in the database"
+  }
+  dict set trunk_nets $name $net
+}
+close $stream
+puts "trunk_clean: [dict size $trunk_nets] trunk nets"
+
+# Check the whole die
+# The held route does not judge corner-to-corner spacing against the held trunk
+# wiring, and run trunk-escape-1 kept 130 such markers (M2 to M5), each between
+# a trunk net and a signal net.
+set start [clock seconds]
+check_session $work {} $work/check_0.rpt $work/check_0.log $tiles
+lassign [marker_nets $work/check_0.rpt $trunk_nets $block] markers neighbours
+lassign [marker_nets $work/check_0.rpt $neighbours $block] unused unused gaps
+puts "trunk_clean: [llength $markers] markers on trunk nets, [dict size $neighbours] signal nets in them,\
+  [llength $gaps] corner gaps ([expr {[clock seconds] - $start}] s)"
+foreach marker $markers {
+  puts "trunk_clean: $marker"
+}
+
+# Route the signal nets in them again around the blocked gaps
+if { [dict size $neighbours] > 0 } {
+  set changed_nets [dict create]
+  add_changed_nets changed_nets $neighbours
+  set left [route_mend changed_nets $work $work/mend $work/mend $::env(TRUNK_CLEAN_ROUNDS) $tiles $gaps]
+  if { [llength $left] > 0 } {
+    puts "trunk_clean: FAIL, [llength $left] markers left on the rerouted nets"
+    exit 1
+  }
+  puts "trunk_clean: [dict size $changed_nets] signal nets routed again, no marker left on them\
+    ([expr {[clock seconds] - $start}] s)"
+}
+write_db $::env(TRUNK_OUTPUT)
+puts "trunk_clean: wrote $::env(TRUNK_OUTPUT)"

@@ -72,3 +72,36 @@ wider session for about 8 min, and that failed every time. Later rounds now go s
 spacing, and the rounds are limited to 5, where hr4 needed 3. Run hr5 repeated hr4 with that change (commit
 6b61dfb, 14 threads, beside a CI run). It found the same markers in each round, and its final DEF (after the
 header) and netlist are identical to hr4's, in 2,447 s against 4,047 s.
+
+Shared route mend (run eco-r2x)
+-------------------------------
+
+The route and check sessions and the rounds between them moved from ``flow/eco.tcl`` to
+``flow/eco_route.tcl``, which the clock trunk route's rule-check step uses too (``runs/trunk-escape.rst``).
+Three things changed for the ECO:
+
+- The first round no longer tries twice the minimum spacing. That session failed in every ECO on record
+  (hr3, hr4, signoff-r1, signoff-r2 and trunk-escape-1), and the rule check rounds found and cleared what
+  the default spacing left.
+- The marker parsing keeps the escapes in net names (``g_copy\[1\]``). It read the sources as a Tcl list
+  before, which dropped the backslashes, so a marker on a net with brackets in its name matched no changed
+  net and was not seen. Run trunk-clean-1 found this.
+- A route session fails only on violations that touch the nets it routes. Markers between held shapes and
+  the blockages that the trunk step adds are left to the check session, which judges the copied wires.
+
+Run eco-r2x repeated the ECO stage of signoff-r2 with this code (``make eco-step``, 14 threads) on a copy of
+that run's build folder, with window trials of the trunk route running beside it for part of the time.
+Each round found the same markers as signoff-r2's (5, 1 and 0 corner markers on M3), and the final
+database, DEF and netlist are identical to signoff-r2's (equal SHA-1). The GDS differs in its checksum and
+was not compared shape by shape. The stage took 39.1 min with its report and GDS, against 42 min in
+signoff-r2:
+
+.. code-block:: text
+
+   [INFO FLW-0984] Route session: 223 s, peak memory 9258 MB, 0 violations, 0 of them on the routed nets
+   [INFO FLW-0982] Check session: 26 boxes checked, peak memory 4583 MB
+   [INFO FLW-0976] Route mend: round 1, 5 rule markers on the rerouted nets, 5 held nets to route with them, 0 new blockages
+   [INFO FLW-0976] Route mend: round 2, 1 rule markers on the rerouted nets, 1 held nets to route with them, 0 new blockages
+   [INFO FLW-0976] Route mend: round 3, 0 rule markers on the rerouted nets, 0 held nets to route with them, 0 new blockages
+   [INFO FLW-0960] after: slow setup WNS 7.4 TNS 0.0, hold WNS 8.1 TNS 0.0
+   [INFO FLW-0960] after: fast setup WNS 322.2 TNS 0.0, hold WNS 2.5 TNS 0.0

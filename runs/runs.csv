@@ -90,3 +90,6 @@ ci-x,2026-12-26,0432f9d,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 13
 trunk-escape-w,2026-12-26,23897f6,trunk route trial in a 25 x 25 um window,,,,,0,,,"193 trunk pins of signoff-r2's global route; escapes clean at first; the M5/M6 route kept 2 then 3 violations (stubs under M6 straps, non-default-rule spacing beside stubs) until both stub rules were added, then 0 after two passes; joined wiring 0 shapes beyond pin access; see trunk-escape.rst"
 trunk-escape-1,2026-12-26,23897f6,trunk route and held detailed route from signoff-r2's 5_1_grt.odb (stage by stage),0.3,0,-4.5,0,0,,,"escapes 30.7 min 18.6 GB (8 threads), 0 violations; M5/M6 trunk route 34.8 min 9.5 GB, 1 non-default-rule spacing marker; other nets 29.3 min 35.6 GB, 0 violations; trunk_layers 0 of 45426 shapes beyond pin access, 0 nets on M7; first merge cut 458 pins off 282 trunk nets in extraction (stubs as patches), fixed and spliced again; WNS/hold from the final report before the ECO; see trunk-escape.rst"
 trunk-escape-1-eco,2026-12-26,23b7766,ECO and sign-off on trunk-escape-1's routed database (stage by stage),6.2,0,5.1,0,130,,,"ECO 79 min with final report and GDS: clock skew 90.6 to 69.8 ps (6 swaps), 35 delay cells, 5 rule-check rounds; ECO figures after: slow setup +6.2, hold +10.9 slow / +5.1 fast; own checks all pass: check-rules 0 shapes beyond pin access, 0 M7 nets; skew 69.7/50.0/41.9 ps; SLVT 19.11%; sign-off (no --record, still running when recorded): 24 passed, drc FAIL (M2.S.6 3, M3.S.6 32 in 103 windows) and routing FAIL (130 corner-spacing markers signal vs trunk nets); see trunk-escape.rst"
+trunk-clean-1,2026-12-27,28e159d,rule check and reroute after the trunk splice on trunk-escape-1's 5_2_route.odb (scratch folder),,,,,66,,,"whole-die check in 4 x 3 tiles (227 s): 130 corner markers between signal and trunk nets on 122 signal nets (a first try saw 66: the marker parsing dropped escaped names); rounds with the gaps blocked: 948 s 27.3 GB (17 violations, 2 shorts to trunk wires beside blocked gaps), 684 s 21.8 GB, 720 s 22.3 GB; real markers 135 / 85 / 66 while the rerouted set grew 122 / 128 / 187 / 236 nets, new corners against held signal wires about one for every two rerouted nets; stopped in round 4, not converging; see trunk-escape.rst"
+trunk-escsig-w,2026-12-27,28e159d,window trial (25 x 25 um) of the escapes routed with the signal nets against the held M5/M6 trunk route,,,,,274,,,"scratch variant of trunk_hold.py, not committed: stub pins against the held trunk wiring gave at least 49 shorts and 132 end-of-line markers between escapes and their own trunk nets after pass 0, and 274 violations after six passes, stopped; the same window routed the old way and spliced had 12 corner markers between signal and trunk nets; see trunk-escape.rst"
+eco-r2x,2026-12-27,28e159d,ECO stage with the shared route mend on a copy of signoff-r2's build,7.4,0,2.5,0,0,,,"make eco-step, 14 threads, window trials beside it for part of the time: same markers in each round as signoff-r2 (5, 1, 0), final database, DEF and netlist identical to signoff-r2's (equal SHA-1), GDS checksum differs and was not compared; 39.1 min with report and GDS (signoff-r2: 42 min); see eco-drc.rst"

@@ -42,6 +42,9 @@ a choice between a low layer and the trunk layers:
        unrouted net.
    * - ``trunk_hold.py``, ``trunk_splice.py``, ``trunk_layers.py``
      - As in the earlier record. ``trunk_hold.py`` now also clears the held nets' global-route guides.
+   * - ``trunk_clean.tcl``
+     - Checks the spliced design with the router's rule check and routes the signal nets in markers
+       against trunk nets again, with the rest held (see run trunk-clean-1 below).
    * - ``trunk_steps.sh``, ``flow/trunk_run.tcl``
      - Run the steps in order between global and detailed routing. ``make route`` calls them when
        ``TRUNK_ROUTE = 1``.
@@ -293,14 +296,91 @@ checks had passed, slack (39 items), electrical, clocks, lvs, ir and gatesim amo
 Every routing marker pairs a signal net with a trunk net. The router does not judge corner-to-corner
 spacing against special wires, so the held route left those corners between the new signal wires and the
 held trunk wiring, as the ECO's route session does against its held nets (``flow/config.mk``, ECO
-section). The cure is the ECO's own: after the splice, check the routed design with the router's rule
-check and route the signal nets in each marker again with the rest held, until no marker is left. That
-step is not written yet, so ``TRUNK_ROUTE`` stays off by default, and signoff-r2 remains the block's
+section). The next section tries the ECO's own cure on them.
+
+Rule check and reroute after the splice (run trunk-clean-1)
+-----------------------------------------------------------
+
+``trunk_clean.tcl`` runs after the splice. It checks the whole die with the router's rule check
+(``drt::check_drc``) in 4 x 3 tiles with 1 um of overlap, takes the markers that touch a trunk net, and
+routes the signal nets in them again with every other net held, in the ECO's route and check sessions
+(now ``flow/eco_route.tcl``, shared by both). Each marker's gap, widened by 3 nm, becomes a routing
+blockage in the route session, so that the router's minimum spacing to the blockage keeps the corner
+spacing to the trunk wire. After each route session the same tiled check judges the rerouted nets: held
+signal nets in a marker with them join the next round, and corner markers against clock nets add their
+gaps. The run started from ``5_2_route.odb`` of trunk-escape-1 (the spliced route before fill), at 14
+threads, in a scratch folder with the flow's settings.
+
+The first try found only 66 markers on trunk nets. The rule check writes a net name with its escapes
+(``g_copy\[1\]``), and the marker parsing, which the ECO used too, read the sources as a Tcl list and
+dropped the backslashes, so names with brackets matched no net. The parsing now keeps them. In the ECO
+such a marker on a changed net was not seen as one. With the fix the seed check found the 130 corner
+markers of sign-off's routing check (M2 15, M3 108, M4 5, M5 2), on 122 signal nets:
+
+.. code-block:: text
+
+   trunk_clean: 136 markers on trunk nets, 122 signal nets in them, 122 corner gaps (227 s)
+   Route session: 948 s, peak memory 27251 MB, 17 violations, 17 of them on the routed nets
+   Route mend: round 1, 6 held nets to route with the changed ones, 2 gaps freed
+   Route session: 684 s, peak memory 21793 MB, 0 violations, 0 of them on the routed nets
+   Route mend: round 2, 76 rule markers on the rerouted nets, 59 held nets to route with them, 15 new blockages
+   Route session: 720 s, peak memory 22321 MB, 0 violations, 0 of them on the routed nets
+   Route mend: round 3, 61 rule markers on the rerouted nets, 49 held nets to route with them, 6 new blockages
+
+In the first round two signal nets shorted to trunk wires 0.03 to 0.14 um from their blocked gaps, where
+the blockage took the only way to a pin. A route-session marker against a held clock net now frees the
+gaps within 1 um for the rest of the run. The corner markers of the whole die, split by the router's
+3.99 um check tiles, went as follows:
+
+.. list-table::
+   :header-rows: 1
+
+   * - Whole-die check
+     - signal and trunk net, inside a tile
+     - two signal nets, inside a tile
+     - two signal nets, within 40 nm of a tile edge
+   * - after the splice
+     - 135
+     - 0
+     - 125
+   * - after round 2 (128 nets rerouted)
+     - 18
+     - 67
+     - 131
+   * - after round 3 (187 nets rerouted)
+     - 10
+     - 56
+     - 127
+
+The markers between two signal nets at tile edges are there before any reroute and lie at the check's
+own tile edges, which sign-off's routing check leaves out; sign-off reported none of them on
+trunk-escape-1. The others are real. Each reroute cleared most corners against the trunks, but the
+rerouted nets made new ones against the held signal wires along their whole length (up to 20 um from the
+first gaps), about one for every two rerouted nets, against one in fourteen for the ECO's short delay-cell
+nets in trunk-escape-1. The real markers fell from 135 to 85 to 66 while the rerouted set grew from 122
+to 236 nets, at 14 to 20 minutes a round. The run was stopped in round 4: at that rate the step would not
+end within the route stage's time, and ``trunk_clean.tcl`` fails when its rounds
+(``TRUNK_CLEAN_ROUNDS``, 6) leave a marker.
+
+The router judges corner spacing only between the nets that one session routes, so any partial reroute
+against held wiring leaves new corners at its edge. Of the 130 markers, 128 lie on M2 to M4, where the
+escapes are, and 2 on M5. Routing the escapes in the same session as the signal nets, with only the M5
+and M6 trunk wiring and the stubs held, would let the router judge those corners itself. That needs the
+stubs to join the held trunk wiring without counting as a short between two nets in that session, and
+was tried only in the 25 x 25 um window of the earlier trials (run trunk-escsig-w), with a scratch variant
+of ``trunk_hold.py`` that moves each trunk pin to its escape net, gives the escape its stub as an M5 pin,
+and holds the M5/M6 trunk route of the window trial. There the stub pins and the held trunk wiring that
+lands on them counted as at least 49 shorts and 132 end-of-line markers between an escape and its own
+trunk net after the first pass, and the router, which can move neither, still had 274 violations after six
+passes and was stopped. The same window routed the old way had 12 corner markers between signal and trunk nets
+once spliced. Routing the escapes with the signal nets therefore needs a way to present the joint that
+the router accepts, which was not found. ``TRUNK_ROUTE`` stays off, and signoff-r2 remains the block's
 sign-off figure.
 
 What was not run
 ----------------
 
+- ``trunk_clean.tcl`` to its end, and the later stages on its database.
 - ``make signoff`` with ``TRUNK_ROUTE = 1``, and ``trunk_steps.sh`` in one piece: the escapes and the
   M5/M6 route ran as scratch commands equal to the script's, and the held route, splice and import ran
   from a scratch copy of the script's later half. ``trunk_connected.py`` ran on the trunk wiring and on the

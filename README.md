@@ -46,8 +46,13 @@ signoff-r2). After its ECO stage (two faults in the ECO's route rounds found and
 the project's own checks passed on it, `check-rules` included (`runs/rules-trunk-escape-1.rst`), with core
 skew 69.7 ps at SS. The sign-off command, however, failed there on `routing` and `drc`: 130 corner-to-corner
 spacing markers between signal nets and the held trunk wiring, which the router does not judge against held
-wires (35 of them in the deck's 103 windows). Until a check-and-reroute step after the held route removes
-them, `TRUNK_ROUTE` stays off and the block's sign-off figures are signoff-r2's.
+wires (35 of them in the deck's 103 windows). A step after the splice now checks the whole die with the
+router's rule check and routes the signal nets in those markers again with the rest held (run
+`trunk-clean-1`). Each round cleared most corners against the trunks but made new ones against the held
+signal wires, since the router judges corner spacing only among the nets of one session: the real markers
+went from 135 to 85 to 66 in three rounds while the rerouted set grew from 122 to 236 nets, and the run was
+stopped. `TRUNK_ROUTE=1` therefore stops in that step, `TRUNK_ROUTE` stays off, and the block's sign-off
+figures are signoff-r2's.
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -101,8 +106,10 @@ Open:
 
 - Clock trunk layers (`check-rules`, the pending row): the flow's default route misses (signoff-r2). The
   clock trunk route passes the rules check (run trunk-escape-1) but leaves 130 corner-spacing markers between
-  signal nets and trunk wires, so it is off by default; the missing step is a router rule check after the
-  held route with the marked signal nets routed again. Three earlier attempts are in `runs/trunk-route.rst`.
+  signal nets and trunk wires, and routing the marked signal nets again against the held wiring does not
+  converge (run trunk-clean-1), so it is off by default. What was not tried is routing the escapes in the
+  same session as the signal nets, with only the M5 and M6 trunk wiring held (128 of the 130 markers lie on
+  M2 to M4). Three earlier attempts are in `runs/trunk-route.rst`.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on
   its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's

@@ -35,8 +35,8 @@ not judge. Under the release bars, `signoff run --release` on the same database 
 checks passed, `record` among them (see the release notes). The design is therefore **not signed off**: the
 sign-off command passes, but the project's own `check-rules` misses.
 
-Since release 1.0 the flow has a clock trunk route (`flow/trunk/`, `make route TRUNK_ROUTE=1`, off by default
-up to this commit; `runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5
+Since release 1.0 the flow has a clock trunk route (`flow/trunk/`, `make route TRUNK_ROUTE=1`, off by default;
+`runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5
 stub, the trunks are routed on M5 and M6 alone between the stubs, and the other nets are routed around the held
 trunk wiring. Run `trunk-escape-1` built it stage by stage from signoff-r2's global route with the scripts of
 commit 23897f6. On its routed database no trunk shape on M1 to M4 lies beyond pin access (0 of 45,426) and no
@@ -52,7 +52,9 @@ router's rule check and routes the signal nets in those markers again with the r
 signal wires, since the router judges corner spacing only among the nets of one session: the real markers
 went from 135 to 85 to 66 in three rounds while the rerouted set grew from 122 to 236 nets, and the run was
 stopped. `TRUNK_ROUTE=1` therefore stops in that step, `TRUNK_ROUTE` stays off, and the block's sign-off
-figures are signoff-r2's.
+figures are signoff-r2's. The ECO stage now shares its route rounds with that step; run on signoff-r2's
+routed database, the ECO of commit 28e159d gives the same final database, DEF and netlist as signoff-r2's
+own (run `eco-r2x`, `runs/eco-drc.rst`).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -135,7 +137,7 @@ The project needs these tools and packages:
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 0432f9d took 1,390 s (23.2 min) with nothing else running (run ci-x; ci-v, commit f94a12b: 1,219 s) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
-| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1` routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`) |
+| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1` routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`) and stops in its rule-check step, whose reroute does not converge (see Status) |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |

@@ -24,9 +24,9 @@ close $stream
 puts "trunk_clean: [dict size $trunk_nets] trunk nets"
 
 # Check the whole die
-# The held route does not judge corner-to-corner spacing against the held trunk
-# wiring, and run trunk-escape-1 kept 130 such markers (M2 to M5), each between
-# a trunk net and a signal net.
+# With the trunk wiring held as special wires, the held route left 130 corner
+# markers between trunk and signal nets (run trunk-escape-1), and held as
+# blockages, one corner and one end-of-line marker (run trunk-obs-1).
 set start [clock seconds]
 check_session $work {} $work/check_0.rpt $work/check_0.log $tiles
 lassign [marker_nets $work/check_0.rpt $trunk_nets $block] markers neighbours

@@ -12,14 +12,14 @@ from openroad import Design, Tech
 PATCH = re.compile(r"(?:\+ ROUTED|NEW) (\w+)(?: TAPER| TAPERRULE \S+)?(?: MASK \d+)? \( (-?\d+) (-?\d+) \) "
                    r"RECT \( (-?\d+) (-?\d+) (-?\d+) (-?\d+) \)")
 
-parser = argparse.ArgumentParser(description="Route the signal nets with the clock trunk nets held as special nets.")
+parser = argparse.ArgumentParser(description="Route the signal nets with the clock trunk wiring held as blockages.")
 parser.add_argument("--lef", nargs="+", required=True)
 parser.add_argument("--def", dest="def_file", required=True, help="design written from 5_1_grt.odb")
 parser.add_argument("--guides", required=True, help="route.guide of the same global route")
 parser.add_argument("--trunk", required=True, help="routed trunk database from trunk_import.py")
 parser.add_argument("--trunk-def", help="its DEF, for the patches (default: the database name with .def)")
 parser.add_argument("--nets", required=True, help="trunk net names, one a line")
-parser.add_argument("--output", required=True, help="routed DEF, with the trunk nets as special nets")
+parser.add_argument("--output", required=True, help="routed DEF, with the trunk nets unrouted and their wiring as blockages")
 parser.add_argument("--threads", type=int, default=6)
 parser.add_argument("--end-iteration", type=int, default=14)
 parser.add_argument("--drc", default="trunk_hold_drc.rpt")
@@ -106,7 +106,12 @@ if arguments.window:
             empty += 1
     say("window kept %d cells (%d removed), %d empty nets removed" % (len(list(block.getInsts())), removed, empty))
 
-# Copy the trunk wiring in as special wires
+# Hold the trunk wiring as routing blockages
+# The router does not judge corner-to-corner spacing against special wires: held
+# as special nets, the trunk wiring left 130 corner markers against the signal
+# nets (run trunk-escape-1), 12 of them in the 25 um window of run trunk-obs-w,
+# where the same wiring held as blockages left none. The trunk nets stay special
+# without wires, so the router leaves them alone, and their pins stay in place.
 trunk_db = odb.dbDatabase.create()
 odb.read_db(trunk_db, arguments.trunk)
 trunk_block = trunk_db.getChip().getBlock()
@@ -115,6 +120,12 @@ trunk_def = arguments.trunk_def or re.sub(r"\.odb$", "", arguments.trunk) + ".de
 trunk_patches = patches(trunk_def, held)
 shapes = 0
 patch_count = 0
+
+
+def block_shape(layer_name, x_min, y_min, x_max, y_max):
+    odb.dbObstruction_create(block, layers.findLayer(layer_name), x_min, y_min, x_max, y_max)
+
+
 for name in names:
     source = trunk_block.findNet(name)
     target = block.findNet(name)
@@ -124,7 +135,6 @@ for name in names:
         fail("trunk net %s is not in %s" % (name, trunk_def))
     if target.getWire() is not None:
         odb.dbWire_destroy(target.getWire())
-    swire = odb.dbSWire_create(target, "ROUTED")
     iterator = odb.dbWirePathItr()
     iterator.begin(source.getWire())
     path = odb.dbWirePath()
@@ -134,26 +144,22 @@ for name in names:
             shape = path_shape.shape
             if shape.isVia():
                 x, y = shape.getViaXY()
-                if shape.getTechVia() is not None:
-                    via_name = shape.getTechVia().getName()
-                    via = layers.findVia(via_name)
-                else:
-                    via_name = shape.getVia().getName()
-                    via = block.findVia(via_name)
-                if via is None:
-                    fail("via %s of %s is not in the design" % (via_name, name))
-                odb.dbSBox_create(swire, via, x, y, "NONE")
+                via = shape.getTechVia() if shape.getTechVia() is not None else shape.getVia()
+                boxes = list(via.getBoxes())
+                if not boxes:
+                    fail("via %s of %s has no shapes" % (via.getName(), name))
+                for box in boxes:
+                    block_shape(box.getTechLayer().getName(), x + box.xMin(), y + box.yMin(), x + box.xMax(), y + box.yMax())
             else:
-                odb.dbSBox_create(swire, layers.findLayer(shape.getTechLayer().getName()),
-                                  shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax(), "NONE")
+                block_shape(shape.getTechLayer().getName(), shape.xMin(), shape.yMin(), shape.xMax(), shape.yMax())
             shapes += 1
     for layer, x, y, dx1, dy1, dx2, dy2 in trunk_patches[name]:
         x, y = int(x), int(y)
-        odb.dbSBox_create(swire, layers.findLayer(layer), x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2), "NONE")
+        block_shape(layer, x + int(dx1), y + int(dy1), x + int(dx2), y + int(dy2))
         patch_count += 1
     target.setSpecial()
     target.clearGuides()
-say("%d trunk nets held as special nets, %d shapes and %d patches" % (len(names), shapes, patch_count))
+say("%d trunk nets held as blockages, %d shapes and %d patches" % (len(names), shapes, patch_count))
 
 if arguments.no_route:
     design.writeDef(arguments.output)

@@ -5,7 +5,7 @@ import argparse
 import re
 import sys
 
-SECTION = re.compile(r"^(VIAS|SPECIALNETS|NETS) (\d+) ;\s*$")
+SECTION = re.compile(r"^(VIAS|BLOCKAGES|SPECIALNETS|NETS) (\d+) ;\s*$")
 
 
 def read_sections(lines):
@@ -79,7 +79,16 @@ def main():
     added_vias = [(name, body) for name, body in trunk_vias if name not in known]
     vias = vias + added_vias
 
+    # Take the design's own blockages back
+    # The held route added the trunk wiring as blockages.
     replacement = {"VIAS": vias, "SPECIALNETS": special, "NETS": nets}
+    if "BLOCKAGES" in sections:
+        if "BLOCKAGES" not in trunk:
+            print("trunk_splice: FAIL, %s has blockages and %s has none" % (arguments.routed, arguments.trunk))
+            return 1
+        replacement["BLOCKAGES"] = trunk["BLOCKAGES"][2]
+        print("trunk_splice: %d blockages replaced by the design's %d"
+              % (len(sections["BLOCKAGES"][2]), len(trunk["BLOCKAGES"][2])))
     output = []
     index = 0
     order = sorted((header, end, name) for name, (header, end, _) in sections.items())

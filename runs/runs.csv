@@ -93,3 +93,5 @@ trunk-escape-1-eco,2026-12-26,23b7766,ECO and sign-off on trunk-escape-1's route
 trunk-clean-1,2026-12-27,28e159d,rule check and reroute after the trunk splice on trunk-escape-1's 5_2_route.odb (scratch folder),,,,,66,,,"whole-die check in 4 x 3 tiles (227 s): 130 corner markers between signal and trunk nets on 122 signal nets (a first try saw 66: the marker parsing dropped escaped names); rounds with the gaps blocked: 948 s 27.3 GB (17 violations, 2 shorts to trunk wires beside blocked gaps), 684 s 21.8 GB, 720 s 22.3 GB; real markers 135 / 85 / 66 while the rerouted set grew 122 / 128 / 187 / 236 nets, new corners against held signal wires about one for every two rerouted nets; stopped in round 4, not converging; see trunk-escape.rst"
 trunk-escsig-w,2026-12-27,28e159d,window trial (25 x 25 um) of the escapes routed with the signal nets against the held M5/M6 trunk route,,,,,274,,,"scratch variant of trunk_hold.py, not committed: stub pins against the held trunk wiring gave at least 49 shorts and 132 end-of-line markers between escapes and their own trunk nets after pass 0, and 274 violations after six passes, stopped; the same window routed the old way and spliced had 12 corner markers between signal and trunk nets; see trunk-escape.rst"
 eco-r2x,2026-12-27,28e159d,ECO stage with the shared route mend on a copy of signoff-r2's build,7.4,0,2.5,0,0,,,"make eco-step, 14 threads, window trials beside it for part of the time: same markers in each round as signoff-r2 (5, 1, 0), final database, DEF and netlist identical to signoff-r2's (equal SHA-1), GDS checksum differs and was not compared; 39.1 min with report and GDS (signoff-r2: 42 min); see eco-drc.rst"
+trunk-obs-w,2026-12-27,bb81ea4,window trial (25 x 25 um) of the held route with the trunk wiring as routing blockages,,,,,0,,,"trunk_hold.py holding the window's trunk wiring as blockages: routed in 134 s to 0 violations (238 s with special wires); after the splice 0 corner markers between signal and trunk nets (12 with special wires); see trunk-escape.rst"
+trunk-obs-1,2026-12-27,bb81ea4,held route with the trunk wiring as blockages on trunk-escape-1's trunk wiring (later half of trunk_steps.sh),,,,0,0,,,"14 threads: held route 0 violations after 7 passes, 31.7 min, peak 37.3 GB; seed check 1 corner and 1 end-of-line marker between signal and trunk nets (130 corner markers with special wires); trunk_clean rerouted 3 signal nets in 2 rounds to 0 markers (854 s); trunk_layers and trunk_connected pass; 53 min and 38.2 GB from the held route to 5_2_route.odb; see trunk-escape.rst"

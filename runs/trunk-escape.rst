@@ -11,7 +11,8 @@ a choice between a low layer and the trunk layers:
    router routes the 5,061 escapes on M2 to M5.
 2. The trunk nets are routed on M5 and M6 alone, with each escape's M5 metal as a fixed pin and no cells.
 3. Each trunk net's escapes, stubs and M5/M6 route are joined into one net, and the other nets are routed
-   with the trunk wiring held as special nets, as in the held-net route of the earlier record.
+   with the trunk wiring held, at first as special nets as in the held-net route of the earlier record,
+   and since run trunk-obs-1 as routing blockages.
 
 .. list-table::
    :header-rows: 1
@@ -41,7 +42,8 @@ a choice between a low layer and the trunk layers:
        the ports, sizing limits), and for the routed design runs the antenna check and fails on an
        unrouted net.
    * - ``trunk_hold.py``, ``trunk_splice.py``, ``trunk_layers.py``
-     - As in the earlier record. ``trunk_hold.py`` now also clears the held nets' global-route guides.
+     - As in the earlier record. ``trunk_hold.py`` now also clears the held nets' global-route guides and
+       holds the trunk wiring as routing blockages, which ``trunk_splice.py`` replaces by the design's own.
    * - ``trunk_clean.tcl``
      - Checks the spliced design with the router's rule check and routes the signal nets in markers
        against trunk nets again, with the rest held (see run trunk-clean-1 below).
@@ -374,8 +376,40 @@ lands on them counted as at least 49 shorts and 132 end-of-line markers between 
 trunk net after the first pass, and the router, which can move neither, still had 274 violations after six
 passes and was stopped. The same window routed the old way had 12 corner markers between signal and trunk nets
 once spliced. Routing the escapes with the signal nets therefore needs a way to present the joint that
-the router accepts, which was not found. ``TRUNK_ROUTE`` stays off, and signoff-r2 remains the block's
-sign-off figure.
+the router accepts, which was not found.
+
+Trunk wiring held as blockages (runs trunk-obs-w and trunk-obs-1)
+-----------------------------------------------------------------
+
+The router's rule check reported no corner marker against the trunk wiring while it was held as special
+nets either, so the blindness follows the special wires, not the held state. In the same 25 um window,
+``trunk_hold.py`` was changed to hold the trunk wiring as routing blockages (one per wire, patch and via
+shape) and to keep the trunk nets special with no wires, so that the router leaves them alone. After the
+splice, which now puts the design's own blockages back, the window had no corner marker between signal
+and trunk nets, against 12 with the wiring held as special nets, and the route converged in 134 s
+against 238 s (run trunk-obs-w).
+
+Run trunk-obs-1 then ran the later half of ``trunk_steps.sh`` with these scripts from the trunk wiring of
+trunk-escape-1 (the same escapes, stubs and M5/M6 route), at 14 threads in the copy of its build folder:
+
+.. code-block:: text
+
+   trunk_hold: 1276 trunk nets held as blockages, 69540 shapes and 11186 patches (11 s)
+   violations by pass: 31799 / 3396 / 2145 / 45 / 6 / 6 / 0
+   [INFO DRT-0267] cpu time = 06:30:17, elapsed time = 00:31:42, memory = 5933.38 (MB), peak = 37315.02 (MB)
+   trunk_splice: 147219 blockages replaced by the design's 83
+   trunk_clean: 7 markers on trunk nets, 2 signal nets in them, 1 corner gaps (215 s)
+   Route mend: round 1, 2 rule markers on the rerouted nets, 1 held nets to route with them, 1 new blockages
+   Route mend: round 2, 0 rule markers on the rerouted nets, 0 held nets to route with them, 0 new blockages
+   trunk_clean: 3 signal nets routed again, no marker left on them (854 s)
+   trunk_layers: PASS
+   trunk_connected: 164986 routed nets extracted, 0 with pins cut off from their driver (0 pins)
+
+The whole-die check after the splice found one corner marker and one end-of-line marker between a signal
+net and a trunk net, against 130 corner markers with the special wires. The other five markers lie
+within single trunk nets, where an escape's via stack meets its stub, as in the joined trunk wiring
+above. The rule-check step routed the two signal nets again and, after one more round, left no marker on
+them. The steps from the held route to the written ``5_2_route.odb`` took 53 min with a peak of 38.2 GB.
 
 What was not run
 ----------------

@@ -35,26 +35,22 @@ not judge. Under the release bars, `signoff run --release` on the same database 
 checks passed, `record` among them (see the release notes). The design is therefore **not signed off**: the
 sign-off command passes, but the project's own `check-rules` misses.
 
-Since release 1.0 the flow has a clock trunk route (`flow/trunk/`, `make route TRUNK_ROUTE=1`, off by default;
-`runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5
-stub, the trunks are routed on M5 and M6 alone between the stubs, and the other nets are routed around the held
-trunk wiring. Run `trunk-escape-1` built it stage by stage from signoff-r2's global route with the scripts of
-commit 23897f6. On its routed database no trunk shape on M1 to M4 lies beyond pin access (0 of 45,426) and no
-trunk net reaches M7, against 1,060 shapes and 33 nets in signoff-r2. The other nets routed clean in 29 min at
-a peak of 35.6 GB, and the routed tree started the ECO with 90.6 ps of register skew at SS (104.0 ps in
-signoff-r2). After its ECO stage (two faults in the ECO's route rounds found and fixed, commit 23b7766) all
-the project's own checks passed on it, `check-rules` included (`runs/rules-trunk-escape-1.rst`), with core
-skew 69.7 ps at SS. The sign-off command, however, failed there on `routing` and `drc`: 130 corner-to-corner
-spacing markers between signal nets and the held trunk wiring, which the router does not judge against held
-wires (35 of them in the deck's 103 windows). A step after the splice now checks the whole die with the
-router's rule check and routes the signal nets in those markers again with the rest held (run
-`trunk-clean-1`). Each round cleared most corners against the trunks but made new ones against the held
-signal wires, since the router judges corner spacing only among the nets of one session: the real markers
-went from 135 to 85 to 66 in three rounds while the rerouted set grew from 122 to 236 nets, and the run was
-stopped. `TRUNK_ROUTE=1` therefore stops in that step, `TRUNK_ROUTE` stays off, and the block's sign-off
-figures are signoff-r2's. The ECO stage now shares its route rounds with that step; run on signoff-r2's
-routed database, the ECO of commit 28e159d gives the same final database, DEF and netlist as signoff-r2's
-own (run `eco-r2x`, `runs/eco-drc.rst`).
+Since release 1.0 the flow has a clock trunk route (`flow/trunk/`, `make route TRUNK_ROUTE=1`;
+`runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5 stub, the trunks
+are routed on M5 and M6 alone between the stubs, and the other nets are routed with the trunk wiring held as
+routing blockages. A rule-check step then routes again the few signal nets in markers against the trunks.
+Run `trunk-escape-1` (commit 23897f6) held the trunk wiring as special nets instead: its database passed all
+the project's own checks, `check-rules` included, but the sign-off command failed on 130 corner-spacing
+markers between signal nets and trunk wires, since the router does not judge corner spacing against special
+wires. Routing those signal nets again against the held wiring did not converge (run `trunk-clean-1`). With
+the wiring held as blockages (run `trunk-obs-1`, commit bb81ea4, stage by stage from trunk-escape-1's trunk
+wiring on signoff-r2's global route) the held route converged to no violation in 31.7 min at a peak of
+37.3 GB, the check found one corner and one end-of-line marker against the trunks, and two rounds of the
+rule-check step cleared them. The ECO stage and the sign-off command had not finished on that database at this commit,
+so `TRUNK_ROUTE` stays off by default and the block's sign-off figures are signoff-r2's. The ECO stage
+now shares its route rounds with the trunk route's rule-check step; run on signoff-r2's routed database,
+the ECO of commit 28e159d gives the same final database, DEF and netlist as signoff-r2's own (run `eco-r2x`,
+`runs/eco-drc.rst`).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -107,11 +103,10 @@ Closed:
 Open:
 
 - Clock trunk layers (`check-rules`, the pending row): the flow's default route misses (signoff-r2). The
-  clock trunk route passes the rules check (run trunk-escape-1) but leaves 130 corner-spacing markers between
-  signal nets and trunk wires, and routing the marked signal nets again against the held wiring does not
-  converge (run trunk-clean-1), so it is off by default. What was not tried is routing the escapes in the
-  same session as the signal nets, with only the M5 and M6 trunk wiring held (128 of the 130 markers lie on
-  M2 to M4). Three earlier attempts are in `runs/trunk-route.rst`.
+  clock trunk route with the trunk wiring held as blockages (run trunk-obs-1) leaves no rule marker against
+  the trunks after its rule-check step, but its ECO stage and sign-off had not ended at this commit, and no
+  `make signoff` has run with `TRUNK_ROUTE=1`. Earlier attempts are in `runs/trunk-route.rst` and
+  `runs/trunk-escape.rst`.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on
   its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's
@@ -137,7 +132,7 @@ The project needs these tools and packages:
 | --- | --- |
 | `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 0432f9d took 1,390 s (23.2 min) with nothing else running (run ci-x; ci-v, commit f94a12b: 1,219 s) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
-| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1` routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`) and stops in its rule-check step, whose reroute does not converge (see Status) |
+| `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1` routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`) (see Status) |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |

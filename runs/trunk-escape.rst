@@ -411,6 +411,33 @@ within single trunk nets, where an escape's via stack meets its stub, as in the 
 above. The rule-check step routed the two signal nets again and, after one more round, left no marker on
 them. The steps from the held route to the written ``5_2_route.odb`` took 53 min with a peak of 38.2 GB.
 
+The flow's own steps then ran on it (fill, ``5_route``, the final report, ``make eco-step``, 14 threads,
+ECO of commit a4f0c46). The final report read +3.1 ps of setup at SS, and the ECO's figures were:
+
+.. code-block:: text
+
+   [INFO FLW-0973] Clock round 1: arrivals 377.1 to 468.0 ps, skew 90.8 ps, mean 424.5 ps
+   [INFO FLW-0975] Clock balancing: 8 cells swapped
+   [INFO FLW-0960] before: slow setup WNS 3.1 TNS 0.0, hold WNS -1.3 TNS -2.4
+   [INFO FLW-0960] before: fast setup WNS 315.4 TNS 0.0, hold WNS -2.9 TNS -5.5
+   [INFO FLW-0987] Insertion: 35 endpoints below 5 ps, 35 delay cells, hold WNS slow 11.3 fast 5.2
+   [INFO FLW-0961] ECO: 37 cells changed master, 69 nets to route again
+   [INFO FLW-0976] Route mend: round 2, 10 rule markers on the rerouted nets, 10 held nets to route with them, 0 new blockages
+   [INFO FLW-0976] Route mend: round 3, 6 rule markers on the rerouted nets, 6 held nets to route with them, 0 new blockages
+   [INFO FLW-0976] Route mend: round 4, 7 rule markers on the rerouted nets, 5 held nets to route with them, 0 new blockages
+   [INFO FLW-0976] Route mend: round 5, 7 rule markers on the rerouted nets, 5 held nets to route with them, 0 new blockages
+   [WARNING FLW-0979] Route mend: 7 rule markers are left on the rerouted nets
+   [INFO FLW-0960] after: slow setup WNS 5.9 TNS 0.0, hold WNS 10.7 TNS 0.0
+   [INFO FLW-0960] after: fast setup WNS 315.4 TNS 0.0, hold WNS 5.2 TNS 0.0
+
+The ECO's rounds did not converge this time. Its route sessions hold every other net as special wires, so
+they have the same blindness to corner spacing as the held route had, and each round's rerouted nets made
+new corner markers against held signal wires. Five of the seven markers left are corner markers on M3 and
+M2 between signal nets (three of them on ``net18559``); the other two lie on ``net15304`` at the rule
+check's own tile edge. The marker parsing now sees nets with escaped names, which it missed in
+trunk-escape-1's ECO, and that may add to the count. The same cure as in the held route, the held wires as
+blockages in the ECO's route session, was not tried.
+
 What was not run
 ----------------
 

@@ -95,4 +95,5 @@ trunk-escsig-w,2026-12-27,28e159d,window trial (25 x 25 um) of the escapes route
 eco-r2x,2026-12-27,28e159d,ECO stage with the shared route mend on a copy of signoff-r2's build,7.4,0,2.5,0,0,,,"make eco-step, 14 threads, window trials beside it for part of the time: same markers in each round as signoff-r2 (5, 1, 0), final database, DEF and netlist identical to signoff-r2's (equal SHA-1), GDS checksum differs and was not compared; 39.1 min with report and GDS (signoff-r2: 42 min); see eco-drc.rst"
 trunk-obs-w,2026-12-27,bb81ea4,window trial (25 x 25 um) of the held route with the trunk wiring as routing blockages,,,,,0,,,"trunk_hold.py holding the window's trunk wiring as blockages: routed in 134 s to 0 violations (238 s with special wires); after the splice 0 corner markers between signal and trunk nets (12 with special wires); see trunk-escape.rst"
 trunk-obs-1,2026-12-27,bb81ea4,held route with the trunk wiring as blockages on trunk-escape-1's trunk wiring (later half of trunk_steps.sh),,,,0,0,,,"14 threads: held route 0 violations after 7 passes, 31.7 min, peak 37.3 GB; seed check 1 corner and 1 end-of-line marker between signal and trunk nets (130 corner markers with special wires); trunk_clean rerouted 3 signal nets in 2 rounds to 0 markers (854 s); trunk_layers and trunk_connected pass; 53 min and 38.2 GB from the held route to 5_2_route.odb; see trunk-escape.rst"
-trunk-obs-1-eco,2026-12-27,a4f0c46,fill, final report and ECO on trunk-obs-1's routed database (stage by stage),5.9,0,5.2,0,7,,,"final report setup +3.1 ps at SS; ECO 14 threads: skew 90.8 ps at the start, 8 clock swaps, 35 delay cells, 69 nets rerouted; rule-check rounds 10 / 6 / 7 / 7 markers, 7 left (5 corner markers between signal nets on M2 and M3, 2 on one net at the check's tile edge); after: slow setup +5.9, hold +10.7 slow / +5.2 fast; see trunk-escape.rst"
+trunk-obs-1-eco,2026-12-27,a4f0c46,fill and final report and ECO on trunk-obs-1's routed database (stage by stage),5.9,0,5.2,0,7,,,"final report setup +3.1 ps at SS; ECO 14 threads: skew 90.8 ps at the start, 8 clock swaps, 35 delay cells, 69 nets rerouted; rule-check rounds 10 / 6 / 7 / 7 markers, 7 left (5 corner markers between signal nets on M2 and M3, 2 on one net at the check's tile edge); after: slow setup +5.9, hold +10.7 slow / +5.2 fast; see trunk-escape.rst"
+trunk-obs-1-signoff,2026-12-27,a4f0c46,own checks and sign-off on trunk-obs-1-eco's database,5.9,0,5.2,0,5,,,"own checks all pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 M7 nets; skew 68.3/50.0/41.9 ps; SLVT 19.12%; check-scan passed on a rerun in a clean folder after two copies of the script had built in one); signoff run, 11 cores, no --record: SIGNOFF FAIL, routing 5 corner markers between signal nets left by the ECO (M2 1, M3 4), drc M3.S.6 1 in 103 windows, no marker on a trunk net, every other check passed; see trunk-escape.rst"

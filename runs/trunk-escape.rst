@@ -438,10 +438,31 @@ check's own tile edge. The marker parsing now sees nets with escaped names, whic
 trunk-escape-1's ECO, and that may add to the count. The same cure as in the held route, the held wires as
 blockages in the ECO's route session, was not tried.
 
+On the ECO's database all five own checks passed, with ``check-rules`` clean (0 of 45,426 trunk shapes
+beyond pin access, 0 trunk nets on M7, bands and padding clean), core skew 68.3 / 50.0 / 41.9 ps at SS,
+TT and FF, and SLVT 19.12%; ``place-check`` and ``check-floorplan`` passed. The first ``check-scan`` failed
+to build its simulator (an invalid precompiled header): the scratch script that started sign-off and the
+own checks had been launched twice, and the two copies built in one folder. Sign-off stopped the second
+copy at once (another run used its output folder), and ``check-scan`` alone in a clean folder then passed
+(8 chains, 18,846 shifts, 0 misses). The sign-off command (own output folder, 11 cores, no ``--record``)
+gave SIGNOFF FAIL with two failed checks, and every other check passed:
+
+.. code-block:: text
+
+   FAIL  drc          3 of 4 items passed, 1180 s
+         fail rule/M3.S.6: 1 of 'Min. corner-to-corner spacing between two M3 : 20nm' at (107.45, 95.98) in rdoq
+   FAIL  routing      4 of 6 items passed, 1526 s
+         fail rules/Corner_Spacing/M2: 1 ... _006266_ and net22928 at 108.353 99.495 um
+         fail rules/Corner_Spacing/M3: 4 ... _001312_ and _011492_ at 57.627 140.969 um, _002477_ and net18559 ...
+
+The routing markers are exactly the five corner markers that the ECO left, and none involves a trunk net
+(130 in trunk-escape-1). The trunk route itself is therefore clean at sign-off, and what remains is the
+ECO's route session.
+
 What was not run
 ----------------
 
-- ``trunk_clean.tcl`` to its end, and the later stages on its database.
+- ``trunk_clean.tcl`` to its end in run trunk-clean-1, and the later stages on that database.
 - ``make signoff`` with ``TRUNK_ROUTE = 1``, and ``trunk_steps.sh`` in one piece: the escapes and the
   M5/M6 route ran as scratch commands equal to the script's, and the held route, splice and import ran
   from a scratch copy of the script's later half. ``trunk_connected.py`` ran on the trunk wiring and on the

@@ -46,11 +46,16 @@ wires. Routing those signal nets again against the held wiring did not converge 
 the wiring held as blockages (run `trunk-obs-1`, commit bb81ea4, stage by stage from trunk-escape-1's trunk
 wiring on signoff-r2's global route) the held route converged to no violation in 31.7 min at a peak of
 37.3 GB, the check found one corner and one end-of-line marker against the trunks, and two rounds of the
-rule-check step cleared them. The ECO stage and the sign-off command had not finished on that database at this commit,
-so `TRUNK_ROUTE` stays off by default and the block's sign-off figures are signoff-r2's. The ECO stage
-now shares its route rounds with the trunk route's rule-check step; run on signoff-r2's routed database,
-the ECO of commit 28e159d gives the same final database, DEF and netlist as signoff-r2's own (run `eco-r2x`,
-`runs/eco-drc.rst`).
+rule-check step cleared them. Its ECO met timing (setup +5.9 ps at SS, hold +10.7 ps slow and +5.2 ps
+fast), and all five own checks pass on its database, `check-rules` included (0 trunk shapes beyond pin
+access, 0 trunk nets on M7; core skew 68.3 ps at SS). The ECO's own route rounds, however, hold the other
+nets as special wires too and left 5 corner markers between signal nets, and the sign-off command failed
+`drc` on one of them (M3.S.6 at 107.45, 95.98 um). `routing` failed on exactly those 5, none of them on a
+trunk net, and every other check passed. So `TRUNK_ROUTE` stays off by default and the block's sign-off
+figures are signoff-r2's. The next step is the same cure in the ECO's route session, with the held nets as
+blockages. The ECO stage now shares its route rounds with the trunk route's rule-check step; run on
+signoff-r2's routed database, the ECO of commit 28e159d gives the same final database, DEF and netlist as
+signoff-r2's own (run `eco-r2x`, `runs/eco-drc.rst`).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -104,8 +109,8 @@ Open:
 
 - Clock trunk layers (`check-rules`, the pending row): the flow's default route misses (signoff-r2). The
   clock trunk route with the trunk wiring held as blockages (run trunk-obs-1) leaves no rule marker against
-  the trunks after its rule-check step, but its ECO stage and sign-off had not ended at this commit, and no
-  `make signoff` has run with `TRUNK_ROUTE=1`. Earlier attempts are in `runs/trunk-route.rst` and
+  the trunks after its rule-check step and passes `check-rules`, but its ECO left 5 corner markers between
+  signal nets, which sign-off fails, and no `make signoff` has run with `TRUNK_ROUTE=1`. Earlier attempts are in `runs/trunk-route.rst` and
   `runs/trunk-escape.rst`.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on

@@ -76,7 +76,9 @@ cts:
 # With TRUNK_ROUTE = 1 the clock trunks are routed ahead of the other nets and held
 # while those are routed (flow/trunk_run.tcl), so that they keep to M5 and M6 beyond
 # pin access. The flow's own detailed route then finds 5_2_route.odb up to date.
-TRUNK_ROUTE ?= 0
+# TRUNK_ROUTE = 0 routes every net in the flow's own detailed route, which leaves
+# trunk wiring on M1 to M4 and M7 (runs/rules-signoff-r2.rst).
+TRUNK_ROUTE ?= 1
 TRUNK_RUN = $(ROUTER) run RUN_SCRIPT=$(CURDIR)/flow/trunk_run.tcl RUN_LOG_NAME_STEM=5_2_trunk
 TRUNK_DB = $(if $(filter 1,$(TRUNK_ROUTE)),$(RESULTS)/5_2_route.odb)
 

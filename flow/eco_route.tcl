@@ -86,11 +86,11 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_CHECK_REPORT] } {
 
 # Route session
 # The route mend runs this script again in a second OpenROAD session, on a DEF
-# of the patched block. There every net but the changed ones is made special,
-# with its wires copied to special wires, so the detailed router keeps them as
-# they are and routes the changed nets alone: 22 nets took 2.5 minutes and
-# 7.5 GB (run eco-ins1). Restarted on the routed database itself, the router
-# rerouted the whole block from its guides (trial d3x).
+# of the patched block. There every net but the changed ones is held, with its
+# wiring as routing blockages, so the detailed router keeps it as it is and
+# routes the changed nets alone: 22 nets took 2.5 minutes and 7.5 GB with the
+# wiring held as special wires (run eco-ins1). Restarted on the routed database
+# itself, the router rerouted the whole block from its guides (trial d3x).
 if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
   set route_dir $::env(RDOQ_ECO_ROUTE_DIR)
   set start [clock seconds]
@@ -109,7 +109,13 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
   }
   close $stream
 
-  # Hold the other nets
+  # Hold the other nets as routing blockages
+  # The router does not judge corner-to-corner spacing against special wires but
+  # does against blockages: in run trunk-obs-1 the held route left 1 corner marker
+  # against trunk wiring held as blockages, against 130 with the same wiring held
+  # as special wires (run trunk-escape-1). Every other net becomes special without
+  # wires, so the router leaves it and its pins alone, and its wires, vias and
+  # patches become blockages on their layers.
   set held 0
   set boxes 0
   set walker [odb::dbWirePathItr]
@@ -121,7 +127,6 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
     }
     set wire [$net getWire]
     if { $wire ne "NULL" } {
-      set swire [odb::dbSWire_create $net ROUTED]
       $walker begin $wire
       while { [$walker getNextPath $path] } {
         while { [$walker getNextShape $shape] } {
@@ -132,9 +137,12 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
             if { $via eq "NULL" } {
               set via [$box getVia]
             }
-            odb::dbSBox_create $swire $via $x $y NONE
+            foreach part [$via getBoxes] {
+              odb::dbObstruction_create $block [$part getTechLayer] [expr {$x + [$part xMin]}] \
+                [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
+            }
           } else {
-            odb::dbSBox_create $swire [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax] NONE
+            odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
           }
           incr boxes
         }
@@ -167,17 +175,18 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
     if { ![regexp $patch [string trim $line] match layer x y x1 y1 x2 y2] } {
       utl::error FLW 983 "Route session: patch of $name not read: $line"
     }
-    odb::dbSBox_create [lindex [[$block findNet $name] getSWires] 0] [$tech findLayer $layer] \
-      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}] NONE
+    odb::dbObstruction_create $block [$tech findLayer $layer] \
+      [expr {$x + $x1}] [expr {$y + $y1}] [expr {$x + $x2}] [expr {$y + $y2}]
     incr patches
   }
   close $stream
-  utl::info FLW 980 [format "Route session: %d nets held as %d special shapes and %d patches, %d nets to route" \
+  utl::info FLW 980 [format "Route session: %d nets held as %d blockage shapes and %d patches, %d nets to route" \
     $held $boxes $patches [dict size $changed]]
 
   # Block the gaps of earlier corner markers
-  # The router does not judge corner-to-corner spacing against held wires, so each
-  # such marker of an earlier round becomes a routing blockage of its own gap.
+  # Clock nets are not routed again, so a corner marker that a check session found
+  # between a rerouted net and a held clock net becomes a routing blockage of its
+  # own gap.
   set blocked 0
   if { [file exists $route_dir/blockages.txt] } {
     set stream [open $route_dir/blockages.txt]
@@ -258,8 +267,9 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
 # A marker also names the held signal nets to route again with the changed ones.
 # Clock nets stay held, so that the trunks keep their own routing: a corner
 # marker against one gives the box of its gap instead, as a blockage for the
-# next route session. Gives the markers, the held signal nets, the gaps and the
-# boxes of all markers against held clock nets.
+# next route session. Gives the markers, the held signal nets, the gaps, the
+# boxes of all markers against held clock nets and the boxes of all markers
+# against blockages, which name no net.
 proc marker_nets { report changed_nets block } {
   set stream [open $report]
   set text [read $stream]
@@ -269,6 +279,7 @@ proc marker_nets { report changed_nets block } {
   set neighbours [dict create]
   set gaps {}
   set clocked {}
+  set blocked {}
   foreach {match type sources x_min y_min x_max y_max layer} [regexp -all -inline \
       {violation type: ([^\n]+)\n\s*srcs: ([^\n]*)\n\s*bbox = \(([-0-9.]+), ([-0-9.]+)\) - \(([-0-9.]+), ([-0-9.]+)\) on Layer (\S+)} \
       $text] {
@@ -288,7 +299,13 @@ proc marker_nets { report changed_nets block } {
     if { !$touched } {
       continue
     }
-    lappend markers "$type on $layer: [join $nets { and }]"
+    set box [lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]
+    set parties $nets
+    if { [string first obstruction: $sources] >= 0 } {
+      lappend blocked [list $layer {*}$box]
+      lappend parties blockage
+    }
+    lappend markers "$type on $layer: [join $parties { and }]"
     foreach other $nets {
       set held [$block findNet $other]
       if { $held eq "NULL" || [dict exists $changed_nets $other] } {
@@ -298,7 +315,7 @@ proc marker_nets { report changed_nets block } {
         dict set neighbours $other $held
         continue
       }
-      lappend clocked [list $layer {*}[lmap value [list $x_min $y_min $x_max $y_max] {expr {round($value * $dbu)}}]]
+      lappend clocked [list $layer {*}$box]
       if { $type eq "Corner Spacing" } {
         # Widen the gap by 3 nm, so that the minimum spacing to the blockage
         # keeps the corner spacing to the held wire
@@ -308,7 +325,50 @@ proc marker_nets { report changed_nets block } {
       }
     }
   }
-  return [list [lsort -unique $markers] $neighbours [lsort -unique $gaps] $clocked]
+  return [list [lsort -unique $markers] $neighbours [lsort -unique $gaps] $clocked $blocked]
+}
+
+# Held signal nets with wiring within a distance of boxes on their layers
+# A route session holds the other nets as blockages, so its markers against them
+# name no net; the patched block still has their wires.
+proc nets_at { block boxes changed_nets distance } {
+  set found [dict create]
+  if { [llength $boxes] == 0 } {
+    return $found
+  }
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  foreach net [$block getNets] {
+    if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} ||
+         [dict exists $changed_nets [$net getName]] || [set wire [$net getWire]] eq "NULL" } {
+      continue
+    }
+    set parts {}
+    $walker begin $wire
+    while { [$walker getNextPath $path] } {
+      while { [$walker getNextShape $shape] } {
+        set box [$shape cget -shape]
+        if { [$box isVia] } {
+          lassign [$box getViaXY] x y
+          set via [$box getTechVia]
+          if { $via eq "NULL" } {
+            set via [$box getVia]
+          }
+          foreach part [$via getBoxes] {
+            lappend parts [list [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+          }
+        } else {
+          lappend parts [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+        }
+      }
+    }
+    if { [llength [lindex [split_near $parts $boxes $distance] 0]] > 0 } {
+      dict set found [$net getName] $net
+    }
+  }
+  return $found
 }
 
 # Split boxes into those within a distance of any of others on their layer and the rest
@@ -492,15 +552,18 @@ proc route_mend { changed_name route_dir log_stem report_stem rounds tiles gaps 
     # Route the held nets in the session's own markers again with the changed ones
     # A delay cell can be placed under a held wire that then blocks its pin: in
     # run trunk-escape-1 the session left one short on M2 between a new delay
-    # cell's net and a held signal net. A marker against a held clock net frees
+    # cell's net and a held signal net. The session holds the other nets as
+    # blockages, so the held signal nets near a marker against a blockage are
+    # found by their wires. A marker against a held clock net or a blockage frees
     # the blocked gaps within 1 um for good, since in run trunk-clean-1 two
     # signal nets shorted to trunk wires 0.14 um from their gaps in every round.
     if { $failed } {
       if { ![file exists $route_dir/drc.rpt] } {
         utl::error FLW 978 "Route mend: the route session failed without a rule report (log $route_log)"
       }
-      lassign [marker_nets $route_dir/drc.rpt $changed_nets $block] markers neighbours unused clocked
-      lassign [split_near $gaps $clocked $reach] freed gaps
+      lassign [marker_nets $route_dir/drc.rpt $changed_nets $block] markers neighbours unused clocked blocked
+      set neighbours [dict merge $neighbours [nets_at $block $blocked $changed_nets [expr {$reach / 20}]]]
+      lassign [split_near $gaps [concat $clocked $blocked] $reach] freed gaps
       foreach marker $markers {
         utl::info FLW 977 "Route mend: round $round, route session marker: $marker"
       }

@@ -30,8 +30,9 @@ The sign-off command gave **SIGNOFF PASS** for `rdoq` on that run's repaired dat
 (frozen, antenna, rebuilt, levels, faults and record not applicable). The own checks `place-check`,
 `check-floorplan`, `check-scan`, `check-xprop`, `check-skew` and `check-slvt` pass on it. The own check
 `check-rules` **misses** on the clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk
-nets on M7) and is the one row of the pending list, a row of the project's own that the sign-off command does
-not judge. Under the release bars, `signoff run --release` on the same database gave SIGNOFF PASS with 29
+nets on M7); it was the one row of the pending list, a row of the project's own that the sign-off command does
+not judge. The row is now removed: the clock trunk route below, now on by default, passed `check-rules` in run
+trunk-obs-1, and the next `make signoff` judges it. Under the release bars, `signoff run --release` on the same database gave SIGNOFF PASS with 29
 checks passed, `record` among them (see the release notes). The design is therefore **not signed off**: the
 sign-off command passes, but the project's own `check-rules` misses.
 
@@ -51,9 +52,9 @@ fast), and all five own checks pass on its database, `check-rules` included (0 t
 access, 0 trunk nets on M7; core skew 68.3 ps at SS). The ECO's own route rounds, however, hold the other
 nets as special wires too and left 5 corner markers between signal nets, and the sign-off command failed
 `drc` on one of them (M3.S.6 at 107.45, 95.98 um). `routing` failed on exactly those 5, none of them on a
-trunk net, and every other check passed. So `TRUNK_ROUTE` stays off by default and the block's sign-off
-figures are signoff-r2's. The next step is the same cure in the ECO's route session, with the held nets as
-blockages. The ECO stage now shares its route rounds with the trunk route's rule-check step; run on
+trunk net, and every other check passed. The ECO's route session now holds the other nets as blockages
+too, and `TRUNK_ROUTE` is on by default; until a `make signoff` with both has run, the block's sign-off
+figures are signoff-r2's. The ECO stage now shares its route rounds with the trunk route's rule-check step; run on
 signoff-r2's routed database, the ECO of commit 28e159d gives the same final database, DEF and netlist as
 signoff-r2's own (run `eco-r2x`, `runs/eco-drc.rst`).
 
@@ -107,11 +108,12 @@ Closed:
 
 Open:
 
-- Clock trunk layers (`check-rules`, the pending row): the flow's default route misses (signoff-r2). The
-  clock trunk route with the trunk wiring held as blockages (run trunk-obs-1) leaves no rule marker against
+- Clock trunk layers (`check-rules`, whose pending row is removed): the flow's former default route misses
+  (signoff-r2). The clock trunk route with the trunk wiring held as blockages (run trunk-obs-1) leaves no rule marker against
   the trunks after its rule-check step and passes `check-rules`, but its ECO left 5 corner markers between
-  signal nets, which sign-off fails, and no `make signoff` has run with `TRUNK_ROUTE=1`. Earlier attempts are in `runs/trunk-route.rst` and
-  `runs/trunk-escape.rst`.
+  signal nets, which sign-off fails. The ECO's route session now holds the other nets as blockages too and
+  `TRUNK_ROUTE` is on by default, but no `make signoff` has run with them. Earlier attempts are in
+  `runs/trunk-route.rst` and `runs/trunk-escape.rst`.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[1].u_front_end.cd_q1e_ds[0]` in signoff-r2), sign-off three on
   its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the ECO's

@@ -15,6 +15,34 @@ proc peak_memory {} {
   return $peak
 }
 
+# Shapes of a net's wire as {layer x_min y_min x_max y_max}, each via as its boxes
+proc wire_parts { wire } {
+  set walker [odb::dbWirePathItr]
+  set path [odb::dbWirePath]
+  set shape [odb::dbWirePathShape]
+  set parts {}
+  $walker begin $wire
+  while { [$walker getNextPath $path] } {
+    while { [$walker getNextShape $shape] } {
+      set box [$shape cget -shape]
+      if { [$box isVia] } {
+        lassign [$box getViaXY] x y
+        set via [$box getTechVia]
+        if { $via eq "NULL" } {
+          set via [$box getVia]
+        }
+        foreach part [$via getBoxes] {
+          lappend parts [list [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
+            [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
+        }
+      } else {
+        lappend parts [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+      }
+    }
+  }
+  return $parts
+}
+
 # Check session
 # The route mend runs this script again to check the rerouted nets, on a database
 # of the patched block. It checks the box of each net's wires with 1 um around it,
@@ -118,34 +146,15 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
   # patches become blockages on their layers.
   set held 0
   set boxes 0
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if { [$net isSpecial] || [dict exists $changed [$net getName]] } {
       continue
     }
     set wire [$net getWire]
     if { $wire ne "NULL" } {
-      $walker begin $wire
-      while { [$walker getNextPath $path] } {
-        while { [$walker getNextShape $shape] } {
-          set box [$shape cget -shape]
-          if { [$box isVia] } {
-            lassign [$box getViaXY] x y
-            set via [$box getTechVia]
-            if { $via eq "NULL" } {
-              set via [$box getVia]
-            }
-            foreach part [$via getBoxes] {
-              odb::dbObstruction_create $block [$part getTechLayer] [expr {$x + [$part xMin]}] \
-                [expr {$y + [$part yMin]}] [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]
-            }
-          } else {
-            odb::dbObstruction_create $block [$box getTechLayer] [$box xMin] [$box yMin] [$box xMax] [$box yMax]
-          }
-          incr boxes
-        }
+      foreach part [wire_parts $wire] {
+        odb::dbObstruction_create $block [$tech findLayer [lindex $part 0]] {*}[lrange $part 1 end]
+        incr boxes
       }
       odb::dbWire_destroy $wire
     }
@@ -336,34 +345,12 @@ proc nets_at { block boxes changed_nets distance } {
   if { [llength $boxes] == 0 } {
     return $found
   }
-  set walker [odb::dbWirePathItr]
-  set path [odb::dbWirePath]
-  set shape [odb::dbWirePathShape]
   foreach net [$block getNets] {
     if { [$net isSpecial] || [$net getSigType] in {POWER GROUND CLOCK} ||
          [dict exists $changed_nets [$net getName]] || [set wire [$net getWire]] eq "NULL" } {
       continue
     }
-    set parts {}
-    $walker begin $wire
-    while { [$walker getNextPath $path] } {
-      while { [$walker getNextShape $shape] } {
-        set box [$shape cget -shape]
-        if { [$box isVia] } {
-          lassign [$box getViaXY] x y
-          set via [$box getTechVia]
-          if { $via eq "NULL" } {
-            set via [$box getVia]
-          }
-          foreach part [$via getBoxes] {
-            lappend parts [list [[$part getTechLayer] getName] [expr {$x + [$part xMin]}] [expr {$y + [$part yMin]}] \
-              [expr {$x + [$part xMax]}] [expr {$y + [$part yMax]}]]
-          }
-        } else {
-          lappend parts [list [[$box getTechLayer] getName] [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
-        }
-      }
-    }
+    set parts [wire_parts $wire]
     if { [llength [lindex [split_near $parts $boxes $distance] 0]] > 0 } {
       dict set found [$net getName] $net
     }

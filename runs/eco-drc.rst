@@ -105,3 +105,58 @@ signoff-r2:
    [INFO FLW-0976] Route mend: round 3, 0 rule markers on the rerouted nets, 0 held nets to route with them, 0 new blockages
    [INFO FLW-0960] after: slow setup WNS 7.4 TNS 0.0, hold WNS 8.1 TNS 0.0
    [INFO FLW-0960] after: fast setup WNS 322.2 TNS 0.0, hold WNS 2.5 TNS 0.0
+
+Held nets as blockages (run trunk-obs-1-eco2)
+---------------------------------------------
+
+The ECO on trunk-obs-1's routed database (``runs/trunk-escape.rst``, run trunk-obs-1-eco) left 5 corner
+markers between signal nets after four rule-check rounds (10, 6, 7 and 7 markers). Its route session held
+every other net as special wires, and the router does not judge corner-to-corner spacing against special
+wires, which the held route of the clock trunk route had shown (130 corner markers with special wires, 1
+with blockages). The route session now holds the other nets as routing blockages: each of them becomes a
+special net without wires, so the router leaves it and its pins alone, and its wires, the boxes of its vias
+and its patches become blockages on their layers. A marker against a blockage names no net, so when a route
+session fails, the held signal nets with wiring within 50 nm of such a marker are found by their wires in
+the patched block and routed again with the changed nets.
+
+Run trunk-obs-1-eco2 is ``make eco-step`` with this route session (the ``flow/eco_route.tcl`` of commit
+732b474), 14 threads, on the same database as trunk-obs-1-eco, with nothing else running. The ECO made the
+same changes as before (8 clock swaps, 3 hold swaps, 35 delay cells, 69 nets to route). The first route
+session left one end-of-line marker on M2 between a delay cell's net and a blockage, at 95.51, 145.67 um.
+The search found 3 held signal nets there, the second round routed 72 nets with no violation, and the
+rule check found no marker:
+
+.. code-block:: text
+
+   [INFO FLW-0980] Route session: 165049 nets held as 2845440 blockage shapes and 282058 patches, 69 nets to route
+   [INFO FLW-0984] Route session: 474 s, peak memory 24119 MB, 4 violations, 4 of them on the routed nets
+   [INFO FLW-0977] Route mend: round 1, route session marker: Lef58SpacingEndOfLine on M2: eco_hold_net_26 and blockage
+   [INFO FLW-0977] Route mend: round 1, 3 held nets to route with the changed ones, 0 gaps freed
+   [INFO FLW-0984] Route session: 456 s, peak memory 24321 MB, 0 violations, 0 of them on the routed nets
+   [INFO FLW-0982] Check session: 72 boxes checked, peak memory 4504 MB
+   [INFO FLW-0976] Route mend: round 2, 0 rule markers on the rerouted nets, 0 held nets to route with them, 0 new blockages
+   [INFO FLW-0960] after: slow setup WNS 6.3 TNS 0.0, hold WNS 11.3 TNS 0.0
+   [INFO FLW-0960] after: fast setup WNS 315.4 TNS 0.0, hold WNS 5.2 TNS 0.0
+
+Figures, before (trunk-obs-1-eco, special wires) and after (trunk-obs-1-eco2, blockages):
+
+================================  ======================  ======================
+                                  special wires           blockages
+================================  ======================  ======================
+rule markers after each round     10, 6, 7, 7             0 (one route session
+                                                          marker in round 1)
+markers left                      7 (5 real corner        0
+                                  markers)
+route session time, peak memory   274 to 348 s, 12.2 GB   456 to 474 s, 24.3 GB
+ECO stage (without report, GDS)   60.7 min                30.0 min
+setup / hold slow / hold fast     +5.9 / +10.7 / +5.2 ps  +6.3 / +11.3 / +5.2 ps
+================================  ======================  ======================
+
+The stage times run from the copy of the netlist at the start of ``make eco-step`` to the last line of the
+ECO's log.
+
+The route session holds twice the memory with blockages; with the ECO's own session at about 8 GB beside
+it, the stage stays well under the 40 GB that detailed routing is held to. The sign-off command and the own
+checks were not run on this database: the make run that follows routes its own trunks and judges its own
+ECO. The ECO of the default route without the trunk route (``TRUNK_ROUTE=0``, signoff-r2's database) was
+not repeated with this route session.

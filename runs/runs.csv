@@ -98,3 +98,4 @@ trunk-obs-1,2026-12-27,bb81ea4,held route with the trunk wiring as blockages on 
 trunk-obs-1-eco,2026-12-27,a4f0c46,fill and final report and ECO on trunk-obs-1's routed database (stage by stage),5.9,0,5.2,0,7,,,"final report setup +3.1 ps at SS; ECO 14 threads: skew 90.8 ps at the start, 8 clock swaps, 35 delay cells, 69 nets rerouted; rule-check rounds 10 / 6 / 7 / 7 markers, 7 left (5 corner markers between signal nets on M2 and M3, 2 on one net at the check's tile edge); after: slow setup +5.9, hold +10.7 slow / +5.2 fast; see trunk-escape.rst"
 trunk-obs-1-signoff,2026-12-27,a4f0c46,own checks and sign-off on trunk-obs-1-eco's database,5.9,0,5.2,0,5,,,"own checks all pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 M7 nets; skew 68.3/50.0/41.9 ps; SLVT 19.12%; check-scan passed on a rerun in a clean folder after two copies of the script had built in one); signoff run, 11 cores, no --record: SIGNOFF FAIL, routing 5 corner markers between signal nets left by the ECO (M2 1, M3 4), drc M3.S.6 1 in 103 windows, no marker on a trunk net, every other check passed; see trunk-escape.rst"
 trunk-obs-1-eco2,2026-12-27,732b474,ECO on trunk-obs-1's routed database with the route session holding the other nets as blockages (make eco-step),6.3,0,5.2,0,0,,,"14 threads, nothing beside it for the route rounds: same changes as trunk-obs-1-eco (8 clock swaps, 3 hold swaps, 35 delay cells, 69 nets); round 1 route session left one end-of-line marker on M2 against a blockage, 3 held signal nets found near it; round 2 routed 72 nets with 0 violations and the rule check found 0 markers (10/6/7/7 with special wires); route sessions 456 to 474 s at 24.3 GB peak (12.2 GB with special wires); stage 30.0 min without report and GDS (60.7 min before); hold +11.3 slow / +5.2 fast; sign-off and own checks not run on it; see eco-drc.rst"
+trunk-make-1,2026-12-27,732b474,make signoff on a clean checkout with signoff-r2's stages up to global route copied in (interrupted),,,,0,,,"14 threads, first trunk route through make: escapes 0 violations (25 min), trunk route on M5/M6 with the same passes as trunk-escape-1 (about 50 min), trunk wiring and escapes identical to trunk-escape-1's, trunk_layers and trunk_connected pass, held route with the same violation counts per pass as trunk-obs-1 at 37.3 GB; the machine was shut down about 2 h 15 min in, during the held route or just after it, and no later stage ran"

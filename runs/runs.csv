@@ -99,3 +99,6 @@ trunk-obs-1-eco,2026-12-27,a4f0c46,fill and final report and ECO on trunk-obs-1'
 trunk-obs-1-signoff,2026-12-27,a4f0c46,own checks and sign-off on trunk-obs-1-eco's database,5.9,0,5.2,0,5,,,"own checks all pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 M7 nets; skew 68.3/50.0/41.9 ps; SLVT 19.12%; check-scan passed on a rerun in a clean folder after two copies of the script had built in one); signoff run, 11 cores, no --record: SIGNOFF FAIL, routing 5 corner markers between signal nets left by the ECO (M2 1, M3 4), drc M3.S.6 1 in 103 windows, no marker on a trunk net, every other check passed; see trunk-escape.rst"
 trunk-obs-1-eco2,2026-12-27,732b474,ECO on trunk-obs-1's routed database with the route session holding the other nets as blockages (make eco-step),6.3,0,5.2,0,0,,,"14 threads, nothing beside it for the route rounds: same changes as trunk-obs-1-eco (8 clock swaps, 3 hold swaps, 35 delay cells, 69 nets); round 1 route session left one end-of-line marker on M2 against a blockage, 3 held signal nets found near it; round 2 routed 72 nets with 0 violations and the rule check found 0 markers (10/6/7/7 with special wires); route sessions 456 to 474 s at 24.3 GB peak (12.2 GB with special wires); stage 30.0 min without report and GDS (60.7 min before); hold +11.3 slow / +5.2 fast; sign-off and own checks not run on it; see eco-drc.rst"
 trunk-make-1,2026-12-27,732b474,make signoff on a clean checkout with signoff-r2's stages up to global route copied in (interrupted),,,,0,,,"14 threads, first trunk route through make: escapes 0 violations (25 min), trunk route on M5/M6 with the same passes as trunk-escape-1 (about 50 min), trunk wiring and escapes identical to trunk-escape-1's, trunk_layers and trunk_connected pass, held route with the same violation counts per pass as trunk-obs-1 at 37.3 GB; the machine was shut down about 2 h 15 min in, during the held route or just after it, and no later stage ran"
+signoff-r3,2026-12-27,938f5eb,make signoff on a clean checkout,6.3,0,4.6,0,0,21893.9,166086,"make signoff with no swap, 14 threads, TRUNK_ROUTE on and the ECO route session with held nets as blockages: SIGNOFF PASS with 27 passed (lock not compared: no locked limits beside the clean checkout; frozen, antenna, rebuilt, levels, faults, record not applicable), pending list empty; setup +6.3 ps SS, hold +11.3/+7.2/+4.6 ps SS/TT/FF, sign-off skew 64.3 ps, IR 1.90%, 79.98 mW; trunk route 100.7 min, held route peak 37.4 GB; ECO 37.5 min, 72 nets in two rounds, 0 markers; all seven own checks pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 nets above M6; skew 68.3/49.9/41.8 ps; SLVT 19.12%); see signoff-r3.rst"
+lock-r3,2026-12-27,938f5eb,signoff run --only lock from a checkout beside the locked limits,,,,,,,,"own output folder: PASS lock 2 of 2 items passed; the signoff folder is the same as that of 938f5eb"
+release-r3,2026-12-27,938f5eb,release bars on signoff-r3's database,6.3,0,4.6,0,0,21893.9,166086,"signoff run --release from a checkout beside the locked limits, 12 cores beside the views, 1402 s, own output folder, no --record: SIGNOFF PASS with 29 passed (lock 2 of 2, record 19 of 19 against signoff-r3's runs/signoff.csv)"

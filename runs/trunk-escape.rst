@@ -463,9 +463,23 @@ What was not run
 ----------------
 
 - ``trunk_clean.tcl`` to its end in run trunk-clean-1, and the later stages on that database.
-- ``make signoff`` with ``TRUNK_ROUTE = 1``, and ``trunk_steps.sh`` in one piece: the escapes and the
-  M5/M6 route ran as scratch commands equal to the script's, and the held route, splice and import ran
-  from a scratch copy of the script's later half. ``trunk_connected.py`` ran on the trunk wiring and on the
-  final ``5_2_route.odb`` by hand (the same check as in the script).
+- ``trunk_steps.sh`` in one piece in these runs: the escapes and the M5/M6 route ran as scratch commands
+  equal to the script's, and the held route, splice and import ran from a scratch copy of the script's
+  later half. ``trunk_connected.py`` ran on the trunk wiring and on the final ``5_2_route.odb`` by hand
+  (the same check as in the script).
 - The hand-off views of this database.
 - The trunk route's timing against the clock tree's estimates beyond the ECO's figures above.
+
+Through make (runs trunk-make-1 and signoff-r3)
+-----------------------------------------------
+
+Run trunk-make-1 (commit 732b474) was the first ``make signoff`` with ``TRUNK_ROUTE = 1``, on signoff-r2's
+stages up to global routing. Its escapes, trunk wiring and design DEF were the same files as trunk-escape-1's
+(equal MD5), ``trunk_layers`` and ``trunk_connected`` passed, and its held route gave trunk-obs-1's violation
+counts pass for pass; the machine was shut down during or just after the held route, and no later stage ran.
+
+Run signoff-r3 (commit 938f5eb) is a whole ``make signoff`` from a clean checkout with the trunk route and the
+ECO's route session holding the other nets as blockages. ``trunk_steps.sh`` ran in one piece in 100.7 min,
+the rule-check step cleared the two signal nets in its markers in one round, and the sign-off command gave
+SIGNOFF PASS with every own check passing, ``check-rules`` included (``runs/signoff-r3.rst``,
+``runs/rules-signoff-r3.rst``).

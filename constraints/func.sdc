@@ -105,7 +105,9 @@ set_max_delay 1176 -ignore_clock_latency -from $reset_inputs
 set_false_path -hold -from $reset_inputs
 
 # coef_ready, lvl_valid and cost_valid fall as soon as rst_n falls, through the clear of the core reset
-# synchronizer. Bound that path to one core period, so that no transfer completes at an edge in reset.
+# synchronizer. Bound that path, with the 530 ps output budget that the timer subtracts, to one core period, so
+# that the partner sees them low from the second clk edge after rst_n falls and no transfer happens there or
+# later. At the first edge the partner can still see them high.
 set_max_delay 1176 -ignore_clock_latency -from [get_ports rst_n] -to [get_ports {coef_ready* lvl_valid* cost_valid*}]
 # pready also falls through the clear of the APB reset synchronizer, but a bound on that path would count the 5 ns
 # APB output budget against one core period and can never be met. Cut it for setup. Its two pieces stay bounded:

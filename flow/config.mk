@@ -38,7 +38,10 @@ export RDOQ_CLOCK_GATE_MIN_FLOPS ?= 16
 export RDOQ_MODULE_COUNT ?= 0
 
 # Floorplan
-# The outline comes from the synthesized area unless DIE_AREA and CORE_AREA are given.
+# The outline is the one fixed at RTL freeze (specification, RTL freeze). Without DIE_AREA and CORE_AREA,
+# flow/outline.tcl sizes it from the synthesized area by these settings.
+export DIE_AREA = 0 0 263.466 188.190
+export CORE_AREA = 1.35 1.35 262.116 186.840
 export RDOQ_UTILIZATION ?= 53
 export RDOQ_ASPECT ?= 1.4
 # Placed cells and taps came to 2.24% over the synthesized area with setup repair (run place-h1r).

@@ -11,6 +11,7 @@ source $::env(FLOW_HOME)/platforms/asap7/liberty_suppressions.tcl
 set ::test_controls_free 0
 
 # Time through the asynchronous clears in every step
-# The constraints set this for their own session; write_sdc does not carry it into
-# the constraints that each step writes.
+# The constraints set this, and write_sdc carries it into the constraints that each
+# step writes. Setting it here as well holds it from the start of every session,
+# before any constraints are read.
 set ::sta_preset_clear_arcs_enabled 1

@@ -185,7 +185,7 @@ def last_prefix_contexts(comp, log2_size, axis):
         base = 108 if axis == 0 else 123
     else:
         offset = 0
-        shift = log2_size - 2
+        shift = min(2, log2_size - 2)
         base = 198 if axis == 0 else 201
     return tuple(base + offset + (i >> shift) for i in range(gmax))
 
@@ -544,8 +544,8 @@ def unpack_state(state):
 def update_context(state, value):
     """State after a bin of the given value."""
     p0, p1, w0, w1 = unpack_state(state)
-    p0 += ((1023 - p0) if value else -p0) >> w0
-    p1 += ((16383 - p1) if value else -p1) >> w1
+    p0 += ((1023 * value) >> w0) - (p0 >> w0)
+    p1 += ((16383 * value) >> w1) - (p1 >> w1)
     return pack_state(p0, p1, w0, w1)
 
 

@@ -103,7 +103,7 @@ def test_context_map_totals():
     assert greater_contexts(0, 3, 12) == (36 + 18 + 5, 60 + 18 + 5, 84 + 18 + 5)
     assert greater_contexts(1, 2, 2) == (150 + 8 + 1, 166 + 8 + 1, 182 + 8 + 1)
     assert last_prefix_contexts(0, 5, 0) == (118, 118, 119, 119, 120, 120, 121, 121, 122)
-    assert last_prefix_contexts(1, 5, 1) == (201,) * 8 + (202,)
+    assert last_prefix_contexts(1, 5, 1) == (201,) * 4 + (202,) * 4 + (203,)
     assert subblock_flag_context(0, 1, 1) == 138 and subblock_flag_context(2, 2, 1) == 205
     assert [block_flag_context(comp) for comp in range(3)] == [140, 206, 207]
 
@@ -159,8 +159,15 @@ def test_context_update():
     zero = update_context(state, 0)
     assert zero == pack_state(480, 8128, 4, 7) and rate_index(zero) == 61
 
-    # -5 >>> 2 is -2, and a window of 15 still moves a 0 bin by one
-    assert update_context(pack_state(5, 3, 2, 15), 0) == pack_state(3, 2, 2, 15)
+    # a bin of 0 lowers p by p >> w: 5 - 1 = 4, and a window of 15 leaves 3 as it is
+    assert update_context(pack_state(5, 3, 2, 15), 0) == pack_state(4, 3, 2, 15)
+    # 500 - 31 = 469 and 8000 - 62 = 7938
+    assert update_context(0x747D01F4, 0) == 0x747C09D5
+    # a run of bins of 0 stops at 2^w - 1
+    low = pack_state(1023, 16383, 4, 7)
+    for _ in range(2000):
+        low = update_context(low, 0)
+    assert low == pack_state(15, 127, 4, 7) and rate_index(low) == 1
     assert update_context(pack_state(1023, 16383, 0, 0), 1) == pack_state(1023, 16383, 0, 0)
     assert update_context(pack_state(100, 100, 0, 0), 0) == pack_state(0, 0, 0, 0)
     assert rate_index(pack_state(512, 8192, 0, 0)) == 64 and rate_index(pack_state(1023, 16383, 15, 15)) == 127
@@ -191,6 +198,12 @@ def test_last_position_rate():
     # 8x4 chroma at x = 7: group 5 is the last, so no zero bin; ones on 198 198 199 199 200, 1 bypass
     # y = 3 on a 4 axis: group 3 is the last, ones on 201 202 203
     assert last_position_rate(table, 2, 3, 2, 7, 3) == (5000 + 198 * 2 + 199 * 2 + 200 + 32) + (3000 + 201 + 202 + 203)
+
+    # 32x4 chroma at x = 4: the shift is 2 at size 32 as at 16, so ones on 198 198 198 198 and the
+    # zero on 199, 1 bypass; y = 0 is one zero bin on 201
+    assert last_position_rate(table, 1, 5, 2, 4, 0) == (4000 + 198 * 4 + 199 + 32) + 201
+    # 4x32 chroma at y = 31: group 9 of 9 is the last, ones on 201 201 201 201 202 202 202 202 203, 3 bypass
+    assert last_position_rate(table, 2, 2, 5, 0, 31) == 198 + (9000 + 201 * 4 + 202 * 4 + 203 + 3 * 32)
 
 
 # blocks
@@ -346,7 +359,7 @@ def push_trellis(header, coeffs, bits0, bits1):
 
     def axis(p, l, base):
         g, gmax = group[p], group[(1 << l) - 1]
-        off, sh = (3 * (l - 2) + ((l - 1) >> 2), (l + 1) >> 2) if luma else (0, l - 2)
+        off, sh = (3 * (l - 2) + ((l - 1) >> 2), (l + 1) >> 2) if luma else (0, min(2, l - 2))
         ctx = [base + off + (i >> sh) for i in range(10)]
         rate = sum(bits1[ctx[i]] for i in range(g)) + (bits0[ctx[g]] if g < gmax else 0)
         return rate + (32 * ((g >> 1) - 1) if g > 3 else 0)

@@ -167,23 +167,20 @@ module rdoq_context_store (
   endfunction
 
   // Update both estimates with one add each
-  // A step of -p >>> w is written as ~(p >> w) with a carry-in unless a 1 was shifted out, so that the
-  // loop through the bypass holds a single carry chain.
+  // A bin of 0 subtracts p >> w, written as ~(p >> w) with a carry-in; a bin of 1 adds
+  // (all ones - p) >> w, which is ~(p >> w) within the bits that the shift leaves. The loop through
+  // the bypass holds a single carry chain.
   always_comb begin
     logic [9:0]  shifted0;
     logic [13:0] shifted1;
-    logic        sticky0;
-    logic        sticky1;
     logic [9:0]  addend0;
     logic [13:0] addend1;
     shifted0 = current_state[9:0] >> current_state[27:24];
     shifted1 = current_state[23:10] >> current_state[31:28];
-    sticky0 = |(current_state[9:0] & ~(10'h3ff << current_state[27:24]));
-    sticky1 = |(current_state[23:10] & ~(14'h3fff << current_state[31:28]));
     addend0 = modify_value ? ~shifted0 & (10'h3ff >> current_state[27:24]) : ~shifted0;
     addend1 = modify_value ? ~shifted1 & (14'h3fff >> current_state[31:28]) : ~shifted1;
-    updated_state[9:0] = add_select10(current_state[9:0], addend0, !modify_value && !sticky0);
-    updated_state[23:10] = add_select14(current_state[23:10], addend1, !modify_value && !sticky1);
+    updated_state[9:0] = add_select10(current_state[9:0], addend0, !modify_value);
+    updated_state[23:10] = add_select14(current_state[23:10], addend1, !modify_value);
     updated_state[31:24] = current_state[31:24];
   end
 

@@ -270,7 +270,7 @@ module rdoq_rate_select #(
         localparam int LOG2 = (kind % 4) + 2;
         localparam bit HAS_BIN = bin < 2 * (kind % 4) + 3;
         localparam int LUMA_CONTEXT = LUMA_BASE + 3 * (LOG2 - 2) + ((LOG2 - 1) >> 2) + (bin >> ((LOG2 + 1) >> 2));
-        localparam int CHROMA_CONTEXT = CHROMA_BASE + (bin >> (LOG2 - 2));
+        localparam int CHROMA_CONTEXT = CHROMA_BASE + (bin >> (LOG2 > 4 ? 2 : LOG2 - 2));
         localparam int CONTEXT = kind < 4 ? LUMA_CONTEXT : CHROMA_CONTEXT;
         if (HAS_BIN) begin : g_used
           assign choice[kind] = rate[CONTEXT];

@@ -28,6 +28,9 @@ LANE_BITS = {
     "lvl_valid": 1, "lvl_ready": 1, "lvl_data": 16,
     "cost_valid": 1, "cost_ready": 1, "cost_data": 48,
 }
+# Die and core boxes fixed at RTL freeze (specification, RTL freeze), in um
+FROZEN_DIE = (0.0, 0.0, 263.466, 188.190)
+FROZEN_CORE = (1.35, 1.35, 262.116, 186.840)
 UTILIZATION = 53.0
 UTILIZATION_TOLERANCE = 1.0
 HALO_UM = 6.0
@@ -52,13 +55,26 @@ def box_of(box):
     return (box.xMin(), box.yMin(), box.xMax(), box.yMax())
 
 
-def config_value(name):
+def config_value(name, whole=False):
     with open(os.path.join(ROOT, "flow", "config.mk")) as config:
         for line in config:
-            match = re.match(r"\s*export\s+%s\s*\??=\s*(\S+)" % name, line)
+            match = re.match(r"\s*export\s+%s\s*\??=\s*(%s)" % (name, ".*\\S" if whole else "\\S+"), line)
             if match:
                 return match.group(1)
     return None
+
+
+def frozen_box(name, box, frozen, dbu):
+    """Hold a box of the database and the flow configuration's value to the frozen one, to the database unit."""
+    expected = tuple(round(value * dbu) for value in frozen)
+    text = " ".join("%.3f" % (value / dbu) for value in box)
+    check(box == expected, "%s %s um (frozen %s)" % (name, text, " ".join("%.3f" % value for value in frozen)))
+    configured = config_value(name.upper() + "_AREA", whole=True)
+    try:
+        values = tuple(round(float(value) * dbu) for value in configured.split())
+    except (AttributeError, ValueError):
+        values = None
+    check(values == expected, "flow configuration %s_AREA = %s" % (name.upper(), configured))
 
 
 def load(arguments):
@@ -104,6 +120,8 @@ def main():
     placed = arguments.stage == "placed"
 
     print("Outline")
+    frozen_box("die", die, FROZEN_DIE, dbu)
+    frozen_box("core", core, FROZEN_CORE, dbu)
     aspect = die_width / die_height
     check(abs(aspect - 1.4) < 0.01, "die %.3f x %.3f um, aspect %.3f (1.4)" % (die_width / dbu, die_height / dbu, aspect))
 

@@ -69,15 +69,21 @@ plan against the requirements.
      - serious
      - With ``cost_ready`` low, block 2's cost overwrites block 1's.
      - Two-entry cost queue and a credit rule on a block's first beat (see S4).
-     - bench ``costhold``
+     - bench ``credit``: one lane's costs held back while the other lane runs, then costs trickling out under
+       back-to-back blocks
      - passed
    * - R9
      - serious
      - ``rst_n`` falls just before an edge with a beat on the port: the block drops a beat that the upstream
        counts.
      - ``coef_ready``, ``lvl_valid``, ``cost_valid`` and ``pready`` are gated by their domain's synchronized
-       reset, which asserts at once.
-     - bench ``resets``
+       reset, which asserts asynchronously. The constraints bound the path from ``rst_n`` to the three stream
+       outputs, with the partner's 530 ps budget, to one core period, so no stream transfer happens from the
+       second ``clk`` edge after ``rst_n`` falls. At the first edge, and for ``pready`` at the first ``pclk``
+       edge after ``presetn`` falls, the partner can still see a transfer, so a partner that must not see one
+       is reset with the block.
+     - bench ``reset_traffic`` and ``reset_power``: each reset alone and both together at random points in
+       mid-traffic; ``reset_cross``: each reset in every cycle of an APB core access
      - passed
    * - R10
      - moderate
@@ -121,9 +127,10 @@ plan against the requirements.
      - serious
      - Three 4x4 blocks with ``cost_ready`` low: the third block's first beat is taken while the second
        block's cost is not queued yet, and its cost finds the queue full.
-     - A block's first beat is taken only while queued costs plus accepted blocks without a queued cost number
-       fewer than two.
-     - bench ``costhold``
+     - A block's first beat leaves the input buffer only while queued costs plus accepted blocks without a
+       queued cost number fewer than two, so the lane takes at most two beats of the third block.
+     - bench ``credit``: three 4x4 blocks with ``cost_ready`` low, at most two beats of the third taken, no
+       cost lost
      - passed
    * - S5
      - serious

@@ -382,9 +382,11 @@ Resets
 ------
 
 Both resets assert asynchronously and are released through two-flop reset synchronizers, and both clocks must
-run while either reset is low. ``coef_ready``, ``lvl_valid`` and ``cost_valid`` fall as soon as ``rst_n``
-falls, and ``pready`` as soon as ``presetn`` falls. What each reset clears is given in the *Halimede RDOQ
-interface* document, Resets section.
+run while either reset is low. ``coef_ready``, ``lvl_valid`` and ``cost_valid`` fall without waiting for
+``clk`` when ``rst_n`` falls, and ``pready`` without waiting for ``pclk`` when ``presetn`` falls. At the first
+``clk`` edge after ``rst_n`` falls the partner can still see a stream output high, and from the second edge no
+stream transfer happens. A partner that must not see such a transfer is reset with the block. What each reset
+clears is given in the *Halimede RDOQ interface* document, Resets section.
 
 .. list-table::
    :header-rows: 1

@@ -330,7 +330,8 @@ value ``p`` on an axis of ``l = log2`` size:
 * The prefix is ``g`` bins of 1, on contexts ``ctx(0)`` to ``ctx(g - 1)``, then a bin of 0 on ``ctx(g)`` if
   ``g < gmax``.
 * ``ctx(i) = off + (i >> sh)``, with ``off = 3(l - 2) + ((l - 1) >> 2)`` and ``sh = (l + 1) >> 2`` for luma,
-  and ``off = 0`` and ``sh = l - 2`` for chroma.
+  and ``off = 0`` and ``sh = min(2, l - 2)`` for chroma (0, 1, 2 and 2 for sizes 4, 8, 16 and 32), as in
+  ITU-T H.266.
 * The suffix is ``(g >> 1) - 1`` bypass bins when ``g > 3``.
 
 ``Rlast`` is the sum of both axes' prefix and suffix rates.
@@ -355,13 +356,15 @@ bits     field
 31:28    ``w1``, the window shift of ``p1``
 =======  ====================================================
 
-A bin of value ``b`` to context ``x`` updates its state as follows, with ``>>>`` an arithmetic shift that
-rounds toward minus infinity::
+A bin of value ``b`` to context ``x`` updates its state as in ITU-T H.266::
 
-    p0 = p0 + ((b ? 1023 - p0 : -p0) >>> w0)
-    p1 = p1 + ((b ? 16383 - p1 : -p1) >>> w1)
+    p0 = p0 - (p0 >> w0) + ((1023 * b) >> w0)
+    p1 = p1 - (p1 >> w1) + ((16383 * b) >> w1)
 
-The shifts are unchanged. The context's rate index is ``ri = ((p0 << 4) + p1) >> 8``, 7 bits.
+A bin of 0 lowers ``p`` by ``floor(p / 2^w)``, so a long run of 0 bins leaves ``p`` at ``2^w - 1``, or at its
+loaded value if that is lower. For example, a bin of 0 takes the state 0x747D01F4 (``p0`` = 500, ``p1`` =
+8000, ``w0`` = 4, ``w1`` = 7) to 0x747C09D5, with ``p0`` = 500 - 31 = 469 and ``p1`` = 8000 - 62 = 7938. The
+shifts are unchanged. The context's rate index is ``ri = ((p0 << 4) + p1) >> 8``, 7 bits.
 
 The bin feed carries one bin per cycle: ``bin_data[7:0]`` is the context, ``bin_data[8]`` the bin value, and
 ``bin_data[9]`` is reserved and ignored. A bin to a context above 207 is ignored, as is every bin while the
@@ -404,9 +407,9 @@ the newest CTU, and for each lane the copy it reads.
 * If several lanes would open a CTU in the same cycle, the lowest lane opens it and the others join it.
 
 The snapshot holds exactly the bins taken before the edge at which the opening header's first beat was taken,
-when nothing holds the opening back. If the opening waits for the conditions above, the snapshot holds the bins
-taken before the edge that ends the wait.
-APB loads count like bins. The fill converts eight contexts per cycle through the fractional-bit table, so it
+when nothing holds the opening back. If the opening header waits in S0 for any reason (the conditions above,
+the cost queue or the bank ring), the snapshot holds the bins taken before the edge that ends the wait. APB
+loads count like bins. The fill converts eight contexts per cycle through the fractional-bit table, so it
 takes 26 cycles.
 
 A lane that reaches the following CTU start before every other lane has switched waits for them. A lane that
@@ -591,7 +594,8 @@ releases on the second ``pclk`` edge after it rises. Every crossing is bounded t
 ``set_max_delay -ignore_clock_latency`` with ``set_false_path -hold``.
 
 Each reset input asserts its domain's reset asynchronously and releases it through a two-flop reset
-synchronizer. These two pairs of flops are the only flops with an asynchronous reset. Every other flop has a
+synchronizer. A third reset synchronizer, on ``pclk``, gives the view of the core reset above. The flops of
+these three synchronizers are the only flops with an asynchronous reset. Every other flop has a
 synchronous reset or none, so that it maps to a scan flop. The reset behaviour at the ports, and each reset's
 minimum length, are given in the interface document's *Resets* section.
 
@@ -626,11 +630,12 @@ allows 1.5 times that, so the block stays within it with little room.
 Outline
 ~~~~~~~
 
-The outline is sized by ``flow/outline.tcl`` from the synthesized netlist: the cell area with every flop counted
-as its scan flop (19,072 um2 for the netlist of run ``place-h3r``), 2.4% for placement buffers, taps and the
-scan stitching, as measured on the placement before it, and the ten macros (6,086 um2), at 53% of the core.
-With a 1.35 um core margin and a width of 1.4 times the height, that gives a die of 263.466 x 188.190 um. The
-placement came to 52.95% utilization.
+At RTL freeze, ``flow/outline.tcl`` sized the outline from the synthesized netlist: the cell area with every
+flop counted as its scan flop (19,072 um2 for the netlist of run ``place-h3r``), 2.4% for placement buffers,
+taps and the scan stitching, as measured on the placement before it, and the ten macros (6,086 um2), at 53% of
+the core. With a 1.35 um core margin and a width of 1.4 times the height, that gives a die of 263.466 x
+188.190 um. The flow configuration gives that outline, and it stays fixed (see `RTL freeze`_). In run
+``place-h3r`` the placement came to 52.95% utilization.
 
 The keep-out for the SoC's process monitor is centered on the south edge, 12% of the die width (31.6 um) wide
 and 10% of its height (18.8 um) deep. It carries routing blockages on M1 to M7 of exactly that size, and a
@@ -648,15 +653,16 @@ Routing and power
 ~~~~~~~~~~~~~~~~~
 
 Signals use M1 to M7, and M8 and M9 carry power only. On M7, 16 of every 64 tracks, counted from the die's west
-edge, are reserved for the SoC in evenly spaced bands (25%), held by routing blockages in the flow and kept free
-in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um, M5 straps at 1.08 um over each
-macro that join its M4 supply pins, a VDD and VSS pair of M7 straps in every second band period, and an M8 and M9
-mesh of 1.6 um straps at 5.4 um that carries the current. The block's supply pins are its M9 straps, and the SoC feeds them
-from its bump array above the block. The bumps stand on a 43.2 um grid, two M9 strap pitches, in both
-directions from the die's lower left corner, with VDD and VSS alternating along each row and column. Each bump
-lands on the M9 straps of its rail beneath it through a 16 um redistribution pad, so the static IR analysis
-feeds each rail at the centre line of every strap of that rail that crosses a pad of that rail. The generator
-``scripts/power_sources.py`` writes these feed points into the sign-off configuration. Vias from M6 to M8 land on M7 outside the reserved bands.
+edge, are reserved for the SoC in evenly spaced bands (25%), held by routing blockages in the flow and kept
+free in the abstract. The grid has M1 and M2 rails, an M5 and M6 mesh at 5.4 um, M5 straps at 1.08 um over each
+macro that join its M4 supply pins, a VDD and VSS pair of M7 straps in every second band period, and an M8 and
+M9 mesh of 1.6 um straps at 5.4 um that carries the current. The block's supply pins are its M9 straps, and the
+SoC feeds them from its bump array above the block. The bumps stand on a 43.2 um grid, eight M9 strap pitches
+of 5.4 um, in both directions from the die's lower left corner, with VDD and VSS alternating along each row and
+column. Each bump lands on the M9 straps of its rail beneath it through a 16 um redistribution pad, so the
+static IR analysis feeds each rail at the centre line of every strap of that rail that crosses a pad of that
+rail. The generator ``scripts/power_sources.py`` writes these feed points into the sign-off configuration. Vias
+from M6 to M8 land on M7 outside the reserved bands.
 
 Clock nets from the root to the leaf buffers and clock gates route on M5 and M6. The SRAMs' clock pins hang on
 the register tree. Every cell with six or more signal pins gets one site of placement padding on each side.
@@ -675,13 +681,18 @@ SLVT                   28% of instances at most
 power at TT            estimated at about 12 mW of logic and clock plus 27 mW of macros (3.0 mW for each
                        256x64 and 1.5 mW for each 64x64); the macro figures rest on typical-only views
 static IR drop         2.5% per rail, at the block's M9 pins
-throughput             995 coefficients per lane per 1,000 cycles or better over the workload
+throughput             995 coefficients per lane per 1,000 cycles or better over the workload, in which every
+                       lane starts a CTU every 13,888 coefficients (the 8K60 CTU period of one of the two CTU
+                       pipelines at 850 MHz), all lanes together, with every output ready. The testbench
+                       measures it in its ``workload`` run.
 =====================  =====================================================================================
 
 RTL freeze
 ----------
 
-The RTL is frozen at commit 860c0eb, the last commit that changed ``rtl/``, with the outline of the *Outline*
-section: a die of 263.466 x 188.190 um. The clock tree, routing and sign-off runs build on that RTL. From the
-freeze on, a change to ``rtl/`` needs a reason from a report, a design review finding or a failing test, and
-its commit states that reason.
+The RTL was frozen at commit 860c0eb. The freeze fixed the outline of the *Outline* section, a die of 263.466 x
+188.190 um with the core 1.35 um inside it. The flow configuration gives both boxes, in um from the lower left
+to the upper right corner (``DIE_AREA`` = ``0 0 263.466 188.190``, ``CORE_AREA`` = ``1.35 1.35 262.116 186.840``),
+and the floorplan check compares the die and core boxes of the database exactly with them. After the freeze, a
+change to ``rtl/`` needs a reason from a report, a design review finding or a failing test, and its commit
+states that reason.

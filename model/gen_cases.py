@@ -2,6 +2,7 @@
 """Testbench vector generator."""
 
 import argparse
+import contextlib
 import dataclasses
 import filecmp
 import math
@@ -11,10 +12,11 @@ import sys
 import tempfile
 import time
 
+import rdoq_model
 from rdoq_model import (
-    CLASS_NUMBER, CONTEXTS, NO_BLOCK, OPT_E, OPTION_NAMES, ContextStore, Header, block_beats, class_fields_of,
-    pack_state, rate_index, rate_table_from_indexes, reset_rate_table, run_block, scan_order, split_stream,
-    trace_block)
+    CLASS_NUMBER, CONTEXTS, LAST_GROUP, NO_BLOCK, OPT_E, OPTION_NAMES, ContextStore, Header, block_beats,
+    class_fields_of, pack_state, rate_index, rate_table_from_indexes, reset_rate_table, run_block, scan_order,
+    split_stream, trace_block)
 
 LANES = 2
 ROOT = os.path.normpath(os.path.join(os.path.dirname(os.path.abspath(__file__)), ".."))
@@ -332,6 +334,102 @@ def case_last_position(table_states):
                 lanes, states=states)
 
 
+@contextlib.contextmanager
+def chroma_last_shift_of_size():
+    """Model with the earlier chroma last-position rule, sh = log2 size - 2 (3 on a 32 axis)."""
+    kept = rdoq_model.last_prefix_contexts
+
+    def earlier(comp, log2_size, axis):
+        if comp == 0:
+            return kept(comp, log2_size, axis)
+        base = 198 if axis == 0 else 201
+        return tuple(base + (i >> (log2_size - 2)) for i in range(LAST_GROUP[(1 << log2_size) - 1]))
+
+    rdoq_model.last_rates.cache_clear()
+    rdoq_model.last_prefix_contexts = earlier
+    try:
+        yield
+    finally:
+        rdoq_model.last_prefix_contexts = kept
+        rdoq_model.last_rates.cache_clear()
+
+
+def state_at_rate(rng, rate):
+    """A state whose rate index is the given one, with random windows."""
+    return pack_state(rate * 8 + rng.randint(0, 7), rate * 128 + rng.randint(0, 127), rng.randint(1, 6),
+                      rng.randint(3, 10))
+
+
+def case_last_chroma(table_states):
+    """Chroma blocks with a 32 axis whose last x or y lies in groups 4 to 9."""
+    rng = random.Random(1012)
+
+    # No two of these rate indexes are equal or add up to 127, so no two of the contexts 198 to 203 have the
+    # same bits0 + bits1, and a bin moved between them changes the rate.
+    rates = {198: 24, 199: 101, 200: 47, 201: 112, 202: 33, 203: 86}
+    states = list(table_states)
+    for context, rate in rates.items():
+        states[context] = state_at_rate(rng, rate)
+    table = rate_table_from_indexes([rate_index(s) for s in states])
+
+    shapes = [(5, 2), (5, 3), (5, 4), (5, 5), (2, 5), (3, 5), (4, 5)]
+    long_values = [4, 5, 7, 10, 14, 19, 26, 31, 6, 12, 17, 23, 29, 9]
+    lanes = [[] for _ in range(LANES)]
+    loads = [0] * LANES
+    index = 0
+    for comp in (1, 2):
+        for log2_w, log2_h in shapes:
+            x = long_values[index % 14] if log2_w == 5 else rng.randrange(1 << log2_w)
+            y = long_values[(index + 5) % 14] if log2_h == 5 else rng.randrange(1 << log2_h)
+            index += 1
+            top = scan_order(log2_w, log2_h).index((x, y))
+
+            # a strong coefficient at (x, y) as the last, sparse small ones below it, checked to start there
+            # and to give another result under the earlier rule
+            for _ in range(50):
+                header = Header(log2_w, log2_h, comp, shift=8, scale=256, mu=rng.randint(20000, 65535),
+                                reserved=rng.randint(0, 15))
+                u = [rng.choice([0, 0, 0, rng.randint(4, 30)]) if n < top else 0 for n in range(header.size)]
+                u[top] = rng.randint(40, 160)
+                coeffs = coefficients_from_u(rng, header, u)
+                result = trace_block(header, coeffs, table)
+                if result.zero or result.path[-1][0] != top:
+                    continue
+                with chroma_last_shift_of_size():
+                    earlier = run_block(header, coeffs, table)
+                if earlier[1] != result.cost:
+                    break
+            else:
+                raise RuntimeError(f"no {1 << log2_w}x{1 << log2_h} chroma block at ({x}, {y}) tells the rules apart")
+            lane = loads.index(min(loads))
+            lanes[lane].append((header, coeffs))
+            loads[lane] += header.size
+    for lane in lanes:
+        lane[0] = with_ctu_start(lane[0])
+    return Case("last_chroma", "chroma blocks with a 32 axis whose last x or y lies in 4 to 31, contexts 198 to "
+                "203 at distinct rates", lanes, states=states)
+
+
+def case_last_chroma_x4():
+    """One 32x4 Cb block whose last position is (4, 0), on a flat table with contexts 198 and 199 apart."""
+    states = [0x74800200] * CONTEXTS
+    states[198] = 0x74100040
+    states[199] = 0x74F003C0
+    header = Header(5, 2, 1, scale=1, mu=0xFFFF)
+    coeffs = [0] * header.size
+    coeffs[111] = 300
+    start = Header(2, 2, NO_BLOCK, ctu_start=1)
+    lanes = [[(start, [0, 0, 0]), (header, coeffs)], [(start, [0, 0, 0])]]
+
+    # the prefix of x = 4 ends with its bin of 0 on context 199, which the earlier rule put on 198
+    table = rate_table_from_indexes([rate_index(s) for s in states])
+    assert run_block(header, coeffs, table)[1] == 0x8000_0000_06E6
+    with chroma_last_shift_of_size():
+        assert run_block(header, coeffs, table)[1] == 0x8000_0000_0666
+    return Case("last_chroma_x4", "a 32x4 Cb block with its last level at (4, 0) and contexts 198 and 199 at rate "
+                "indexes 8 and 120", lanes, states=states)
+
+
 def case_sequences():
     rng = random.Random(1007)
 
@@ -427,6 +525,8 @@ def build_cases():
         case_workload(),
         case_ctu_bins(),
         case_last_position(directed_states),
+        case_last_chroma(directed_states),
+        case_last_chroma_x4(),
     ]
 
 
@@ -537,7 +637,7 @@ def generate(directory):
     for case in cases:
         beats, sections = write_case(case, directory)
         blocks = sum(1 for lane in case.lanes for header, _ in lane if header.is_block)
-        print(f"gen_cases: {case.name:<10} {blocks:4d} blocks {beats:6d} beats {sections:4d} section(s) "
+        print(f"gen_cases: {case.name:<14} {blocks:4d} blocks {beats:6d} beats {sections:4d} section(s) "
               f"at {time.time() - start:.1f} s")
     size = sum(os.path.getsize(os.path.join(directory, name)) for name in os.listdir(directory))
     print(f"gen_cases: wrote {directory} ({size / 1e6:.2f} MB) in {time.time() - start:.1f} s")

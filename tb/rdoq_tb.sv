@@ -296,9 +296,13 @@ module rdoq_tb;
     p1 = int'(state[23:10]);
     w0 = int'(state[27:24]);
     w1 = int'(state[31:28]);
-    p0 = p0 + ((value ? 1023 - p0 : -p0) >>> w0);
-    p1 = p1 + ((value ? 16383 - p1 : -p1) >>> w1);
+    p0 = p0 - (p0 >> w0) + ((value ? 1023 : 0) >> w0);
+    p1 = p1 - (p1 >> w1) + ((value ? 16383 : 0) >> w1);
     return {state[31:24], p1[13:0], p0[9:0]};
+  endfunction
+
+  function automatic int rate_index(logic [31:0] state);
+    return (int'(state[9:0]) * 16 + int'(state[23:10])) / 256;
   endfunction
 
   // A block is named by the lane of its vector files and its header index there, so any lane can send it.
@@ -932,9 +936,13 @@ module rdoq_tb;
   endtask
 
   // load only the contexts whose states differ from the loaded ones
+  // Right after a core reset the shadow array holds rate index 64 everywhere, so a context whose state has that
+  // rate index gives the case's table unloaded. Its macro word stays unknown, which no block reads.
   task automatic ensure_states();
     int changed;
-    if (shadow_table != 0) begin
+    bit after_reset;
+    after_reset = shadow_table == TABLE_RESET;
+    if (shadow_table != 0 && !after_reset) begin
       load_states();
       return;
     end
@@ -942,6 +950,7 @@ module rdoq_tb;
     fast_pclk(1'b1);
     for (int x = 0; x < CONTEXTS; x++) begin
       if (loaded_states[x] === state_mem[x]) continue;
+      if (after_reset && rate_index(state_mem[x]) == 64) continue;
       write_context(x, state_mem[x]);
       loaded_states[x] = state_mem[x];
       changed++;
@@ -1221,7 +1230,8 @@ module rdoq_tb;
   endtask
 
   // ------------------------------------------------------------------------
-  // directed blocks: all zero, near zero, greater-than class, skip, last level 1, last positions
+  // directed blocks: chroma last positions on a 32 axis, all zero, near zero, greater-than class, skip, last
+  // level 1, last positions
 
   // spread the blocks of both lanes' files over the lanes by beat count, each lane opening with a CTU start
   task automatic queue_balanced();
@@ -1244,10 +1254,13 @@ module rdoq_tb;
   endtask
 
   task automatic test_directed();
-    string names [5];
-    names = '{"zero", "gt_class", "skip", "last_one", "last_pos"};
+    string names [7];
+    string only;
+    names = '{"last_chroma_x4", "zero", "gt_class", "skip", "last_one", "last_pos", "last_chroma"};
+    if (!$value$plusargs("case=%s", only)) only = "";
     traffic(0, 0, 1000, 1000, 1000, 1000);
     foreach (names[i]) begin
+      if (only != "" && only != names[i]) continue;
       load_case(names[i]);
       ensure_states();
       queue_balanced();
@@ -1630,7 +1643,86 @@ module rdoq_tb;
       apb_check(REG_CONTEXT + 12'(4*100), context_model[100], "context 100 after back-to-back bins");
       apb_check(REG_CONTEXT + 12'(4*101), context_model[101], "context 101 after back-to-back bins");
     end
+    test_context_updates();
     apb_check(REG_SCRATCH, 32'h0123_4567, "SCRATCH at the end");
+  endtask
+
+  // ------------------------------------------------------------------------
+  // context updates with 1s below the window shifts
+
+  task automatic send_bin_list();
+    bin_next = 0;
+    bin_mode = BINS_LIST;
+    while (bin_next < bin_list_count) @(posedge clk);
+    wait_clk(5);
+    bin_mode = BINS_IDLE;
+  endtask
+
+  task automatic test_context_updates();
+    int contexts [14];
+    logic [7:0] windows [14];
+    int bin_counts [14];
+    contexts = '{4, 5, 31, 64, 65, 127, 128, 130, 131, 170, 199, 200, 206, 207};
+    windows = '{8'h21, 8'h74, 8'h42, 8'h63, 8'h85, 8'hA6, 8'hC7, 8'hD8, 8'hE9, 8'hFA, 8'hFF, 8'hB0, 8'h0C, 8'h2F};
+
+    // check one bin of 0 on 500, 8000 with shifts 4, 7: p0 falls by 500 >> 4 = 31, p1 by 8000 >> 7 = 62
+    write_context(5, 32'h747D_01F4);
+    bin_list_count = 1;
+    bin_list[0] = 11'h005;
+    send_bin_list();
+    apb_check(REG_CONTEXT + 12'h014, 32'h747C_09D5, "context 5 after one bin of 0");
+    if (context_model[5] !== 32'h747C_09D5)
+      fail($sformatf("bench model gives %08h for context 5 after one bin of 0, expected 747c09d5", context_model[5]));
+
+    // load odd estimates under every pair of window shifts
+    fast_pclk(1'b1);
+    foreach (contexts[k]) begin
+      logic [31:0] state;
+      state = {windows[k], 14'(draw(RNG_MAIN)) | 14'h1, 10'(draw(RNG_MAIN)) | 10'h1};
+      if (contexts[k] == 5) state = 32'h747D_01F4;
+      write_context(contexts[k], state);
+      bin_counts[k] = 0;
+    end
+    fast_pclk(1'b0);
+
+    // send bins in rounds: single, back to back, to both contexts of a word, with idle cycles between
+    bin_list_count = 0;
+    for (int round = 0; round < 8; round++) begin
+      foreach (contexts[k]) begin
+        bit value;
+        value = round == 3 || (round == 5 && k % 2 == 0);
+        repeat (round == 1 ? 2 : 1) begin
+          bin_list[bin_list_count] = {2'b00, value, 8'(contexts[k])};
+          bin_list_count++;
+          bin_counts[k]++;
+        end
+        if (round == 4 && k % 3 == 0) begin
+          bin_list[bin_list_count] = 11'h400;
+          bin_list_count++;
+        end
+      end
+    end
+    send_bin_list();
+    fast_pclk(1'b1);
+    foreach (contexts[k])
+      apb_check(REG_CONTEXT + 12'(4*contexts[k]), context_model[contexts[k]],
+                $sformatf("context %0d (w0 %0d, w1 %0d) after %0d bins", contexts[k], windows[k][3:0],
+                          windows[k][7:4], bin_counts[k]));
+    fast_pclk(1'b0);
+    note($sformatf("apb: %0d contexts with shifts 0 to 15 read back after %0d bins", $size(contexts),
+                   bin_list_count));
+
+    // run bins of 0 until both estimates stop at 2^w - 1
+    write_context(5, 32'h747D_01F4);
+    write_context(130, 32'h53FF_FFFF);
+    bin_list_count = 1024;
+    for (int i = 0; i < bin_list_count; i++) bin_list[i] = {3'b000, 8'(i % 4 == 3 ? 130 : 5)};
+    send_bin_list();
+    apb_check(REG_CONTEXT + 12'h014, 32'h7401_FC0F, "context 5 after 768 bins of 0");
+    apb_check(REG_CONTEXT + 12'(4*130), 32'h5300_7C07, "context 130 after 256 bins of 0");
+    if (context_model[5] !== 32'h7401_FC0F || context_model[130] !== 32'h5300_7C07)
+      fail($sformatf("bench model gives %08h and %08h after the runs of 0 bins", context_model[5],
+                     context_model[130]));
   endtask
 
   // ------------------------------------------------------------------------
@@ -2103,6 +2195,7 @@ module rdoq_tb;
       "credit": test_credit();
       "ctu": test_ctu();
       "apb": test_apb();
+      "context_updates": test_context_updates();
       "reset_traffic": test_reset_traffic();
       "reset_cross": test_reset_cross();
       "reset_power": test_reset_power();

@@ -169,6 +169,24 @@ rule. The trunk check found its clock root on M4, 4.31 um from the nearest pin:
    clknet_0_clk on M4, 1.54 um from its nearest pin, at 2.976 4.080
    MISS  no trunk wire below M5 beyond pin access (7 of 75 M1 to M4 shapes beyond 1.00 um)
 
+``check-floorplan`` compares the die and core boxes of the database, and the ``DIE_AREA`` and ``CORE_AREA`` of
+the flow configuration, exactly with the boxes fixed at RTL freeze. It was run with ``--stage floorplan`` on the
+floorplan database of run signoff-r4 (0 misses), on a copy of it with the die set to 262.710 x 187.650 um, the
+die that the outline arithmetic gives for a mapped area 0.5% below that of run place-h3r, and, on the first
+database, with ``CORE_AREA`` of a copied flow configuration one row lower at the top:
+
+.. code-block:: text
+
+   MISS  die 0.000 0.000 262.710 187.650 um (frozen 0.000 0.000 263.466 188.190)
+   ok    die 262.710 x 187.650 um, aspect 1.400 (1.4)
+   10 misses
+
+   MISS  flow configuration CORE_AREA = 1.35 1.35 262.116 186.570
+   1 misses
+
+The smaller die passes the aspect check. Its other nine misses are the keep-out, whose nominal box moves with
+the die while its blockages and supply wires stay.
+
 Not checked
 -----------
 

@@ -102,3 +102,5 @@ trunk-make-1,2026-12-27,732b474,make signoff on a clean checkout with signoff-r2
 signoff-r3,2026-12-27,938f5eb,make signoff on a clean checkout,6.3,0,4.6,0,0,21893.9,166086,"make signoff with no swap, 14 threads, TRUNK_ROUTE on and the ECO route session with held nets as blockages: SIGNOFF PASS with 27 passed (lock not compared: no locked limits beside the clean checkout; frozen, antenna, rebuilt, levels, faults, record not applicable), pending list empty; setup +6.3 ps SS, hold +11.3/+7.2/+4.6 ps SS/TT/FF, sign-off skew 64.3 ps, IR 1.90%, 79.98 mW; trunk route 100.7 min, held route peak 37.4 GB; ECO 37.5 min, 72 nets in two rounds, 0 markers; all seven own checks pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 nets above M6; skew 68.3/49.9/41.8 ps; SLVT 19.12%); see signoff-r3.rst"
 lock-r3,2026-12-27,938f5eb,signoff run --only lock from a checkout beside the locked limits,,,,,,,,"own output folder: PASS lock 2 of 2 items passed; the signoff folder is the same as that of 938f5eb"
 release-r3,2026-12-27,938f5eb,release bars on signoff-r3's database,6.3,0,4.6,0,0,21893.9,166086,"signoff run --release from a checkout beside the locked limits, 12 cores beside the views, 1402 s, own output folder, no --record: SIGNOFF PASS with 29 passed (lock 2 of 2, record 19 of 19 against signoff-r3's runs/signoff.csv)"
+ci-y,2026-12-27,ad78606,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 2762 s at nice 10 beside signoff-r4 on 14 threads (clock tree and global route); check-floorplan on the placement without setup repair: outline as frozen, 53.07% utilization"
+signoff-r4,2026-12-27,da540f2 (ad78606 from placement on),make signoff on a clean checkout (stopped in the clock trunk route),0.0,0,10.0,0,,,144954,"first layout of the H.266 context-update and chroma last-position repair with the outline fixed in the flow configuration; 14 threads, no swap; stages 1.5 to 2.6 times as long as signoff-r3's (clock tree 98.3 min, its hold repair 4418 s; global route 74.7 min); after global route setup 0.0 ps SS, hold +18.7/+10.0 ps SS/FF, no overflow, no slew/cap/fanout violation; stopped at 01:12 UTC after 4 h 53 min, in pass 1 of the trunk route on M5/M6 (escapes of 5163 trunk pins done in 51 min with 0 violations; 2313 violations after pass 0 of the trunk route); slack, hold and cells are global-route figures, cells are the synthesized count; see signoff-r4.rst"

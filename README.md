@@ -21,11 +21,21 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 ## Status
 
-Every figure below comes from run `signoff-r3`, one `make signoff` of commit 938f5eb from a clean checkout on a
-machine with no swap (`runs/signoff-r3.rst`, `runs/signoff.csv`), unless another run is named. The commit that
-records that run differs from 938f5eb only in records, documents and the picture, so `make signoff` builds the
-same block from it. The RTL is frozen at commit 860c0eb (outline 263.466 x 188.190 um; see the specification's
-*RTL freeze* section).
+The RTL at this commit is **not signed off**. Commit da540f2 changed the context update and the chroma
+last-position contexts to those of ITU-T H.266 (see the specification's *Context store* and *Last position*
+sections), and its layout run, signoff-r4, was stopped in the clock trunk route because the stages ran about
+twice as slowly as in signoff-r3 and could not have finished in the time available (`runs/signoff-r4.rst`).
+That run reached global routing with setup met at SS, hold +18.7 ps at SS and +10.0 ps at FF, and no overflow.
+No routed database, sign-off, own check on a routed database or view exists for this RTL. The testbench,
+coverage and mutants pass on it (sign-off's `bench`, `coverage` and `mutants`, run with the testbench commit
+e804a72).
+
+The layout figures below come from run `signoff-r3`, one `make signoff` of commit 938f5eb from a clean
+checkout on a machine with no swap (`runs/signoff-r3.rst`, `runs/signoff.csv`), unless another run is named.
+That run built the RTL before the H.266 repair. The throughput, cost latency and coverage rows are the same
+for this commit's RTL (sign-off's `bench` and `coverage` with the testbench of commit e804a72). The RTL freeze
+(commit 860c0eb) fixed the outline, a die of 263.466 x 188.190 um, which the flow configuration gives and
+`check-floorplan` compares exactly (see the specification's *RTL freeze* section).
 
 The sign-off command gave **SIGNOFF PASS** for `rdoq` on that run's repaired database, with 27 checks passed
 (lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the pending list is empty. The
@@ -34,8 +44,8 @@ checkout beside the locked limits, with the same `signoff/` folder, passed (run 
 `place-check`, `check-floorplan`, `check-scan`, `check-xprop`, `check-skew`, `check-slvt` and `check-rules`
 all pass on it, and the views and their checks pass. Under the release bars,
 `signoff run --release` on the same database, from a checkout beside the locked limits, gave SIGNOFF PASS with 29
-checks passed, `lock` and `record` among them (run release-r3). The block is therefore **signed off** at the
-specification's targets.
+checks passed, `lock` and `record` among them (run release-r3). The block of commit 938f5eb is therefore
+signed off at the specification's targets, and the block of this commit is not.
 
 The clock trunks are routed ahead of the other nets by default (`TRUNK_ROUTE = 1`, `flow/trunk/`;
 `runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5 stub; the trunks
@@ -74,8 +84,16 @@ Closed:
 - Specification, interface and design review table (`doc/`), with every review finding's test.
 - Bit-exact reference model and its generated vectors; RTL of every unit at full size with `LANES` = 2; RTL
   freeze declared.
-- Testbench: twelve runs, all passing against the model on RTL and on the synthesized and final netlists
-  (sign-off `gatesim`); coverage and mutants pass, both in CI.
+- Context update and chroma last-position contexts as ITU-T H.266 defines them, in the RTL, the
+  specification, the model and its vectors. The `apb` run reads back contexts after bins of 0 to states with
+  1s below the window shift, and the `directed` run's `last_chroma` and `last_chroma_x4` cases check chroma
+  blocks with a 32 axis whose last x or y lies in 4 to 31. Both fail on the RTL before the repair (testbench
+  commit e804a72).
+- The outline fixed at RTL freeze is given in the flow configuration, and `check-floorplan` compares the die
+  and core boxes exactly with it (`runs/own-checks.rst`).
+- Testbench: twelve runs, all passing against the model on RTL, on the synthesized and final netlists of
+  signoff-r3, and on the synthesized netlist of signoff-r4 (sign-off `gatesim`, `runs/signoff-r4.rst`);
+  coverage and mutants pass, both in CI.
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
   functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
@@ -96,11 +114,24 @@ Closed:
   `runs/eco-skew.rst`); it adds delay cells where hold is below 5 ps; and it routes its nets with every other
   net held as routing blockages, checks them with the router's rule check, and routes again with them each
   held net found in or near a marker (`runs/eco-drc.rst`).
-- Sign-off: SIGNOFF PASS for `rdoq` with an empty pending list and every own check passing, from one `make
-  signoff` on a clean checkout with no swap (run signoff-r3).
+- Sign-off of the RTL before the H.266 repair: SIGNOFF PASS for `rdoq` with an empty pending list and every
+  own check passing, from one `make signoff` on a clean checkout with no swap (run signoff-r3).
 - Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
 
-Open (weaknesses and notes, none of them a miss of a check):
+Open:
+
+- Layout and sign-off of this commit's RTL. Run signoff-r4 reached global routing and was stopped in the
+  clock trunk route (`runs/signoff-r4.rst`). Its databases up to global routing were kept outside the
+  checkout, so a later run can start from the trunk route if they are still there. At signoff-r4's pace a
+  whole `make signoff` would take more than eight hours on this machine.
+- The interface bounds the stream outputs from the second `clk` edge after `rst_n` falls, but no constraint
+  holds `pready` low from the second `pclk` edge after `presetn` falls. `presetn` to `pready` is cut for setup
+  (the *Halimede RDOQ interface*, *Resets*, states only the first edge).
+- The testbench fails any stream transfer at an edge while `rst_n` is low. This holds in a zero-delay
+  simulation, but a timed netlist simulation could show a transfer at the first edge, which the interface
+  allows.
+
+Weaknesses and notes of signoff-r3, none of them a miss of a check:
 
 - The trunk route on M5 and M6 ends with one router violation: a trunk wire runs 24 nm from the stub of a
   trunk net with the tree's double-spacing rule, at the kit's minimum spacing but half that rule's
@@ -135,7 +166,7 @@ The project needs these tools and packages:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 0432f9d took 1,390 s (23.2 min) with nothing else running (run ci-x; ci-v, commit f94a12b: 1,219 s) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit ad78606 took 2,762 s (46 min) at low priority beside a layout run on 14 threads (run ci-y; ci-x, commit 0432f9d: 1,390 s with nothing else running) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1`, the default, routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`; see Status), and `TRUNK_ROUTE=0` leaves every net to the router |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
@@ -143,7 +174,7 @@ The project needs these tools and packages:
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
 | `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 46 min in run signoff-r3 with no swap, the clock trunk route 1 h 41 min at a peak of 37.4 GB (5 h 0 min in signoff-r2 with the router's route of every net) |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
-| `make check-floorplan` | holds the placed design to the floorplan and scan targets |
+| `make check-floorplan` | holds the placed design to the frozen outline and to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |
 | `python3 model/gen_cases.py` | regenerates the testbench's vectors in `tests/cases/` from the model |
 | `signoff run signoff/rdoq.toml --only lock,design,bench` | the testbench on the RTL |

@@ -24,11 +24,29 @@ run() {
   grep 'DRT-0199' "$work/$log" | tail -1 || true
 }
 
+# The escapes depend only on the global route and the two scripts that make them. As make
+# does for a stage, they are kept when every output of the step is newer than those inputs
+# and the escape route left no violation (an empty rule report), so that a restart after a
+# stop in a later step does not route them again.
+escapes_current() {
+  local f
+  for f in design.def escapes.txt trunk_nets.txt escape_routed.odb escape_routed.def escape_drc.rpt; do
+    [[ -f $work/$f ]] || return 1
+    [[ $work/$f -nt $results/5_1_grt.odb && $work/$f -nt $here/trunk_escape.py && $work/$f -nt $here/trunk_pass.tcl ]] \
+      || return 1
+  done
+  [[ ! -s $work/escape_drc.rpt ]] && grep -q 'DRT-0180' "$work/escape_route.log"
+}
+
 echo "trunk_steps: escape every trunk pin to an M5 stub"
-run escape.log openroad -python -exit -no_splash "$here/trunk_escape.py" "$results/5_1_grt.odb" "$work/escape.odb" \
-  "$work/escapes.txt" --nets "$work/trunk_nets.txt" --def "$work/design.def"
-run escape_route.log env TRUNK_DB="$work/escape.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M2-M5 \
-  TRUNK_DRC="$work/escape_drc.rpt" TRUNK_ROUTED="$work/escape_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+if escapes_current; then
+  echo "trunk_steps: escapes newer than the global route and their scripts, with no violation; kept"
+else
+  run escape.log openroad -python -exit -no_splash "$here/trunk_escape.py" "$results/5_1_grt.odb" "$work/escape.odb" \
+    "$work/escapes.txt" --nets "$work/trunk_nets.txt" --def "$work/design.def"
+  run escape_route.log env TRUNK_DB="$work/escape.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M2-M5 \
+    TRUNK_DRC="$work/escape_drc.rpt" TRUNK_ROUTED="$work/escape_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+fi
 
 echo "trunk_steps: route the trunk nets on M5 and M6"
 run upper.log openroad -python -exit -no_splash "$here/trunk_upper.py" "$results/5_1_grt.odb" \

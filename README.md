@@ -10,7 +10,7 @@ table that both lanes read. The block holds eight `fakeram_256x64` survivor and 
 
 ![Routed layout of rdoq with the M5 to M9 supply straps hidden](doc/images/rdoq_routed.png)
 
-*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r3`, drawn by `flow/image.tcl` with the M5 to M9
+*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r5`, drawn by `flow/image.tcl` with the M5 to M9
 layers hidden (the clock trunks on M5 and M6 with them): the survivor and index banks along the east edge, the
 context macros at the north edge, the process-monitor keep-out on the south edge, and the signal routing on M2
 to M4 over the cells.*
@@ -21,63 +21,58 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 ## Status
 
-The RTL at this commit is **not signed off**. Commit da540f2 changed the context update and the chroma
-last-position contexts to those of ITU-T H.266 (see the specification's *Context store* and *Last position*
-sections), and its layout run, signoff-r4, was stopped in the clock trunk route because the stages ran about
-twice as slowly as in signoff-r3 and could not have finished in the time available (`runs/signoff-r4.rst`).
-That run reached global routing with setup met at SS, hold +18.7 ps at SS and +10.0 ps at FF, and no overflow.
-No routed database, sign-off, own check on a routed database or view exists for this RTL. The testbench,
-coverage and mutants pass on it (sign-off's `bench`, `coverage` and `mutants`, run with the testbench commit
-e804a72).
+The RTL at this commit is **not signed off**. Its layout, run signoff-r5, gave **SIGNOFF FAIL** with 27 checks
+passed and one failed: `routing` reports one corner-spacing marker on M5 between two clock trunk nets,
+`clknet_leaf_10_clk` and `delaynet_54_clk` (`runs/signoff-r5.rst`; listed in `signoff/pending`). Every other
+check that applies passed, `lock` among them, and so did every own check and the floorplan checks.
 
-The layout figures below come from run `signoff-r3`, one `make signoff` of commit 938f5eb from a clean
-checkout on a machine with no swap (`runs/signoff-r3.rst`, `runs/signoff.csv`), unless another run is named.
-That run built the RTL before the H.266 repair. The throughput, cost latency and coverage rows are the same
-for this commit's RTL (sign-off's `bench` and `coverage` with the testbench of commit e804a72). The RTL freeze
-(commit 860c0eb) fixed the outline, a die of 263.466 x 188.190 um, which the flow configuration gives and
-`check-floorplan` compares exactly (see the specification's *RTL freeze* section).
+Commit da540f2 changed the context update and the chroma last-position contexts to those of ITU-T H.266 (see
+the specification's *Context store* and *Last position* sections). Run signoff-r4, a `make signoff` of that
+commit from an empty build folder beside the locked limits, built synthesis to global routing and was stopped
+in the clock trunk route, since its machine ran the stages 1.5 to 2.8 times as slowly as signoff-r3's
+(`runs/signoff-r4.rst`). Run signoff-r5 is `make signoff` again in the same checkout and build folder, moved
+forward to commit 9e9f735, whose changes after da540f2 are no input of the stages up to global routing: it
+kept signoff-r4's databases and pin escapes and ran the trunk route, the ECO, sign-off with `--record`, the
+own checks and the views. The layout figures below come from signoff-r5 (`runs/signoff.csv`) unless another
+run is named. The RTL freeze (commit 860c0eb) fixed the outline, a die of 263.466 x 188.190 um, which the
+flow configuration gives and `check-floorplan` compares exactly (see the specification's *RTL freeze*
+section).
 
-The sign-off command gave **SIGNOFF PASS** for `rdoq` on that run's repaired database, with 27 checks passed
-(lock, frozen, antenna, rebuilt, levels, faults and record not applicable), and the pending list is empty. The
-clean checkout had no locked limits beside it, so that run compared no lock; `signoff run --only lock` from a
-checkout beside the locked limits, with the same `signoff/` folder, passed (run lock-r3). The own checks
-`place-check`, `check-floorplan`, `check-scan`, `check-xprop`, `check-skew`, `check-slvt` and `check-rules`
-all pass on it, and the views and their checks pass. Under the release bars,
-`signoff run --release` on the same database, from a checkout beside the locked limits, gave SIGNOFF PASS with 29
-checks passed, `lock` and `record` among them (run release-r3). The block of commit 938f5eb is therefore
-signed off at the specification's targets, and the block of this commit is not.
+The RTL before the H.266 repair (commit 938f5eb) was signed off: SIGNOFF PASS from one `make signoff` on a
+clean checkout (run signoff-r3, 27 checks passed, every own check passing) and under the release bars (run
+release-r3, 29 checks passed). The repair changed the RTL, so that sign-off does not stand for this commit.
 
 The clock trunks are routed ahead of the other nets by default (`TRUNK_ROUTE = 1`, `flow/trunk/`;
 `runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5 stub; the trunks
 are routed on M5 and M6 alone between the stubs; the other nets are routed with the trunk wiring held as
 routing blockages; and a rule-check step routes again the few signal nets in markers against the trunks. The
 ECO's route session holds the other nets as routing blockages too, since the router does not judge corner
-spacing against held special wires (`runs/eco-drc.rst`). In signoff-r3 the trunk route took 100.7 min in
-place of the router's route of every net (91.6 min in signoff-r2), at a peak of 37.4 GB in the held route, and
-`check-rules` found 0 of 45,426 trunk shapes on M1 to M4 beyond pin access and no trunk net above M6. Release
-1.0 (run signoff-r2, commit bf74f4e, `doc/release_notes.rst`) was built with the router's own route of the
-trunks (`TRUNK_ROUTE=0`), which misses `check-rules` (1,060 shapes, 33 nets on M7).
+spacing against held special wires (`runs/eco-drc.rst`). In signoff-r5 the trunk route took 162.6 min with
+the escapes kept from signoff-r4 (100.7 min in signoff-r3 on a faster machine), at a peak of 37.7 GB in the
+held route, and `check-rules` found 0 of 46,352 trunk shapes on M1 to M4 beyond pin access and no trunk net
+above M6. Release 1.0 (run signoff-r2, commit bf74f4e, `doc/release_notes.rst`) was built with the router's
+own route of the trunks (`TRUNK_ROUTE=0`), which misses `check-rules` (1,060 shapes, 33 nets on M7).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: setup +6.3 ps at SS, +225.0 ps TT, +314.8 ps FF in the functional mode; the shift mode +947.7 ps at SS | sign-off `slack` |
-| hold at SS, TT and FF | 0 | met: +11.3 ps SS and +7.2 ps TT (`u_lane[0].u_front_end.hold0_magnitude[14]` to a scan flop's input), +4.6 ps FF (`coef_data[21]` to `u_lane[0].u_front_end.skid_tail[21]`), in both modes | sign-off `slack` |
+| core clock at SS | 850 MHz (1.176 ns) | met: setup +11.7 ps at SS, +227.4 ps TT, +319.8 ps FF in the functional mode; the shift mode +835.0 ps at SS | sign-off `slack` |
+| hold at SS, TT and FF | 0 | met: +15.4 ps SS (`pwdata[31]`), +9.1 ps TT (`u_lane[1].u_rate_select.s3_sig_rate[115]`), +1.8 ps FF (write data of `u_lane[0].u_traceback.g_bank[0].u_surv_bank.u_ram`), in both modes | sign-off `slack` |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
 | die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | sign-off `goals` |
-| starting utilization | 53% | 52.92% | `make check-floorplan` |
-| SLVT share | at most 28% | 19.12% | `make check-slvt` |
-| skew, core domain | 80 ps | met: 68.3 ps SS, 49.9 ps TT, 41.8 ps FF (sign-off's own figure 64.3 ps) | `make check-skew` |
-| port skew of `clk` at SS | 58.8 ps | met: 31.8 ps | sign-off `clocks` |
-| static IR drop | 2.5% | 1.90% VDD and 1.78% VSS (estimate, typical-only macro views) | sign-off `ir` |
-| power | estimate | 79.98 mW at TT on the workload | sign-off `power` |
-| clock pin slew at TT | 60 ps | met: 52.6 ps | sign-off `clocks` |
-| data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2903 ns, no pin over | sign-off `electrical` |
-| routing, DRC, LVS | clean | met: no router violation, no DRC marker in the 103 of 513 windows that the deck drew, LVS passes | sign-off `routing`, `drc`, `lvs` |
-| clock trunks on M5 and M6 | rules check | met: 0 of 45,426 trunk shapes on M1 to M4 beyond pin access, no trunk net above M6; the reserved M7 bands and the padding pass | `make check-rules` (`runs/rules-signoff-r3.rst`) |
+| starting utilization | 53% | 53.07% | `make check-floorplan` |
+| SLVT share | at most 28% | 17.38% | `make check-slvt` |
+| skew, core domain | 80 ps | met: 69.8 ps SS, 51.6 ps TT, 43.4 ps FF (sign-off's own figure 66.8 ps) | `make check-skew` |
+| port skew of `clk` at SS | 58.8 ps | met: 20.4 ps | sign-off `clocks` |
+| static IR drop | 2.5% | 1.89% VDD and 1.79% VSS (estimate, typical-only macro views) | sign-off `ir` |
+| power | estimate | 80.15 mW at TT on the workload | sign-off `power` |
+| clock pin slew at TT | 60 ps | met: 44.0 ps | sign-off `clocks` |
+| data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2697 ns, no pin over | sign-off `electrical` |
+| routing, DRC, LVS | clean | **missed**: one router marker (corner spacing on M5 between two trunk nets); no DRC marker in the 103 of 513 windows that the deck drew; LVS passes | sign-off `routing`, `drc`, `lvs` |
+| clock trunks on M5 and M6 | rules check | met: 0 of 46,352 trunk shapes on M1 to M4 beyond pin access, no trunk net above M6; the reserved M7 bands and the padding pass | `make check-rules` (`runs/rules-signoff-r5.rst`) |
 | scan | 8 chains, flushed | 8 chains of 2,355 to 2,356 flops, scan shift simulation passes on the final netlist | `make check-scan` |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
-| detailed router memory | under 40 GB, no swap | 37.4 GB at 14 threads with no swap (the held route of the trunk route) | `make signoff`, run signoff-r3 |
+| detailed router memory | under 40 GB, no swap | **over**: the ECO's route session peaked at 40,681 MB (router's figure) and the machine's used memory at 47,448 of 48,327 MB, no swap; the held route of the trunk route 37.7 GB | `make signoff`, run signoff-r5 |
 
 Closed:
 
@@ -90,10 +85,9 @@ Closed:
   blocks with a 32 axis whose last x or y lies in 4 to 31. Both fail on the RTL before the repair (testbench
   commit e804a72).
 - The outline fixed at RTL freeze is given in the flow configuration, and `check-floorplan` compares the die
-  and core boxes exactly with it (`runs/own-checks.rst`).
-- Testbench: twelve runs, all passing against the model on RTL, on the synthesized and final netlists of
-  signoff-r3, and on the synthesized netlist of signoff-r4 (sign-off `gatesim`, `runs/signoff-r4.rst`);
-  coverage and mutants pass, both in CI.
+  and core boxes exactly with it (`runs/own-checks.rst`); signoff-r5's floorplan holds it.
+- Testbench: twelve runs, all passing against the model on RTL and on the synthesized and final netlists of
+  signoff-r5 (sign-off `gatesim`, 24 of 24 items); coverage and mutants pass, both in CI.
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
   functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
@@ -101,16 +95,17 @@ Closed:
   buffer trees limited to a fanout of 40 (`runs/closure-n1.rst`).
 - Power grid with an M8 and M9 mesh at 5.4 um, M7 pairs in every second band period, M5 straps over the
   macros (run `ir-g1`) and the M1 to M2 rail vias at a 0.54 um pitch.
-- Detailed routing under 40 GB with no swap: the rail vias at the minimum pitch were 4.25 million cuts, which
-  every routing region of a group copied (`runs/drt-memory.rst`).
+- Detailed routing of the held route under 40 GB with no swap: the rail vias at the minimum pitch were 4.25
+  million cuts, which every routing region of a group copied (`runs/drt-memory.rst`).
 - Steps after global routing: data slew repaired with a margin before and after the last timing repair, and
   the scan_in links' hold judged on the global routes.
 - Clock trunks on M5 and M6 (`check-rules`): escapes to fixed M5 stubs, a trunk route on M5 and M6 alone, the
   other nets routed around the trunk wiring held as blockages, and a rule-check step
-  (`runs/trunk-escape.rst`; earlier attempts in `runs/trunk-route.rst`).
+  (`runs/trunk-escape.rst`; earlier attempts in `runs/trunk-route.rst`). A restart keeps the escapes when they
+  are newer than the global route and their scripts and left no violation.
 - ECO stage on the routed database: it reads the committed constraints on the routed tree, so the port budgets
   follow the register that the routed tree gives (`runs/eco-reference.rst`); it balances the clock tree by
-  threshold-voltage swaps of tree cells (eight swaps, core skew 90.8 to 68.3 ps at SS in signoff-r3,
+  threshold-voltage swaps of tree cells (two swaps, core skew 85.0 to 69.9 ps at SS in signoff-r5,
   `runs/eco-skew.rst`); it adds delay cells where hold is below 5 ps; and it routes its nets with every other
   net held as routing blockages, checks them with the router's rule check, and routes again with them each
   held net found in or near a marker (`runs/eco-drc.rst`).
@@ -120,34 +115,40 @@ Closed:
 
 Open:
 
-- Layout and sign-off of this commit's RTL. Run signoff-r4 reached global routing and was stopped in the
-  clock trunk route (`runs/signoff-r4.rst`). Its databases up to global routing were kept outside the
-  checkout, so a later run can start from the trunk route if they are still there. At signoff-r4's pace a
-  whole `make signoff` would take more than eight hours on this machine.
+- Sign-off of this commit's RTL: `routing` fails on one corner-spacing marker on M5 between the trunk nets
+  `clknet_leaf_10_clk` and `delaynet_54_clk` (run signoff-r5, `signoff/pending`). The trunk route's
+  rule-check step found it, and a second marker between two trunk nets on M5 that sign-off does not report,
+  but it routes again only signal nets, and no ECO moves a trunk wire. Why the joined escape and trunk
+  wiring leaves the corner was not looked into.
+- The ECO's route session peaked at 40,681 MB, against 24,452 MB in signoff-r3, and held 6.1 million blockage
+  shapes for 168 nets; with the ECO session beside it the machine had less than 1 GB left. The cause was
+  not found.
+- The hold margin at FF is +1.8 ps, on the write data of a survivor bank; the ECO left
+  `u_lane[1].u_rate_select.s3_sig_rate[115]` at 3.0 ps of hold, with no setup room for a delay cell.
 - The interface bounds the stream outputs from the second `clk` edge after `rst_n` falls, but no constraint
   holds `pready` low from the second `pclk` edge after `presetn` falls. `presetn` to `pready` is cut for setup
   (the *Halimede RDOQ interface*, *Resets*, states only the first edge).
 - The testbench fails any stream transfer at an edge while `rst_n` is low. This holds in a zero-delay
   simulation, but a timed netlist simulation could show a transfer at the first edge, which the interface
   allows.
+- A whole `make signoff` on the machine of signoff-r4 and signoff-r5 takes about ten hours (the stages of
+  both runs added up), more than a working session.
 
-Weaknesses and notes of signoff-r3, none of them a miss of a check:
+Weaknesses and notes of signoff-r5, none of them a miss of a check:
 
-- The trunk route on M5 and M6 ends with one router violation: a trunk wire runs 24 nm from the stub of a
-  trunk net with the tree's double-spacing rule, at the kit's minimum spacing but half that rule's
-  (`runs/trunk-escape.rst`). Sign-off holds such nets to the LEF's spacing, so it passes.
-- The router's rule check reports five markers within single trunk nets where an escape's via stack meets its
-  stub; the shapes there merge into one polygon, and the sign-off deck reports nothing there.
+- The rule-check step's 18 markers on trunk nets: 16 lie within single trunk nets, where an escape's via
+  stack meets its stub or the trunk wiring; the shapes there merge into one polygon, and sign-off reports
+  nothing there. The two others lie between two trunk nets (see Open).
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
-  corners on the router's parasitics (`u_lane[1].u_traceback.written_word[7]` in signoff-r3), sign-off three
-  on its own extraction, and the views' stand-alone SDC its own. All lie near the mean arrival, and the
-  ECO's 5 ps delay-cell margin covered the difference, but the three are not the same register.
-- The hold margin at FF is +4.6 ps, on the input `coef_data[21]`.
-- The ECO's route session now peaks at 24.4 GB (8.3 to 12.2 GB when the other nets were held as special wires);
-  the ECO with the router's own trunk route (`TRUNK_ROUTE=0`) was not run again with this route session.
+  corners on the router's parasitics (`u_lane[0].u_trellis.g_state[1].u_state.saved_metric[32]` in
+  signoff-r5), sign-off three on its own extraction (`u_rate_table.g_copy[0].g_group[4].group_rates[36]`),
+  and the views' stand-alone SDC its own. All lie near the mean arrival, but the three are not the same
+  register.
+- The ECO with the router's own trunk route (`TRUNK_ROUTE=0`) was not run again with the blockage route
+  session.
 - The integration notes' tables (view checks, derates, insertion delay, port timing) are those of release
-  1.0's views (run signoff-r2). signoff-r3 built the views again and both view checks passed on them, but
-  the notes' figures were not measured again, and `make check-views-bad` was not run on these views.
+  1.0's views (run signoff-r2). signoff-r5 built the views again (see its record), but the notes' figures
+  were not measured again, and `make check-views-bad` was not run on these views.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
   1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the
@@ -172,7 +173,7 @@ The project needs these tools and packages:
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 46 min in run signoff-r3 with no swap, the clock trunk route 1 h 41 min at a peak of 37.4 GB (5 h 0 min in signoff-r2 with the router's route of every net) |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 46 min in run signoff-r3 with no swap, the clock trunk route 1 h 41 min at a peak of 37.4 GB (5 h 0 min in signoff-r2 with the router's route of every net); on the slower machine of runs signoff-r4 and signoff-r5 about ten hours, of which signoff-r5, from the trunk route to the views, took 5 h 52 min |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the frozen outline and to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

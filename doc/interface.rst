@@ -82,7 +82,8 @@ APB
 The APB slave follows the AMBA APB protocol with wait states and error response. Accesses to registers in the
 ``pclk`` domain complete with no wait state. Accesses to core registers wait while the request crosses to the
 core and back, which takes three or four wait states at the rated clocks (five or six ``pclk`` cycles with the
-setup phase). A ``CONTEXT`` access can also wait for the bin feed, as the paragraph on ``CONTEXT`` below says.
+setup phase). A write to a read-only register completes at once with ``pslverr``. A ``CONTEXT`` access can also
+wait for the bin feed, as the paragraph on ``CONTEXT`` below says.
 
 Registers
 ---------
@@ -102,7 +103,7 @@ offset     name          domain  access  function
 =========  ============  ======  ======  ================================================================
 
 An access to any other address completes with ``pslverr`` and reads 0. Writes to read-only registers complete
-with ``pslverr`` and change nothing. ``pwdata`` bits that a register does not hold are ignored.
+at once with ``pslverr`` and change nothing. ``pwdata`` bits that a register does not hold are ignored.
 
 Lane ``i`` is busy in ``STATUS`` while it holds a beat or a block, from its first beat until its last level and
 its cost have been taken. A CTU-start header waiting in the input buffer counts.

@@ -158,6 +158,21 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
       }
       odb::dbWire_destroy $wire
     }
+    # With RDOQ_ECO_HOLD_PINS = 1 the held nets' block pins become blockages too.
+    # The clock trunk route gives each trunk net its pin escapes as block pins, and
+    # its route left a corner marker between one net's escape and another's trunk.
+    if { [env_var_equals RDOQ_ECO_HOLD_PINS 1] } {
+      foreach bterm [$net getBTerms] {
+        foreach bpin [$bterm getBPins] {
+          foreach pin_box [$bpin getBoxes] {
+            odb::dbObstruction_create $block [$pin_box getTechLayer] [$pin_box xMin] [$pin_box yMin] \
+              [$pin_box xMax] [$pin_box yMax]
+            incr boxes
+          }
+        }
+        odb::dbBTerm_destroy $bterm
+      }
+    }
     $net setSpecial
     incr held
   }
@@ -208,8 +223,12 @@ if { [env_var_exists_and_non_empty RDOQ_ECO_ROUTE_DIR] } {
   }
   utl::info FLW 931 "Route session: $blocked blockages over earlier corner markers"
 
-  # Route the changed nets
-  set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  # Route the changed nets, on the layers of RDOQ_ECO_LAYERS where it is given
+  if { [env_var_exists_and_non_empty RDOQ_ECO_LAYERS] } {
+    set_routing_layers -signal $::env(RDOQ_ECO_LAYERS) -clock $::env(RDOQ_ECO_LAYERS)
+  } else {
+    set_routing_layers -signal $::env(MIN_ROUTING_LAYER)-$::env(MAX_ROUTING_LAYER)
+  }
   log_cmd global_route -allow_congestion
   log_cmd detailed_route -output_drc $route_dir/drc.rpt -droute_end_iter $::env(DETAILED_ROUTE_END_ITERATION) \
     -verbose 1

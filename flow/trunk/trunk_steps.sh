@@ -48,18 +48,53 @@ else
     TRUNK_DRC="$work/escape_drc.rpt" TRUNK_ROUTED="$work/escape_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
 fi
 
-echo "trunk_steps: route the trunk nets on M5 and M6"
-run upper.log openroad -python -exit -no_splash "$here/trunk_upper.py" "$results/5_1_grt.odb" \
-  "$work/escape_routed.odb" "$work/escapes.txt" "$work/upper.odb"
-run upper_route.log env TRUNK_DB="$work/upper.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M5-M6 \
-  TRUNK_DRC="$work/upper_drc.rpt" TRUNK_ROUTED="$work/upper_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+# The trunk route is kept on the same terms, when it is newer than the escapes and
+# its own scripts; the mend below rewrites it in place.
+upper_current() {
+  local f
+  for f in upper_routed.odb upper_routed.def upper_drc.rpt; do
+    [[ -f $work/$f ]] || return 1
+    [[ $work/$f -nt $work/escape_routed.odb && $work/$f -nt $here/trunk_upper.py && $work/$f -nt $here/trunk_pass.tcl ]] \
+      || return 1
+  done
+  [[ ! -s $work/upper_drc.rpt ]] && grep -q 'DRT-0180' "$work/upper_route.log"
+}
 
+echo "trunk_steps: route the trunk nets on M5 and M6"
+if escapes_current && upper_current; then
+  echo "trunk_steps: trunk route newer than the escapes and its scripts, with no violation; kept"
+else
+  run upper.log openroad -python -exit -no_splash "$here/trunk_upper.py" "$results/5_1_grt.odb" \
+    "$work/escape_routed.odb" "$work/escapes.txt" "$work/upper.odb"
+  run upper_route.log env TRUNK_DB="$work/upper.odb" TRUNK_THREADS="$threads" TRUNK_LAYERS=M5-M6 \
+    TRUNK_DRC="$work/upper_drc.rpt" TRUNK_ROUTED="$work/upper_routed" openroad -exit -no_splash "$here/trunk_pass.tcl"
+fi
+
+# Join escapes and trunk routes and check the whole die for markers between two
+# trunk nets, where one session's wiring meets the other's; route again a trunk
+# net in each and check again, up to TRUNK_MEND_ROUNDS times
 echo "trunk_steps: join escapes and trunk routes, and judge them"
-run merge.log python3 "$here/trunk_merge.py" "$work/design.def" "$work/escape_routed.def" "$work/upper_routed.def" \
-  "$work/escapes.txt" "$work/trunk.def"
-# shellcheck disable=SC2086
-run trunk_import.log openroad -python -exit -no_splash "$here/trunk_import.py" --lef $lefs --def "$work/trunk.def" \
-  --source "$results/5_1_grt.odb" --output "$work/trunk_routed.odb"
+rounds=${TRUNK_MEND_ROUNDS:-3}
+for ((round = 1; ; round++)); do
+  run merge.log python3 "$here/trunk_merge.py" "$work/design.def" "$work/escape_routed.def" "$work/upper_routed.def" \
+    "$work/escapes.txt" "$work/trunk.def"
+  # shellcheck disable=SC2086
+  run trunk_import.log openroad -python -exit -no_splash "$here/trunk_import.py" --lef $lefs --def "$work/trunk.def" \
+    --source "$results/5_1_grt.odb" --output "$work/trunk_routed.odb"
+  run "between_$round.log" env TRUNK_DB="$work/trunk_routed.odb" TRUNK_WORK="$work/between" \
+    TRUNK_NETS="$work/trunk_nets.txt" TRUNK_CHECK_TILES="4 3" TRUNK_REPORT="$work/between_$round.rpt" \
+    TRUNK_MARKERS="$work/between_$round.txt" openroad -exit -no_splash -threads "$threads" "$here/trunk_between.tcl"
+  if [[ ! -s $work/between_$round.txt ]]; then
+    break
+  fi
+  if ((round > rounds)); then
+    echo "trunk_steps: FAIL, markers between trunk nets left after $rounds mends, see $work/between_$round.txt"
+    exit 1
+  fi
+  run "mend_$round.log" env TRUNK_DB="$work/upper_routed.odb" TRUNK_DEF="$work/upper_routed.def" \
+    TRUNK_WORK="$work/mend_$round" TRUNK_MARKERS="$work/between_$round.txt" TRUNK_LAYERS=M5-M6 \
+    openroad -exit -no_splash -threads "$threads" "$here/trunk_mend.tcl"
+done
 run trunk_layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$work/trunk_routed.odb" \
   --nets "$work/trunk_nets.txt"
 run trunk_connected.log openroad -python -exit -no_splash "$here/trunk_connected.py" "$work/trunk_routed.odb" \

@@ -93,6 +93,7 @@ for ((round = 1; ; round++)); do
   fi
   run "mend_$round.log" env TRUNK_DB="$work/upper_routed.odb" TRUNK_DEF="$work/upper_routed.def" \
     TRUNK_WORK="$work/mend_$round" TRUNK_MARKERS="$work/between_$round.txt" TRUNK_LAYERS=M5-M6 \
+    TRUNK_ESCAPES="$work/escapes.txt" TRUNK_STUB_GAP=0.040 \
     openroad -exit -no_splash -threads "$threads" "$here/trunk_mend.tcl"
 done
 run trunk_layers.log openroad -python -exit -no_splash "$here/trunk_layers.py" "$work/trunk_routed.odb" \

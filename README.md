@@ -26,6 +26,16 @@ passed and one failed: `routing` reports one corner-spacing marker on M5 between
 `clknet_leaf_10_clk` and `delaynet_54_clk` (`runs/signoff-r5.rst`; listed in `signoff/pending`). Every other
 check that applies passed, `lock` among them, and so did every own check and the floorplan checks.
 
+The marker lies between two fixed M5 stubs of the pin escapes, on beside tracks with their ends 30 nm apart
+along them, where the kit's M5 corner spacing asks for 40 nm on the diagonal. The trunk steps now check the
+joined escapes and trunks for markers between two trunk nets before the other nets are routed, and mend each:
+a stub end that faces such a marker is cut back, and a trunk net whose own wiring lies in one is routed again
+on M5 and M6 with everything else held (`flow/trunk/trunk_between.tcl`, `flow/trunk/trunk_mend.tcl`). Run
+signoff-r6, `make signoff` of commit ae2bb5d on signoff-r4's databases, found signoff-r5's two markers between
+trunk nets there, mended both (one stub cut back, one net routed again) and found none in a second whole-die
+check (`runs/signoff-r6.rst`). It was stopped before the ECO, so the mended layout has not been through
+sign-off, and the table below is still signoff-r5's.
+
 Commit da540f2 changed the context update and the chroma last-position contexts to those of ITU-T H.266 (see
 the specification's *Context store* and *Last position* sections). Run signoff-r4, a `make signoff` of that
 commit from an empty build folder beside the locked limits, built synthesis to global routing and was stopped
@@ -101,8 +111,11 @@ Closed:
   the scan_in links' hold judged on the global routes.
 - Clock trunks on M5 and M6 (`check-rules`): escapes to fixed M5 stubs, a trunk route on M5 and M6 alone, the
   other nets routed around the trunk wiring held as blockages, and a rule-check step
-  (`runs/trunk-escape.rst`; earlier attempts in `runs/trunk-route.rst`). A restart keeps the escapes when they
-  are newer than the global route and their scripts and left no violation.
+  (`runs/trunk-escape.rst`; earlier attempts in `runs/trunk-route.rst`). Before the other nets are routed, a
+  whole-die check of the joined escapes and trunks finds markers between two trunk nets, and a mend cuts back
+  a stub end or routes a trunk net again on M5 and M6 until none is left (up to three rounds; run
+  signoff-r6). A restart keeps the escapes and the M5/M6 trunk route when they are newer than their inputs
+  and scripts and left no violation.
 - ECO stage on the routed database: it reads the committed constraints on the routed tree, so the port budgets
   follow the register that the routed tree gives (`runs/eco-reference.rst`); it balances the clock tree by
   threshold-voltage swaps of tree cells (two swaps, core skew 85.0 to 69.9 ps at SS in signoff-r5,
@@ -115,11 +128,14 @@ Closed:
 
 Open:
 
-- Sign-off of this commit's RTL: `routing` fails on one corner-spacing marker on M5 between the trunk nets
-  `clknet_leaf_10_clk` and `delaynet_54_clk` (run signoff-r5, `signoff/pending`). The trunk route's
-  rule-check step found it, and a second marker between two trunk nets on M5 that sign-off does not report,
-  but it routes again only signal nets, and no ECO moves a trunk wire. Why the joined escape and trunk
-  wiring leaves the corner was not looked into.
+- Sign-off of this commit's RTL: `routing` failed in run signoff-r5 on one corner-spacing marker on M5
+  between the stubs of the trunk nets `clknet_leaf_10_clk` and `delaynet_54_clk` (`signoff/pending`). The
+  trunk steps' new check and mend removed it and the second marker between trunk nets in run signoff-r6,
+  but that run was stopped before the ECO, and no sign-off of the mended layout has run.
+- The escape step places stubs of different nets on beside tracks without a check of their ends' corner
+  spacing (only stubs on one track, or beside a net with a non-default rule, keep an end gap), so the mend
+  cuts such a stub back after the fact. The placement rule itself is unchanged, since changing it would route
+  the escapes and the trunks again.
 - The ECO's route session peaked at 40,681 MB, against 24,452 MB in signoff-r3, and held 6.1 million blockage
   shapes for 168 nets; with the ECO session beside it the machine had less than 1 GB left. The cause was
   not found.

@@ -490,6 +490,40 @@ proc copy_routed_wires { route_dir block } {
   return $copied
 }
 
+# Trunk nets of a name list, one a line, as a dict of name to net
+proc read_trunk_nets { path block step } {
+  set nets [dict create]
+  set stream [open $path]
+  foreach name [split [read $stream] \n] {
+    if { $name eq "" } {
+      continue
+    }
+    set net [$block findNet $name]
+    if { $net eq "NULL" } {
+      utl::error FLW 933 "$step: trunk net $name is not in the database"
+    }
+    dict set nets $name $net
+  }
+  close $stream
+  return $nets
+}
+
+# Write the inputs of a route session: the block's DEF, the nets to route and the blocked gaps
+proc write_route_inputs { route_dir names gaps } {
+  file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
+  write_def $route_dir/held.def
+  set stream [open $route_dir/nets.txt w]
+  foreach name $names {
+    puts $stream [list $name]
+  }
+  close $stream
+  set stream [open $route_dir/blockages.txt w]
+  foreach gap $gaps {
+    puts $stream [list $gap]
+  }
+  close $stream
+}
+
 # Run a check session on the block as it stands
 proc check_session { route_dir names report log tiles } {
   global route_mend_script
@@ -526,18 +560,7 @@ proc route_mend { changed_name route_dir log_stem report_stem rounds tiles gaps 
   set free {}
   file mkdir $route_dir
   for { set round 1 } { 1 } { incr round } {
-    file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
-    write_def $route_dir/held.def
-    set stream [open $route_dir/nets.txt w]
-    foreach name [dict keys $changed_nets] {
-      puts $stream [list $name]
-    }
-    close $stream
-    set stream [open $route_dir/blockages.txt w]
-    foreach gap $gaps {
-      puts $stream [list $gap]
-    }
-    close $stream
+    write_route_inputs $route_dir [dict keys $changed_nets] $gaps
     set route_log ${log_stem}_route[expr {$round > 1 ? "_$round" : ""}].log
     utl::info FLW 988 "Route mend: route session on [dict size $changed_nets] nets with [llength $gaps]\
       blockages, log $route_log"

@@ -14,14 +14,7 @@ set dbu [$block getDbUnitsPerMicron]
 set work $::env(TRUNK_WORK)
 file mkdir $work
 
-set trunk_nets [dict create]
-set stream [open $::env(TRUNK_NETS)]
-foreach name [split [read $stream] \n] {
-  if { $name ne "" } {
-    dict set trunk_nets $name 1
-  }
-}
-close $stream
+set trunk_nets [read_trunk_nets $::env(TRUNK_NETS) $block trunk_between]
 
 set start [clock seconds]
 set report $::env(TRUNK_REPORT)

@@ -7,20 +7,7 @@ set work $::env(TRUNK_WORK)/clean
 set tiles $::env(TRUNK_CHECK_TILES)
 file mkdir $work
 
-# Read the trunk nets
-set trunk_nets [dict create]
-set stream [open $::env(TRUNK_NETS)]
-foreach name [split [read $stream] \n] {
-  if { $name eq "" } {
-    continue
-  }
-  set net [$block findNet $name]
-  if { $net eq "NULL" } {
-    utl::error FLW 933 "trunk_clean: trunk net $name is not in the database"
-  }
-  dict set trunk_nets $name $net
-}
-close $stream
+set trunk_nets [read_trunk_nets $::env(TRUNK_NETS) $block trunk_clean]
 puts "trunk_clean: [dict size $trunk_nets] trunk nets"
 
 # Check the whole die

@@ -164,14 +164,7 @@ if { [dict size $changed_nets] == 0 } {
 
 # Route them with everything else held
 add_changed_nets changed_nets {}
-file delete -force $route_dir/wires.txt $route_dir/routed.def $route_dir/drc.rpt
-write_def $route_dir/held.def
-set stream [open $route_dir/nets.txt w]
-foreach name [dict keys $changed_nets] {
-  puts $stream [list $name]
-}
-close $stream
-close [open $route_dir/blockages.txt w]
+write_route_inputs $route_dir [dict keys $changed_nets] {}
 set log $route_dir/route.log
 set ::env(RDOQ_ECO_ROUTE_DIR) $route_dir
 set ::env(RDOQ_ECO_HOLD_PINS) 1

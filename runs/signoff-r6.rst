@@ -18,7 +18,9 @@ The run went in three parts on one build folder:
 2. At commit 8d6976c, the new check found the two markers between trunk nets that signoff-r5's rule-check
    step had listed, and its mend stopped on the corner: both nets' escape metal touches it.
 3. At commit ae2bb5d, which mends a marker between two stubs by cutting one back, the steps ran on from the
-   kept trunk route at 14:37.
+   kept trunk route at 14:37, through the held route and the final stage, and were stopped at the start of
+   the ECO. Commit 6a1d9fb later folded three copies of code in the mend scripts into two procedures; it was
+   run by hand on copies of this run's trunk route, with the same mend and check output, not in this run.
 
 Trunk route on M5 and M6
 ------------------------
@@ -68,11 +70,27 @@ judges the whole die again.
 Held route and after
 --------------------
 
-HELD_ROUTE_TEXT
+The other nets were routed around the held trunk wiring in 74.8 min (the router's own 67.1 min, peak 37.6
+GB), with violations 31563/3503/2271/43/3/3/0 after passes 0 to 6 (signoff-r5: 31612/3508/2320/43/3/3/0).
+The splice put the 1,328 trunk nets back, and the rule-check step's whole-die check found 16 markers on trunk
+nets, each within one trunk net, and none between two trunk nets or against a signal net (signoff-r5: 18,
+the two between trunk nets among them):
+
+.. code-block:: text
+
+   trunk_clean: 16 markers on trunk nets, 0 signal nets in them, 0 corner gaps (340 s)
+
+``trunk_layers`` passed on the routed database and ``trunk_connected`` extracted 166,111 routed nets with no
+pin cut off from its driver. The trunk steps wrote ``5_2_route.odb`` at 16:09, and the flow's fill and final
+report stages ran on it in 16.2 min: the final report gives a setup worst slack of +12.1 ps (before the ECO,
+on the flow's own parasitics) and wrote ``6_final.odb`` and ``6_final.gds``. The run was stopped at 16:29 UTC,
+two minutes into the ECO, since the ECO alone took 94 min in signoff-r5 and the session had less time left.
+The databases through ``6_final.odb`` and the trunk work folder were kept outside the checkout, so that
+``make signoff`` can go on from the ECO.
 
 What was not run
 ----------------
 
 The ECO, the final report and GDS of the ECO variant, sign-off, the own checks on a routed database and the
-views did not run: at the pace of signoff-r5 they need about three more hours, more than was left of the
-session. No sign-off figure comes from this run.
+views did not run: at the pace of signoff-r5 they need about three hours. No sign-off figure comes from this
+run, and the layout picture in the README is still signoff-r5's.

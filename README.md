@@ -33,7 +33,8 @@ a stub end that faces such a marker is cut back, and a trunk net whose own wirin
 on M5 and M6 with everything else held (`flow/trunk/trunk_between.tcl`, `flow/trunk/trunk_mend.tcl`). Run
 signoff-r6, `make signoff` of commit ae2bb5d on signoff-r4's databases, found signoff-r5's two markers between
 trunk nets there, mended both (one stub cut back, one net routed again) and found none in a second whole-die
-check (`runs/signoff-r6.rst`). It was stopped before the ECO, so the mended layout has not been through
+check; after the held route, the rule-check step found 16 markers, each within one trunk net, and none between
+two trunk nets (`runs/signoff-r6.rst`). It was stopped at the start of the ECO, so the mended layout has not been through
 sign-off, and the table below is still signoff-r5's.
 
 Commit da540f2 changed the context update and the chroma last-position contexts to those of ITU-T H.266 (see
@@ -131,7 +132,7 @@ Open:
 - Sign-off of this commit's RTL: `routing` failed in run signoff-r5 on one corner-spacing marker on M5
   between the stubs of the trunk nets `clknet_leaf_10_clk` and `delaynet_54_clk` (`signoff/pending`). The
   trunk steps' new check and mend removed it and the second marker between trunk nets in run signoff-r6,
-  but that run was stopped before the ECO, and no sign-off of the mended layout has run.
+  but that run was stopped at the start of the ECO, and no sign-off of the mended layout has run.
 - The escape step places stubs of different nets on beside tracks without a check of their ends' corner
   spacing (only stubs on one track, or beside a net with a non-default rule, keep an end gap), so the mend
   cuts such a stub back after the fact. The placement rule itself is unchanged, since changing it would route

@@ -98,11 +98,11 @@ trunk-obs-1,2026-12-27,bb81ea4,held route with the trunk wiring as blockages on 
 trunk-obs-1-eco,2026-12-27,a4f0c46,fill and final report and ECO on trunk-obs-1's routed database (stage by stage),5.9,0,5.2,0,7,,,"final report setup +3.1 ps at SS; ECO 14 threads: skew 90.8 ps at the start, 8 clock swaps, 35 delay cells, 69 nets rerouted; rule-check rounds 10 / 6 / 7 / 7 markers, 7 left (5 corner markers between signal nets on M2 and M3, 2 on one net at the check's tile edge); after: slow setup +5.9, hold +10.7 slow / +5.2 fast; see trunk-escape.rst"
 trunk-obs-1-signoff,2026-12-27,a4f0c46,own checks and sign-off on trunk-obs-1-eco's database,5.9,0,5.2,0,5,,,"own checks all pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 M7 nets; skew 68.3/50.0/41.9 ps; SLVT 19.12%; check-scan passed on a rerun in a clean folder after two copies of the script had built in one); signoff run, 11 cores, no --record: SIGNOFF FAIL, routing 5 corner markers between signal nets left by the ECO (M2 1, M3 4), drc M3.S.6 1 in 103 windows, no marker on a trunk net, every other check passed; see trunk-escape.rst"
 trunk-obs-1-eco2,2026-12-27,732b474,ECO on trunk-obs-1's routed database with the route session holding the other nets as blockages (make eco-step),6.3,0,5.2,0,0,,,"14 threads, nothing beside it for the route rounds: same changes as trunk-obs-1-eco (8 clock swaps, 3 hold swaps, 35 delay cells, 69 nets); round 1 route session left one end-of-line marker on M2 against a blockage, 3 held signal nets found near it; round 2 routed 72 nets with 0 violations and the rule check found 0 markers (10/6/7/7 with special wires); route sessions 456 to 474 s at 24.3 GB peak (12.2 GB with special wires); stage 30.0 min without report and GDS (60.7 min before); hold +11.3 slow / +5.2 fast; sign-off and own checks not run on it; see eco-drc.rst"
-trunk-make-1,2026-12-27,732b474,make signoff on a clean checkout with signoff-r2's stages up to global route copied in (interrupted),,,,0,,,"14 threads, first trunk route through make: escapes 0 violations (25 min), trunk route on M5/M6 with the same passes as trunk-escape-1 (about 50 min), trunk wiring and escapes identical to trunk-escape-1's, trunk_layers and trunk_connected pass, held route with the same violation counts per pass as trunk-obs-1 at 37.3 GB; the machine was shut down about 2 h 15 min in, during the held route or just after it, and no later stage ran"
+trunk-make-1,2026-12-27,732b474,make signoff on a clean checkout with signoff-r2's stages up to global route copied in (interrupted),,,,0,,,,"14 threads, first trunk route through make: escapes 0 violations (25 min), trunk route on M5/M6 with the same passes as trunk-escape-1 (about 50 min), trunk wiring and escapes identical to trunk-escape-1's, trunk_layers and trunk_connected pass, held route with the same violation counts per pass as trunk-obs-1 at 37.3 GB; the machine was shut down about 2 h 15 min in, during the held route or just after it, and no later stage ran"
 signoff-r3,2026-12-27,938f5eb,make signoff on a clean checkout,6.3,0,4.6,0,0,21893.9,166086,"make signoff with no swap, 14 threads, TRUNK_ROUTE on and the ECO route session with held nets as blockages: SIGNOFF PASS with 27 passed (lock not compared: no locked limits beside the clean checkout; frozen, antenna, rebuilt, levels, faults, record not applicable), pending list empty; setup +6.3 ps SS, hold +11.3/+7.2/+4.6 ps SS/TT/FF, sign-off skew 64.3 ps, IR 1.90%, 79.98 mW; trunk route 100.7 min, held route peak 37.4 GB; ECO 37.5 min, 72 nets in two rounds, 0 markers; all seven own checks pass (check-rules 0 of 45426 trunk shapes beyond pin access, 0 nets above M6; skew 68.3/49.9/41.8 ps; SLVT 19.12%); see signoff-r3.rst"
 lock-r3,2026-12-27,938f5eb,signoff run --only lock from a checkout beside the locked limits,,,,,,,,"own output folder: PASS lock 2 of 2 items passed; the signoff folder is the same as that of 938f5eb"
 release-r3,2026-12-27,938f5eb,release bars on signoff-r3's database,6.3,0,4.6,0,0,21893.9,166086,"signoff run --release from a checkout beside the locked limits, 12 cores beside the views, 1402 s, own output folder, no --record: SIGNOFF PASS with 29 passed (lock 2 of 2, record 19 of 19 against signoff-r3's runs/signoff.csv)"
 ci-y,2026-12-27,ad78606,.ci/run on a fresh clone,,,,,,,,"5 passed 0 failed in 2762 s at nice 10 beside signoff-r4 on 14 threads (clock tree and global route); check-floorplan on the placement without setup repair: outline as frozen, 53.07% utilization"
 signoff-r4,2026-12-27,da540f2 (ad78606 from placement on),make signoff on a clean checkout (stopped in the clock trunk route),0.0,0,10.0,0,,,144954,"first layout of the H.266 context-update and chroma last-position repair with the outline fixed in the flow configuration; 14 threads, no swap; stages 1.5 to 2.6 times as long as signoff-r3's (clock tree 98.3 min, its hold repair 4418 s; global route 74.7 min); after global route setup 0.0 ps SS, hold +18.7/+10.0 ps SS/FF, no overflow, no slew/cap/fanout violation; stopped at 01:12 UTC after 4 h 53 min, in pass 1 of the trunk route on M5/M6 (escapes of 5163 trunk pins done in 51 min with 0 violations; 2313 violations after pass 0 of the trunk route); slack, hold and cells are global-route figures, cells are the synthesized count; see signoff-r4.rst"
 signoff-r5,2026-12-28,9e9f735 (flow stages of da540f2),make signoff resumed from the global route of signoff-r4,11.7,0,1.8,0,1,21954.9,167235,"make signoff in the checkout and build folder of signoff-r4 beside the locked limits, 14 threads, no swap: make found synthesis to global route up to date and the trunk steps kept the escapes; trunk route on M5/M6 84.5 min with 0 violations, held route 68.4 min (37.7 GB), rule-check step 18 markers on trunk nets and 0 signal nets in them; ECO 94.4 min (2 clock swaps, skew 85.0 to 69.9 ps; 85 delay cells; route sessions 40199 and 40681 MB, machine used 47448 of 48327 MB); SIGNOFF FAIL with 27 passed, failed routing (one corner-spacing marker on M5 between trunk nets clknet_leaf_10_clk and delaynet_54_clk); lock passed; setup +11.7 ps SS, hold +15.4/+9.1/+1.8 ps SS/TT/FF; own checks all pass (skew 69.8 ps SS, SLVT 17.38%, check-rules 0 of 46352 trunk shapes); drc value is the router marker count; see signoff-r5.rst"
-signoff-r6,2026-12-28,ae2bb5d (flow stages of da540f2 to global route),make signoff resumed from the global route of signoff-r4 with the trunk check and mend (stopped before the ECO),,,,0,,,,"make signoff in a new checkout beside the locked limits on signoff-r4's kept databases and escapes, 14 threads, no swap; trunk route on M5/M6 run again (95.5 min, violations as in signoff-r5, 0 at the end); the new check found signoff-r5's two markers between trunk nets (the sign-off corner lies between two M5 stubs on beside tracks, 30 nm apart along them); the mend cut one stub back and routed one net again, and a second check found none; held route 74.8 min (37.6 GB), rule-check step 16 markers on trunk nets, all within single nets; final stage setup worst slack +12.1 ps; stopped two minutes into the ECO: no sign-off figure; see signoff-r6.rst"
+signoff-r6,2026-12-28,ae2bb5d to the final stage; f80004a from the ECO (flow stages of da540f2 to global route),make signoff resumed from the global route of signoff-r4 with the trunk check and mend,12.1,0,1.8,0,0,21954.9,167234,"make signoff in a new checkout beside the locked limits on signoff-r4's kept databases and escapes, 14 threads, no swap, in two sessions on one build folder; trunk route on M5/M6 95.5 min (violations as in signoff-r5, 0 at the end); the new check found signoff-r5's two markers between trunk nets (the sign-off corner lies between two M5 stubs on beside tracks, 30 nm apart along them); the mend cut one stub back and routed one net again, and a second check found none; held route 74.8 min (37.6 GB); rule-check step 16 markers on trunk nets, all within single nets; ECO 56 min (2 clock swaps, skew 85.0 to 69.9 ps; 84 delay cells; one route session of 166 nets, 39954 MB, 0 markers; machine used 46141 of 48327 MB); SIGNOFF PASS with 28 passed and an empty pending list; setup +12.1 ps SS, hold +15.5/+9.1/+1.8 ps SS/TT/FF; own checks all pass (skew 69.9 ps SS, SLVT 17.38%, check-rules 0 of 46352 trunk shapes); see signoff-r6.rst"

@@ -8,11 +8,11 @@ rdoq,core_area_um2,48369.5
 rdoq,die_area_um2,49581.7
 rdoq,excepted_endpoints,19723
 rdoq,exceptions,18
-rdoq,hold_slack_ns,0.001817
+rdoq,hold_slack_ns,0.001832
 rdoq,max_delays_ns,1.176
 rdoq,period_ns,1.176
 rdoq,power_mw,80.1492
-rdoq,setup_slack_ns,0.011732
+rdoq,setup_slack_ns,0.012083
 rdoq,synth_cells,144944
 rdoq,timed_endpoints,77924
-rdoq,wire_length_um,921363
+rdoq,wire_length_um,921371

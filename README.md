@@ -10,7 +10,7 @@ table that both lanes read. The block holds eight `fakeram_256x64` survivor and 
 
 ![Routed layout of rdoq with the M5 to M9 supply straps hidden](doc/images/rdoq_routed.png)
 
-*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r5`, drawn by `flow/image.tcl` with the M5 to M9
+*Routed and repaired `rdoq` (263.5 x 188.2 um) of run `signoff-r6`, drawn by `flow/image.tcl` with the M5 to M9
 layers hidden (the clock trunks on M5 and M6 with them): the survivor and index banks along the east edge, the
 context macros at the north edge, the process-monitor keep-out on the south edge, and the signal routing on M2
 to M4 over the cells.*
@@ -21,69 +21,62 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 ## Status
 
-The RTL at this commit is **not signed off**. Its layout, run signoff-r5, gave **SIGNOFF FAIL** with 27 checks
-passed and one failed: `routing` reports one corner-spacing marker on M5 between two clock trunk nets,
-`clknet_leaf_10_clk` and `delaynet_54_clk` (`runs/signoff-r5.rst`; listed in `signoff/pending`). Every other
-check that applies passed, `lock` among them, and so did every own check and the floorplan checks.
+The RTL at this commit is **signed off**. Its layout, run signoff-r6, gave **SIGNOFF PASS** for `rdoq` with 28
+checks passed and an empty pending list, and every own check and both floorplan checks passed
+(`runs/signoff-r6.rst`).
 
-The marker lies between two fixed M5 stubs of the pin escapes, on beside tracks with their ends 30 nm apart
-along them, where the kit's M5 corner spacing asks for 40 nm on the diagonal. The trunk steps now check the
-joined escapes and trunks for markers between two trunk nets before the other nets are routed, and mend each:
-a stub end that faces such a marker is cut back, and a trunk net whose own wiring lies in one is routed again
-on M5 and M6 with everything else held (`flow/trunk/trunk_between.tcl`, `flow/trunk/trunk_mend.tcl`). Run
-signoff-r6, `make signoff` of commit ae2bb5d on signoff-r4's databases, found signoff-r5's two markers between
-trunk nets there, mended both (one stub cut back, one net routed again) and found none in a second whole-die
-check; after the held route, the rule-check step found 16 markers, each within one trunk net, and none between
-two trunk nets (`runs/signoff-r6.rst`). It was stopped at the start of the ECO, so the mended layout has not been through
-sign-off, and the table below is still signoff-r5's.
+Run signoff-r6 is one `make signoff` in a checkout beside the locked limits, run in parts over two working
+sessions on one build folder: it kept signoff-r4's databases through global routing (commit da540f2) and its
+pin escapes, ran the clock trunk steps at commit ae2bb5d, and ran the ECO, sign-off with `--record`, the own
+checks and the views at commit f80004a. Between those commits only the flow's route-session code was folded
+into shared procedures; the commits after f80004a change records and documents alone. The layout figures
+below come from signoff-r6 (`runs/signoff.csv`) unless another run is named.
 
 Commit da540f2 changed the context update and the chroma last-position contexts to those of ITU-T H.266 (see
-the specification's *Context store* and *Last position* sections). Run signoff-r4, a `make signoff` of that
-commit from an empty build folder beside the locked limits, built synthesis to global routing and was stopped
-in the clock trunk route, since its machine ran the stages 1.5 to 2.8 times as slowly as signoff-r3's
-(`runs/signoff-r4.rst`). Run signoff-r5 is `make signoff` again in the same checkout and build folder, moved
-forward to commit 9e9f735, whose changes after da540f2 are no input of the stages up to global routing: it
-kept signoff-r4's databases and pin escapes and ran the trunk route, the ECO, sign-off with `--record`, the
-own checks and the views. The layout figures below come from signoff-r5 (`runs/signoff.csv`) unless another
-run is named. The RTL freeze (commit 860c0eb) fixed the outline, a die of 263.466 x 188.190 um, which the
-flow configuration gives and `check-floorplan` compares exactly (see the specification's *RTL freeze*
-section).
+the specification's *Context store* and *Last position* sections). The first layout of that RTL, run
+signoff-r5, failed sign-off on one corner-spacing marker on M5 between two fixed M5 stubs of the clock trunk
+pin escapes (`runs/signoff-r5.rst`). The trunk steps now check the joined escapes and trunks for markers
+between two trunk nets before the other nets are routed, and mend each: a stub end that faces such a marker
+is cut back, and a trunk net whose own wiring lies in one is routed again on M5 and M6 with everything else
+held (`flow/trunk/trunk_between.tcl`, `flow/trunk/trunk_mend.tcl`). In signoff-r6 they found signoff-r5's
+marker and one more between trunk nets, mended both, and found none in a second whole-die check. The RTL
+freeze (commit 860c0eb) fixed the outline, a die of 263.466 x 188.190 um, which the flow configuration gives
+and `check-floorplan` compares exactly (see the specification's *RTL freeze* section).
 
-The RTL before the H.266 repair (commit 938f5eb) was signed off: SIGNOFF PASS from one `make signoff` on a
-clean checkout (run signoff-r3, 27 checks passed, every own check passing) and under the release bars (run
-release-r3, 29 checks passed). The repair changed the RTL, so that sign-off does not stand for this commit.
+The RTL before the H.266 repair (commit 938f5eb) was signed off too, in run signoff-r3 (SIGNOFF PASS, and
+under the release bars in run release-r3); that sign-off does not stand for this RTL.
 
 The clock trunks are routed ahead of the other nets by default (`TRUNK_ROUTE = 1`, `flow/trunk/`;
 `runs/trunk-escape.rst`). Every trunk pin gets its own escape, a via stack up to a fixed M5 stub; the trunks
 are routed on M5 and M6 alone between the stubs; the other nets are routed with the trunk wiring held as
 routing blockages; and a rule-check step routes again the few signal nets in markers against the trunks. The
 ECO's route session holds the other nets as routing blockages too, since the router does not judge corner
-spacing against held special wires (`runs/eco-drc.rst`). In signoff-r5 the trunk route took 162.6 min with
-the escapes kept from signoff-r4 (100.7 min in signoff-r3 on a faster machine), at a peak of 37.7 GB in the
-held route, and `check-rules` found 0 of 46,352 trunk shapes on M1 to M4 beyond pin access and no trunk net
+spacing against held special wires (`runs/eco-drc.rst`). In signoff-r6, with the escapes kept from signoff-r4, the trunk
+route on M5 and M6 took 95.5 min and the held route 74.8 min at a peak of 37.6 GB (the whole trunk route took
+100.7 min in signoff-r3 on a faster machine), and `check-rules` found 0 of 46,352 trunk shapes on M1 to M4 beyond pin access and no trunk net
 above M6. Release 1.0 (run signoff-r2, commit bf74f4e, `doc/release_notes.rst`) was built with the router's
 own route of the trunks (`TRUNK_ROUTE=0`), which misses `check-rules` (1,060 shapes, 33 nets on M7).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
-| core clock at SS | 850 MHz (1.176 ns) | met: setup +11.7 ps at SS, +227.4 ps TT, +319.8 ps FF in the functional mode; the shift mode +835.0 ps at SS | sign-off `slack` |
-| hold at SS, TT and FF | 0 | met: +15.4 ps SS (`pwdata[31]`), +9.1 ps TT (`u_lane[1].u_rate_select.s3_sig_rate[115]`), +1.8 ps FF (write data of `u_lane[0].u_traceback.g_bank[0].u_surv_bank.u_ram`), in both modes | sign-off `slack` |
+| core clock at SS | 850 MHz (1.176 ns) | met: setup +12.1 ps at SS, +228.1 ps TT, +319.9 ps FF in the functional mode; the shift mode +834.8 ps at SS | sign-off `slack` |
+| hold at SS, TT and FF | 0 | met: +15.5 ps SS (`pwdata[31]`), +9.1 ps TT (`u_lane[1].u_rate_select.s3_sig_rate[115]`), +1.8 ps FF (write data of `u_lane[0].u_traceback.g_bank[0].u_surv_bank.u_ram`), in both modes | sign-off `slack` |
 | throughput | 995 coefficients per lane per 1,000 cycles | 996 | sign-off `bench` |
 | cost latency | 12 cycles | 11 | sign-off `bench` |
 | die area | at most 49,582 um2 | 49,581.7 um2 (263.466 x 188.190 um) | sign-off `goals` |
 | starting utilization | 53% | 53.07% | `make check-floorplan` |
 | SLVT share | at most 28% | 17.38% | `make check-slvt` |
-| skew, core domain | 80 ps | met: 69.8 ps SS, 51.6 ps TT, 43.4 ps FF (sign-off's own figure 66.8 ps) | `make check-skew` |
-| port skew of `clk` at SS | 58.8 ps | met: 20.4 ps | sign-off `clocks` |
+| skew, core domain | 80 ps | met: 69.9 ps SS, 51.6 ps TT, 43.4 ps FF (sign-off's own figure 67.5 ps) | `make check-skew` |
+| port skew of `clk` at SS | 58.8 ps | met: 20.7 ps | sign-off `clocks` |
 | static IR drop | 2.5% | 1.89% VDD and 1.79% VSS (estimate, typical-only macro views) | sign-off `ir` |
 | power | estimate | 80.15 mW at TT on the workload | sign-off `power` |
 | clock pin slew at TT | 60 ps | met: 44.0 ps | sign-off `clocks` |
 | data slew, capacitance | 0.32 ns, Liberty limits | met: worst 0.2697 ns, no pin over | sign-off `electrical` |
-| routing, DRC, LVS | clean | **missed**: one router marker (corner spacing on M5 between two trunk nets); no DRC marker in the 103 of 513 windows that the deck drew; LVS passes | sign-off `routing`, `drc`, `lvs` |
-| clock trunks on M5 and M6 | rules check | met: 0 of 46,352 trunk shapes on M1 to M4 beyond pin access, no trunk net above M6; the reserved M7 bands and the padding pass | `make check-rules` (`runs/rules-signoff-r5.rst`) |
+| routing, DRC, LVS | clean | met: 0 router violations, shorts or opens; no DRC marker in the 103 of 513 windows that the deck drew; LVS passes | sign-off `routing`, `drc`, `lvs` |
+| clock trunks on M5 and M6 | rules check | met: 0 of 46,352 trunk shapes on M1 to M4 beyond pin access, no trunk net above M6; the reserved M7 bands and the padding pass | `make check-rules` (`runs/rules-signoff-r6.rst`) |
 | scan | 8 chains, flushed | 8 chains of 2,355 to 2,356 flops, scan shift simulation passes on the final netlist | `make check-scan` |
 | coverage | 90% of lines and branches | 98.9% lines, 98.9% branches | sign-off `coverage` |
-| detailed router memory | under 40 GB, no swap | **over**: the ECO's route session peaked at 40,681 MB (router's figure) and the machine's used memory at 47,448 of 48,327 MB, no swap; the held route of the trunk route 37.7 GB | `make signoff`, run signoff-r5 |
+| detailed router memory | under 40 GB, no swap | met, by 46 MB: the ECO's route session peaked at 39,954 MB (router's figure) and the machine's used memory at 46,141 of 48,327 MB, no swap; the held route of the trunk route 37.6 GB | `make signoff` |
 
 Closed:
 
@@ -96,9 +89,9 @@ Closed:
   blocks with a 32 axis whose last x or y lies in 4 to 31. Both fail on the RTL before the repair (testbench
   commit e804a72).
 - The outline fixed at RTL freeze is given in the flow configuration, and `check-floorplan` compares the die
-  and core boxes exactly with it (`runs/own-checks.rst`); signoff-r5's floorplan holds it.
+  and core boxes exactly with it (`runs/own-checks.rst`); signoff-r6's floorplan holds it.
 - Testbench: twelve runs, all passing against the model on RTL and on the synthesized and final netlists of
-  signoff-r5 (sign-off `gatesim`, 24 of 24 items); coverage and mutants pass, both in CI.
+  signoff-r6 (sign-off `gatesim`, 24 of 24 items); coverage and mutants pass, both in CI.
 - Constraints for the `func` and `shift` modes; in shift mode the functional clk/pclk crossings keep the
   functional bound.
 - Flow through placement on the designed floorplan: outline, keep-out, macro rows, pins by edge, M7 bands,
@@ -119,27 +112,27 @@ Closed:
   and scripts and left no violation.
 - ECO stage on the routed database: it reads the committed constraints on the routed tree, so the port budgets
   follow the register that the routed tree gives (`runs/eco-reference.rst`); it balances the clock tree by
-  threshold-voltage swaps of tree cells (two swaps, core skew 85.0 to 69.9 ps at SS in signoff-r5,
+  threshold-voltage swaps of tree cells (two swaps, core skew 85.0 to 69.9 ps at SS in signoff-r6,
   `runs/eco-skew.rst`); it adds delay cells where hold is below 5 ps; and it routes its nets with every other
   net held as routing blockages, checks them with the router's rule check, and routes again with them each
   held net found in or near a marker (`runs/eco-drc.rst`).
+- Sign-off of this commit's RTL: SIGNOFF PASS for `rdoq` with an empty pending list, every own check and both
+  floorplan checks passing, from `make signoff` in parts on one build folder with no swap (run signoff-r6).
 - Sign-off of the RTL before the H.266 repair: SIGNOFF PASS for `rdoq` with an empty pending list and every
   own check passing, from one `make signoff` on a clean checkout with no swap (run signoff-r3).
 - Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
 
 Open:
 
-- Sign-off of this commit's RTL: `routing` failed in run signoff-r5 on one corner-spacing marker on M5
-  between the stubs of the trunk nets `clknet_leaf_10_clk` and `delaynet_54_clk` (`signoff/pending`). The
-  trunk steps' new check and mend removed it and the second marker between trunk nets in run signoff-r6,
-  but that run was stopped at the start of the ECO, and no sign-off of the mended layout has run.
 - The escape step places stubs of different nets on beside tracks without a check of their ends' corner
   spacing (only stubs on one track, or beside a net with a non-default rule, keep an end gap), so the mend
   cuts such a stub back after the fact. The placement rule itself is unchanged, since changing it would route
   the escapes and the trunks again.
-- The ECO's route session peaked at 40,681 MB, against 24,452 MB in signoff-r3, and held 6.1 million blockage
-  shapes for 168 nets; with the ECO session beside it the machine had less than 1 GB left. The cause was
-  not found.
+- The ECO's route session peaked at 39,954 MB in signoff-r6 (40,681 MB in signoff-r5), 46 MB under the
+  README's 40 GB, against 24,452 MB in signoff-r3, and held 6.1 million blockage shapes for 166 nets; the
+  machine had 2.2 GB left. The held shapes are about twice the 2.8 million of run eco-drc's session, like
+  the memory; why they doubled was not found, and a session that holds only a window around the changed
+  nets was not tried.
 - The hold margin at FF is +1.8 ps, on the write data of a survivor bank; the ECO left
   `u_lane[1].u_rate_select.s3_sig_rate[115]` at 3.0 ps of hold, with no setup room for a delay cell.
 - The interface bounds the stream outputs from the second `clk` edge after `rst_n` falls, but no constraint
@@ -148,17 +141,18 @@ Open:
 - The testbench fails any stream transfer at an edge while `rst_n` is low. This holds in a zero-delay
   simulation, but a timed netlist simulation could show a transfer at the first edge, which the interface
   allows.
-- A whole `make signoff` on the machine of signoff-r4 and signoff-r5 takes about ten hours (the stages of
-  both runs added up), more than a working session.
+- A whole `make signoff` on the machine of signoff-r4 to signoff-r6 takes about ten hours (the stages of
+  signoff-r4 and signoff-r5 added up), more than a working session, so signoff-r6 ran in parts on one build
+  folder over two sessions and no single `make signoff` of this commit has run from an empty folder.
 
-Weaknesses and notes of signoff-r5, none of them a miss of a check:
+Weaknesses and notes of signoff-r6, none of them a miss of a check:
 
-- The rule-check step's 18 markers on trunk nets: 16 lie within single trunk nets, where an escape's via
+- The rule-check step's 16 markers on trunk nets all lie within single trunk nets, where an escape's via
   stack meets its stub or the trunk wiring; the shapes there merge into one polygon, and sign-off reports
-  nothing there. The two others lie between two trunk nets (see Open).
+  nothing there.
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[0].u_trellis.g_state[1].u_state.saved_metric[32]` in
-  signoff-r5), sign-off three on its own extraction (`u_rate_table.g_copy[0].g_group[4].group_rates[36]`),
+  signoff-r6), sign-off three on its own extraction (`u_lane[0].u_trellis.g_state[0].u_state.path_sum[23]`),
   and the views' stand-alone SDC its own. All lie near the mean arrival, but the three are not the same
   register.
 - The ECO with the router's own trunk route (`TRUNK_ROUTE=0`) was not run again with the blockage route
@@ -190,7 +184,7 @@ The project needs these tools and packages:
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |
 | `make views` | the hand-off views from the ECO stage's database into `build/views/`: merged GDS, abstract LEF, netlists, SPEF, stand-alone SDC and Liberty models at SS, TT and FF (see `doc/integration.rst`) |
 | `make check-views`, `make check-views-bad` | the project's checks of the abstract and of the timing models, and each check seen failing on a view made bad on purpose |
-| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 46 min in run signoff-r3 with no swap, the clock trunk route 1 h 41 min at a peak of 37.4 GB (5 h 0 min in signoff-r2 with the router's route of every net); on the slower machine of runs signoff-r4 and signoff-r5 about ten hours, of which signoff-r5, from the trunk route to the views, took 5 h 52 min |
+| `make signoff` | from synthesis in an empty build folder to the repaired GDS at 14 threads, then sign-off (recorded in `runs/signoff.csv`) beside the own checks, then the views and their checks; 4 h 46 min in run signoff-r3 with no swap, the clock trunk route 1 h 41 min at a peak of 37.4 GB (5 h 0 min in signoff-r2 with the router's route of every net); on the slower machine of runs signoff-r4 to signoff-r6 about ten hours, of which signoff-r6, from the ECO to the views, took 2 h 26 min |
 | `make own-checks` | the project's own checks on the latest database (scan, four-state reset, skew, SLVT share, rules) |
 | `make check-floorplan` | holds the placed design to the frozen outline and to the floorplan and scan targets |
 | `python3 model/test_model.py` | the reference model's own tests |

@@ -8,11 +8,11 @@ your routing, and a box on the south edge is left empty for your process monitor
 given in the *Halimede RDOQ interface* document, and the floorplan, clocking and budgets in the *Halimede RDOQ
 specification*.
 
-The views described here were built from the routed and repaired database of run signoff-r2, one ``make
-signoff`` from a clean checkout. Its sign-off passes (SIGNOFF PASS, 28 checks passed; the DRC deck ran on 103 of
-the die's 513 windows). One of the project's own checks, the rules check of the clock trunk layers, misses, so
-the block is not signed off, although the sign-off command passes under its release bars too (see the release
-notes). Every figure below names its run.
+The views described here were built from the routed and repaired database of run signoff-r6, one ``make
+signoff`` run in parts on one build folder. Its sign-off passes with an empty pending list (SIGNOFF PASS, 28
+checks passed; the DRC deck ran on 103 of the die's 513 windows), and the project's own checks pass, the rules
+check of the clock trunk layers among them. The block is signed off by that run. Every figure below names its
+run.
 
 Hand-off views
 --------------
@@ -78,7 +78,7 @@ the ports of ``rdoq.v`` and requires the following:
 * obstructions over at least 98% of each signal layer outside those openings.
 
 Before it writes the abstract, the view step itself checks that no wire, via, pin or instance of the block lies
-in the keep-out or in the opened bands (4,784,742 shapes and instances, run signoff-r2).
+in the keep-out or in the opened bands (4,884,894 shapes and instances, run signoff-r6).
 
 The timing model check times the final database at the model's corner, with the same cell libraries and
 ``rdoq.spef``, under the committed functional constraints without port budgets, driver, load, clock
@@ -89,19 +89,19 @@ nearest 10 fF (11.52 fF). A figure passes within 2 ps or 1%, whichever is larger
 not judged.
 
 ======  ===========================  ================  ========================================
-check   result (run signoff-r2)      worst difference  at
+check   result (run signoff-r6)      worst difference  at
 ======  ===========================  ================  ========================================
 LEF     pass, 320 pins                                 
-SS      pass, 96 of 96 figures       1.19 ps           ``coef_ready[0]`` clock-to-output, rise
-TT      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-to-output, rise
-FF      pass, 96 of 96 figures       1.17 ps           ``coef_ready[0]`` clock-to-output, rise
+SS      pass, 96 of 96 figures       1.91 ps           ``coef_ready[0]`` clock-to-output, rise
+TT      pass, 96 of 96 figures       1.85 ps           ``coef_ready[0]`` clock-to-output, rise
+FF      pass, 96 of 96 figures       1.85 ps           ``coef_ready[0]`` clock-to-output, rise
 ======  ===========================  ================  ========================================
 
-These figures come from the routed and repaired database of run signoff-r2, in which ``make views`` took
-10 minutes. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction
+These figures come from the routed and repaired database of run signoff-r6, in which ``make views`` took
+17 minutes. ``make check-views-bad`` shows each check failing on a view made bad on purpose. An M7 obstruction
 in the second band, a missing ``scan_in[3]`` pin and ``coef_data[7]`` moved to M5 each fail the abstract check.
 The SS model with 40 ps added to every setup figure of a rising input fails the timing model check with 18 of
-96 figures out (``make check-views-bad`` on the views of run signoff-r2, run after it, since ``make signoff``
+96 figures out (``make check-views-bad`` on the views of run signoff-r6, run after it, since ``make signoff``
 does not run this target).
 
 Limits of the timing models
@@ -115,38 +115,38 @@ block.
 ======  ===============  ===============  ======================
 corner  setup            hold             clock-to-output
 ======  ===============  ===============  ======================
-SS      13.6 to 50.8 ps  10.3 to 30.7 ps  12.0 to 40.4 ps
-TT      9.5 to 35.2 ps   7.6 to 22.0 ps   8.6 to 29.6 ps
-FF      7.2 to 26.3 ps   6.1 to 17.2 ps   6.7 to 23.7 ps
+SS      11.4 to 44.4 ps  9.3 to 34.1 ps   12.7 to 42.5 ps
+TT      8.2 to 31.0 ps   6.8 to 24.3 ps   9.1 to 31.4 ps
+FF      6.4 to 23.8 ps   5.4 to 18.9 ps   7.0 to 25.1 ps
 ======  ===============  ===============  ======================
 
 *The block's own figure with the derates less the same figure without them, over the 96 compared figures of
-each corner, run signoff-r2.*
+each corner, run signoff-r6.*
 
 Each output has one clock-to-output arc, and it is the slowest path. ``coef_ready``, ``lvl_valid`` and
 ``cost_valid`` are also gated by the synchronized core reset, and ``pready`` by the APB one. The path from the
 reset synchronizer is longer than the path from the output's own flop, so the fastest path of these outputs is
 much shorter than the arc. Judge hold at the SoC on these outputs with the fastest figures below, not with the
-model. On the data outputs the fastest path is at most 19.4 ps shorter than the arc at SS (9.8 ps at FF).
+model. On the data outputs the fastest path is at most 21.0 ps shorter than the arc at SS (10.5 ps at FF).
 
 =================  =====================  =====================  =====================
 output             SS                     TT                     FF
 =================  =====================  =====================  =====================
-``coef_ready[0]``  570.1 ps, 238.8 less   418.0 ps, 169.4 less   327.4 ps, 133.8 less
-``coef_ready[1]``  602.3 ps, 187.9 less   440.1 ps, 151.5 less   346.1 ps, 128.1 less
-``lvl_valid[0]``   581.7 ps, 184.1 less   425.0 ps, 140.4 less   333.6 ps, 114.8 less
-``cost_valid[1]``  580.7 ps, 213.0 less   422.1 ps, 166.6 less   330.5 ps, 139.0 less
-``pready``         235.7 ps, 27.0 less    168.4 ps, 18.8 less    128.9 ps, 13.5 less
+``coef_ready[0]``  605.4 ps, 194.5 less   443.1 ps, 140.8 less   346.3 ps, 117.9 less
+``coef_ready[1]``  634.7 ps, 204.3 less   465.3 ps, 156.7 less   363.0 ps, 138.4 less
+``lvl_valid[0]``   568.4 ps, 240.4 less   416.4 ps, 186.6 less   328.6 ps, 155.2 less
+``cost_valid[1]``  562.6 ps, 221.5 less   412.2 ps, 171.5 less   325.2 ps, 142.0 less
+``pready``         261.8 ps, 31.2 less    186.2 ps, 21.9 less    142.5 ps, 14.8 less
 =================  =====================  =====================  =====================
 
 *Fastest clock-to-output from the clock pin without derate, and how much shorter it is than the slowest path of
-the same edge, run signoff-r2. Only these ports of the two handshake groups were timed.*
+the same edge, run signoff-r6. Only these ports of the two handshake groups were timed.*
 
 The other limits are these:
 
 * The scan ports appear in the models with the arcs that the functional constraints give them (``scan_in[0]``
   against ``pclk``, the other scan inputs and every ``scan_out`` against ``clk``). They describe no functional
-  path and were not judged, and the ``scan_out`` arcs are up to 42.7 ps shorter than the block's own timing at
+  path and were not judged, and the ``scan_out`` arcs are up to 54.5 ps shorter than the block's own timing at
   SS. No timing model of the shift mode is written. Time scan from ``rdoq.v``, ``rdoq.spef`` and
   ``rdoq_shift.sdc``.
 * The reset inputs carry ``set_max_delay`` bounds in the constraints, which the models turn into setup arcs
@@ -160,7 +160,7 @@ Outline and pins
 
 The outline is 263.466 x 188.190 um with its origin at the lower-left corner, as frozen with the RTL. Signal
 pins are 0.084 x 0.024 um on M4 at the west and east edges and 0.024 x 0.084 um on M5 at the north and south
-edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run signoff-r2.
+edges. Positions in the table are pin centres along the edge, from ``rdoq.lef`` of run signoff-r6.
 
 .. list-table::
    :header-rows: 1
@@ -246,8 +246,8 @@ pitch beyond its outer tracks, so that a wire on an outer track keeps the M7 spa
 k is open from x = 4.096k - 0.032 um (0 for the first band) to 4.096k + 1.024 um.
 
 The block has no wire or via on M7 in a band. The rules check of the routed database reports this for the
-views' own database, run signoff-r2 (``runs/rules-signoff-r2.rst``). That report fails on clock trunk wires
-below M5 and on M7 outside the bands, which do not touch the reserved tracks.
+views' own database, run signoff-r6 (``runs/rules-signoff-r6.rst``). That report passes. It also finds no clock
+trunk wire below M5 beyond pin access and none above M6.
 
 The keep-out for the process monitor is centred on the south edge, from x 115.925 to 147.541 um and from y 0
 to 18.819 um (12% of the width by 10% of the height). The block has no cell, wire or pin there on M1 to M7, and
@@ -278,7 +278,7 @@ redistribution pad     16 um, landing on every M9 strap of its rail beneath it
 feed points            36 on ``VDD`` and 48 on ``VSS``
 =====================  ==========================================================================
 
-Sign-off measured 1.90% on ``VDD`` and 1.78% on ``VSS`` at 79.96 mW in run signoff-r2. These are estimates.
+Sign-off measured 1.89% on ``VDD`` and 1.79% on ``VSS`` at 80.15 mW in run signoff-r6. These are estimates.
 The macros have typical-only views, and sign-off loads each macro with its Liberty power and, on top of it, the
 specification's IR figure (3.0 mW per 256x64, 1.5 mW per 64x64), so the macros' share is counted about twice.
 If your bumps stand elsewhere or in another rail order, the figures do not hold, and the analysis must be run
@@ -301,35 +301,35 @@ resets section).
 
 Insertion delay is read at the rising edge of every flop and latch clock pin, from the clock pin with a zero
 input slew and without derate. The earliest figure is the smallest early arrival, the latest the largest late
-arrival. In run signoff-r2 they are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
+arrival. In run signoff-r6 they are the rising ``min_clock_tree_path`` and ``max_clock_tree_path`` of each
 corner's model. The budget reference is the register named by ``-reference_pin`` in ``rdoq_func.sdc`` (early to
 late arrival). Neither ``make views`` nor ``make signoff`` measures that arrival, so the reference columns
-were measured on the database of run signoff-r2 with ``rdoq_func.sdc`` (its clock port drivers taken out) and
+were measured on the database of run signoff-r6 with ``rdoq_func.sdc`` (its clock port drivers taken out) and
 ``rdoq.spef`` of the same run, in one OpenROAD session per corner (18,726 register clock pins on ``clk``, 121 on
-``pclk``). The references are ``u_lane[0].u_front_end.weight_q0e_lvl[9]`` for ``clk`` and
-``u_apb_regs.u_slave.prdata[30]`` for ``pclk``.
+``pclk``). The references are ``u_rate_table.convert_select[15]`` for ``clk`` and
+``u_apb_regs.u_slave.prdata[29]`` for ``pclk``.
 
 ======  ==============  ==============  ================  ================  ================
 corner  clk earliest    clk latest      clk reference     pclk earliest to  pclk reference
                                                           latest
 ======  ==============  ==============  ================  ================  ================
-SS      371.5 ps        452.7 ps        402.6 to 414.1    105.5 to 124.5    107.5 to 112.4
-TT      280.6 ps        341.3 ps        300.4 to 308.3    78.5 to 91.9      80.4 to 83.8
-FF      225.1 ps        279.2 ps        241.8 to 247.8    62.9 to 73.3      64.9 to 67.4
+SS      381.0 ps        461.6 ps        418.7 to 429.5    112.4 to 139.5    120.3 to 126.2
+TT      287.2 ps        346.7 ps        313.0 to 320.6    83.0 to 103.2     90.4 to 94.5
+FF      232.5 ps        282.1 ps        252.8 to 258.5    66.1 to 82.2      73.6 to 76.7
 ======  ==============  ==============  ================  ================  ================
 
 *Clock insertion delay in ps. The earliest, latest and ``pclk`` figures are from the models of run
-signoff-r2, the reference columns from the measurement on its database.*
+signoff-r6, the reference columns from the measurement on its database.*
 
-The ten macro clock pins lie within the ``clk`` range (late arrivals of 482.0 to 503.1 ps against 419.2 to
-510.3 ps for the registers at SS, with the port driver, in the skew check of run signoff-r2). With the
+The ten macro clock pins lie within the ``clk`` range (late arrivals of 496.6 to 523.8 ps against 454.9 to
+524.8 ps for the registers at SS, with the port driver, in the skew check of run signoff-r6). With the
 BUFx2_ASAP7_75t_R that the block's constraints put at the clock ports, the ``clk`` figures of that measurement
-grew by about 57 ps at SS, 33 ps at TT and 20 ps at FF (427.6 to 510.3 ps at SS). The ``clk`` pin presents 12.7 fF
-and ``pclk`` 3.7 fF at SS in the models of run signoff-r2.
+grew by about 62 ps at SS, 35 ps at TT and 21 ps at FF (442.7 to 524.8 ps at SS). The ``clk`` pin presents 14.8 fF
+and ``pclk`` 3.3 fF at SS in the models of run signoff-r6.
 
 The skew of the core domain is the project's own check (``make check-skew``), which takes the late arrival at
-every register clock pin without derate. It measured 67.8 ps at SS, 51.3 ps at TT and 46.4 ps at FF in run
-signoff-r2 against a target of 80 ps, and passes. Sign-off's own skew figure of that run is 64.2 ps.
+every register clock pin without derate. It measured 69.9 ps at SS, 51.6 ps at TT and 43.4 ps at FF in run
+signoff-r6 against a target of 80 ps, and passes. Sign-off's own skew figure of that run is 67.5 ps.
 
 Every port budget counts from the clock arrival at the budget reference, a register near the mean insertion
 delay. An input budget is the time your logic may take from that clock arrival to the pin, and an output budget
@@ -418,23 +418,25 @@ Scan and test
 -------------
 
 Every flop is scanned, in eight chains from ``scan_in[i]`` to ``scan_out[i]``. Chains 0 to 5 hold 2,356 flops
-and chains 6 and 7 hold 2,355 (18,846 in all, chain report of the placement of run signoff-r2). Chain 0 starts
-with the 120 flops of the ``pclk`` domain and passes through the one lockup latch, ``scan_lockup_0``
-(DLLx2_ASAP7_75t_R in the netlist of run signoff-r2, clocked by ``pclk``), into ``clk`` flops.
+and chains 6 and 7 hold 2,355 (18,846 in all, chain report of the placement that run signoff-r6 took over from
+run signoff-r4). Chain 0 starts with the 120 flops of the ``pclk`` domain and passes through the one lockup
+latch, ``scan_lockup_0`` (DLLx3_ASAP7_75t_R in the netlist of run signoff-r6, clocked by ``pclk``), into ``clk``
+flops.
 
 In the shift mode ``test_mode`` and ``scan_en`` are 1, and the tester drives ``clk`` and ``pclk`` at 10 ns in
 phase. The clock gates (ICGx1) take ``scan_en`` as their test enable, so they pass the clock while shifting. In
 the functional mode both test inputs must be 0. The scan shift simulation through every chain passes on the
-final netlist (``make check-scan``, run signoff-r2).
+final netlist (``make check-scan``, run signoff-r6).
 
 In run signoff-c2 ``scan_in[5]`` drove the first scan input of its chain with no buffer and missed hold by
 12.7 ps at SS. The flow now adds a BUFx2_ASAP7_75t_L at every ``scan_in`` pin when it stitches the chains
-(``scan_in_buffer_0`` to ``scan_in_buffer_7``). In run signoff-r2 the buffer of chain 0 was resized to BUFx6f,
-and on chain 3 a hold buffer left by a repair stands between the pin and its buffer. The path from
-``scan_in[4]`` through its buffer has the least hold slack of the block at SS, +6.0 ps in that run (it missed
-by 6.8 ps in run signoff-r1, before the ECO stage read the constraints on the routed tree). Each
-``scan_out`` is driven by its own buffer (``scan_out_buffer_0`` to ``scan_out_buffer_7``, BUFx2 to BUFx4 in
-run signoff-r2), which stands beside the chain's last flop, so the wire from it to the pin is long.
+(``scan_in_buffer_0`` to ``scan_in_buffer_7``). In run signoff-r6 the buffer of chain 0 was resized to
+BUFx4f_ASAP7_75t_SL, and on chains 3 and 5 a hold buffer left by a repair stands between the pin and its
+buffer. The least hold slack of the block at SS in that run, +15.5 ps in both modes, is on ``pwdata[31]`` and
+not on a scan input (the path from ``scan_in[4]`` missed by 6.8 ps in run signoff-r1, before the ECO stage read
+the constraints on the routed tree). Each ``scan_out`` is driven by its own buffer (``scan_out_buffer_0`` to
+``scan_out_buffer_7``, BUFx2 to BUFx4 in run signoff-r6), which stands beside the chain's last flop, so the
+wire from it to the pin is long.
 
 What was not checked
 --------------------
@@ -448,8 +450,9 @@ What was not checked
   shift mode. The timing model check compares 34 sample ports, not every port. No capture mode of scan test is
   constrained, because the block defines only the functional and shift modes.
 * The abstract carries no antenna data for its pins.
-* The views come from run signoff-r2, whose sign-off passes, but the project's rules check misses on the
-  clock trunk layers (1,060 trunk shapes on M1 to M4 beyond pin access, 33 trunk nets with wires on M7), so
-  the block is not signed off. Hold at FF has 2.5 ps of margin, on a path into an index bank.
-* The IR figures assume the bump grid above and sign-off's load of 79.96 mW (run signoff-r2), with the macros
+* The views come from run signoff-r6, which signs off the block. The project's rules check passes on its
+  database (0 of 46,352 trunk shapes on M1 to M4 beyond pin access, no trunk net with wires above M6). Hold
+  at FF has 1.8 ps of margin, on the write data of the survivor bank
+  ``u_lane[0].u_traceback.g_bank[0].u_surv_bank.u_ram``.
+* The IR figures assume the bump grid above and sign-off's load of 80.15 mW (run signoff-r6), with the macros
   counted about twice. Your own drop above the M9 pins was not analysed.

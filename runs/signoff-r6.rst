@@ -246,3 +246,22 @@ UTC, one OpenROAD session at a time), and both view checks passed:
 
 ``make signoff`` ended at 19:46:22 UTC with status 0, 2 h 26 min after part 4 began at the ECO. Parts 1 to 3
 took 6 h 25 min of the earlier session (10:03:51 to 16:29, with the stops between them).
+
+Release bars
+------------
+
+``signoff run signoff/rdoq.toml --release`` ran on the same database from the same checkout, with the
+``runs/signoff.csv`` that this run wrote, on 8 cores beside the views (19:20:29 to 20:10:12 UTC, 2,983 s),
+with its own output folder and without ``--record`` (run release-r6):
+
+.. code-block:: text
+
+   PASS  lock         2 of 2 items passed, 0 s
+   PASS  routing      5 of 5 items passed, 2742 s
+   PASS  record       19 of 19 items passed, 0 s
+   SIGNOFF PASS rdoq: 29 passed; not applicable: frozen, antenna, rebuilt, levels, faults
+
+After the run, the figures of the *Halimede RDOQ integration notes* were measured again on these views and
+this database, and ``make check-views-bad`` ran once on these views: the abstract check failed on each of its
+three bad abstracts, and the timing model check on the altered SS model with 18 of 96 figures out, as they
+must.

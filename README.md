@@ -23,7 +23,8 @@ review's findings and their tests are in `doc/design_review.rst`, and the integr
 
 The RTL at this commit is **signed off**. Its layout, run signoff-r6, gave **SIGNOFF PASS** for `rdoq` with 28
 checks passed and an empty pending list, and every own check and both floorplan checks passed
-(`runs/signoff-r6.rst`).
+(`runs/signoff-r6.rst`). Under the release bars the same database gives SIGNOFF PASS with 29 checks passed
+(run release-r6, `record` 19 of 19 against the figures that signoff-r6 recorded).
 
 Run signoff-r6 is one `make signoff` in a checkout beside the locked limits, run in parts over two working
 sessions on one build folder: it kept signoff-r4's databases through global routing (commit da540f2) and its
@@ -51,11 +52,12 @@ The clock trunks are routed ahead of the other nets by default (`TRUNK_ROUTE = 1
 are routed on M5 and M6 alone between the stubs; the other nets are routed with the trunk wiring held as
 routing blockages; and a rule-check step routes again the few signal nets in markers against the trunks. The
 ECO's route session holds the other nets as routing blockages too, since the router does not judge corner
-spacing against held special wires (`runs/eco-drc.rst`). In signoff-r6, with the escapes kept from signoff-r4, the trunk
-route on M5 and M6 took 95.5 min and the held route 74.8 min at a peak of 37.6 GB (the whole trunk route took
-100.7 min in signoff-r3 on a faster machine), and `check-rules` found 0 of 46,352 trunk shapes on M1 to M4 beyond pin access and no trunk net
-above M6. Release 1.0 (run signoff-r2, commit bf74f4e, `doc/release_notes.rst`) was built with the router's
-own route of the trunks (`TRUNK_ROUTE=0`), which misses `check-rules` (1,060 shapes, 33 nets on M7).
+spacing against held special wires (`runs/eco-drc.rst`). In signoff-r6, with the escapes kept from signoff-r4,
+the trunk route on M5 and M6 took 95.5 min and the held route 74.8 min at a peak of 37.6 GB (the whole trunk
+route took 100.7 min in signoff-r3 on a faster machine), and `check-rules` found 0 of 46,352 trunk shapes on M1
+to M4 beyond pin access and no trunk net above M6. Release 1.0 (run signoff-r2, commit bf74f4e,
+`doc/release_notes.rst`) was built with the router's own route of the trunks (`TRUNK_ROUTE=0`), which misses
+`check-rules` (1,060 shapes, 33 nets on M7).
 
 | target | required | measured | from |
 | --- | --- | --- | --- |
@@ -117,10 +119,13 @@ Closed:
   net held as routing blockages, checks them with the router's rule check, and routes again with them each
   held net found in or near a marker (`runs/eco-drc.rst`).
 - Sign-off of this commit's RTL: SIGNOFF PASS for `rdoq` with an empty pending list, every own check and both
-  floorplan checks passing, from `make signoff` in parts on one build folder with no swap (run signoff-r6).
+  floorplan checks passing, from `make signoff` in parts on one build folder with no swap (run signoff-r6),
+  and under the release bars (run release-r6, 29 checks passed).
 - Sign-off of the RTL before the H.266 repair: SIGNOFF PASS for `rdoq` with an empty pending list and every
   own check passing, from one `make signoff` on a clean checkout with no swap (run signoff-r3).
-- Hand-off views (`make views`) with their two own checks, the integration notes and the release notes.
+- Hand-off views (`make views`) with their two own checks, the integration notes and the release notes. The
+  integration notes' figures come from signoff-r6's views and database, and `make check-views-bad` saw each
+  view check fail on its bad view of those views.
 
 Open:
 
@@ -157,9 +162,6 @@ Weaknesses and notes of signoff-r6, none of them a miss of a check:
   register.
 - The ECO with the router's own trunk route (`TRUNK_ROUTE=0`) was not run again with the blockage route
   session.
-- The integration notes' tables (view checks, derates, insertion delay, port timing) are those of release
-  1.0's views (run signoff-r2). signoff-r5 built the views again (see its record), but the notes' figures
-  were not measured again, and `make check-views-bad` was not run on these views.
 - Sign-off loads each macro with its Liberty power plus the specification's IR figure (3.0 mW per 256x64,
   1.5 mW per 64x64), so the macros' share of the drop is counted about twice.
 - The testbench runs `pclk` at 2.5 ns during bulk context loads; the design is about 2.9 times the

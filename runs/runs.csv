@@ -107,3 +107,4 @@ signoff-r4,2026-12-27,da540f2 (ad78606 from placement on),make signoff on a clea
 signoff-r5,2026-12-28,9e9f735 (flow stages of da540f2),make signoff resumed from the global route of signoff-r4,11.7,0,1.8,0,1,21954.9,167235,"make signoff in the checkout and build folder of signoff-r4 beside the locked limits, 14 threads, no swap: make found synthesis to global route up to date and the trunk steps kept the escapes; trunk route on M5/M6 84.5 min with 0 violations, held route 68.4 min (37.7 GB), rule-check step 18 markers on trunk nets and 0 signal nets in them; ECO 94.4 min (2 clock swaps, skew 85.0 to 69.9 ps; 85 delay cells; route sessions 40199 and 40681 MB, machine used 47448 of 48327 MB); SIGNOFF FAIL with 27 passed, failed routing (one corner-spacing marker on M5 between trunk nets clknet_leaf_10_clk and delaynet_54_clk); lock passed; setup +11.7 ps SS, hold +15.4/+9.1/+1.8 ps SS/TT/FF; own checks all pass (skew 69.8 ps SS, SLVT 17.38%, check-rules 0 of 46352 trunk shapes); drc value is the router marker count; see signoff-r5.rst"
 signoff-r6,2026-12-28,ae2bb5d to the final stage; f80004a from the ECO (flow stages of da540f2 to global route),make signoff resumed from the global route of signoff-r4 with the trunk check and mend,12.1,0,1.8,0,0,21954.9,167234,"make signoff in a new checkout beside the locked limits on signoff-r4's kept databases and escapes, 14 threads, no swap, in two sessions on one build folder; trunk route on M5/M6 95.5 min (violations as in signoff-r5, 0 at the end); the new check found signoff-r5's two markers between trunk nets (the sign-off corner lies between two M5 stubs on beside tracks, 30 nm apart along them); the mend cut one stub back and routed one net again, and a second check found none; held route 74.8 min (37.6 GB); rule-check step 16 markers on trunk nets, all within single nets; ECO 56 min (2 clock swaps, skew 85.0 to 69.9 ps; 84 delay cells; one route session of 166 nets, 39954 MB, 0 markers; machine used 46141 of 48327 MB); SIGNOFF PASS with 28 passed and an empty pending list; setup +12.1 ps SS, hold +15.5/+9.1/+1.8 ps SS/TT/FF; own checks all pass (skew 69.9 ps SS, SLVT 17.38%, check-rules 0 of 46352 trunk shapes); see signoff-r6.rst"
 release-r6,2026-12-28,f80004a,release bars on signoff-r6's database,12.1,0,1.8,0,0,21954.9,167234,"signoff run --release from the checkout of signoff-r6 beside the locked limits, 8 cores beside the views, 2983 s, own output folder, no --record: SIGNOFF PASS with 29 passed (lock 2 of 2, record 19 of 19 against signoff-r6's runs/signoff.csv)"
+ci-z,2026-12-28,870354a,.ci/run on a fresh clone,,,,,,,,5 passed 0 failed in 2613 s at nice 10 beside signoff run --release on 8 cores (release-r6) and the integration notes' OpenROAD sessions on 4 threads

@@ -180,7 +180,7 @@ The project needs these tools and packages:
 
 | command | what it does |
 | --- | --- |
-| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit ad78606 took 2,762 s (46 min) at low priority beside a layout run on 14 threads (run ci-y; ci-x, commit 0432f9d: 1,390 s with nothing else running) |
+| `make ci` | the test command: sign-off's lock, design, bench, coverage and mutants checks, the model's tests, the flow through placement with its checks, `signoff run --early` on the placed database, and the floorplan check; prints `N passed, N failed`; a full `.ci/run` on a fresh clone of commit 870354a took 2,613 s (44 min) at low priority beside a sign-off run on 8 cores (run ci-z; ci-x, commit 0432f9d: 1,390 s with nothing else running) |
 | `make synth`, `make floorplan`, `make place` | the flow through placement, into `build/flow/` |
 | `make cts`, `make route`, `make final`, `make eco` | the later stages; detailed routing runs with `libjemalloc2` preloaded; `TRUNK_ROUTE=1`, the default, routes the clock trunks ahead of the other nets (`flow/trunk/trunk_steps.sh`; see Status), and `TRUNK_ROUTE=0` leaves every net to the router |
 | `make grt-post`, `make route-step`, `make eco-step` | one step on a database already built: the steps after global routing, detailed routing onwards, the ECO stage (`RDOQ_ECO_MOVES="vt insert"`, the default, adds delay cells after the threshold-voltage swaps; `vt` makes the swaps alone; `RDOQ_ECO_SKEW_TARGET=0` leaves the clock tree as routed) |

@@ -158,7 +158,7 @@ Weaknesses and notes of signoff-r6, none of them a miss of a check:
 - The port budgets' reference register is resolved on three views of the routed tree: the ECO times two
   corners on the router's parasitics (`u_lane[0].u_trellis.g_state[1].u_state.saved_metric[32]` in
   signoff-r6), sign-off three on its own extraction (`u_lane[0].u_trellis.g_state[0].u_state.path_sum[23]`),
-  and the views' stand-alone SDC its own. All lie near the mean arrival, but the three are not the same
+  and the views' stand-alone SDC its own (`u_rate_table.convert_select[15]`). All lie near the mean arrival, but the three are not the same
   register.
 - The ECO with the router's own trunk route (`TRUNK_ROUTE=0`) was not run again with the blockage route
   session.
